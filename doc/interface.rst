@@ -195,10 +195,10 @@ Row beat format
      - payload fields (below)
    * - [191:128]
      - row 1, key column 0
-     - 0
+     - ignored
    * - [255:192]
      - row 1, key column 1
-     - 0
+     - ignored
    * - 256
      - row 0 present
      - ignored
@@ -215,7 +215,7 @@ Row beat format
      - reserved, must be 0
      - reserved, must be 0
 
-A beat with bit 258 at 1 is a configuration beat. Otherwise it is a row beat, which holds no row when bit 256 is 0, one row when bit 256 is 1 and bit 257 is 0, and two rows when both are 1. A beat with no row is accepted and dropped, and gets no verdict beat. Every other row beat gets exactly one verdict beat, in order. Bit 257 counts only when bit 256 is 1.
+A beat with bit 258 at 1 is a configuration beat. Otherwise it is a row beat, which holds no row when bit 256 is 0, one row when bit 256 is 1 and bit 257 is 0, and two rows when both are 1. A beat with no row is accepted and dropped, and gets no verdict beat. Every other row beat gets exactly one verdict beat, in order. Bit 257 counts only when bit 256 is 1. The reserved bits must be 0 and are ignored by the design.
 
 Rows are numbered in stream order from 0 after each core reset, row 0 of a beat before row 1. Row n is sampled when n mod 64 is 0, so the first row after a reset is sampled.
 
@@ -266,7 +266,7 @@ Configuration beats
      - none
      - none
 
-The payload fields are data in bits [63:0], word address in [71:64], bank in [74:72] and slot in [83:80]. Other payload bits are ignored. A beat whose slot is F or more does nothing, and neither does a reserved opcode. Every configuration beat, including one that does nothing, waits for the drain described under Ordering.
+The payload fields are data in bits [63:0], word address in [71:64], bank in [74:72] and slot in [83:80]. Other payload bits are ignored. A ``SET_SEED``, ``SET_FILTER`` or ``PUSH`` whose slot is F or more does nothing, and neither does a reserved opcode. The slot field is ignored by the other opcodes. Every configuration beat, including one that does nothing, waits for the drain described under Ordering.
 
 ``SET_FILTER`` data holds the base word address in bits [7:0], the size code s in bits [11:8] and the key column in bit 12. Filter f then uses 2^min(s, 8) words in each bank, from its base upward, and wraps at word 255.
 
