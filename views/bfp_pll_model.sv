@@ -1,0 +1,64 @@
+// Behavioral PLL for simulation
+`timescale 1ns/1ps
+
+module bfp_pll (
+  input  logic       ref_clk,
+  input  logic       byp_clk,
+  input  logic       bypass,
+  input  logic       enable,
+  input  logic [1:0] bandwidth,
+  input  logic [3:0] trim,
+  output logic       clk_out,
+  output logic       lock
+);
+
+  localparam int MULTIPLY = 9;
+  localparam int LOCK_CYCLES = 16;
+
+  logic    seen_edge = 1'b0;
+  realtime last_edge = 0.0;
+  realtime ref_period = 0.0;
+  int      lock_count = 0;
+  logic    locked = 1'b0;
+  logic    oscillator = 1'b0;
+
+  // reference period and lock
+  always @(posedge ref_clk or negedge enable) begin
+    if (!enable) begin
+      lock_count <= 0;
+      locked <= 1'b0;
+      seen_edge = 1'b0;
+      ref_period = 0.0;
+    end else begin
+      if (seen_edge) begin
+        ref_period = $realtime - last_edge;
+      end
+      last_edge = $realtime;
+      seen_edge = 1'b1;
+
+      if (lock_count < LOCK_CYCLES) begin
+        lock_count <= lock_count + 1;
+      end
+      locked <= (lock_count >= LOCK_CYCLES - 1);
+    end
+  end
+
+  // The oscillator starts once one reference period is known and keeps
+  // running before lock, so the core reset synchronizers see clock edges.
+  always begin
+    if (enable && ref_period > 0.0) begin
+      /* verilator lint_off ZERODLY */
+      #(ref_period / (2.0 * MULTIPLY));
+      /* verilator lint_on ZERODLY */
+      oscillator = enable ? ~oscillator : 1'b0;
+    end else begin
+      oscillator = 1'b0;
+      wait (enable && ref_period > 0.0);
+    end
+  end
+
+  // output select, forced low at once when the enable falls
+  assign clk_out = bypass ? byp_clk : (oscillator & enable);
+  assign lock = locked;
+
+endmodule
