@@ -1,0 +1,60 @@
+# Ditchling-BFP top: implementation settings
+include = "signoff/bfp_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bfp_top/results/asap7/bfp_top/base/1_2_yosys.v"
+odb = "build/bfp_top/results/asap7/bfp_top/base/6_final.odb"
+gds = "build/bfp_top/results/asap7/bfp_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfp_top_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/bfp_top_scan.sdc"]
+
+# SRAMs inside the lanes
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "bfp_pll"
+lef = "views/bfp_pll.lef"
+lib = { slow = "views/bfp_pll_ss.lib", typical = "views/bfp_pll_tt.lib", fast = "views/bfp_pll_ff.lib" }
+model = ["views/bfp_pll_model.sv"]
+
+# hardened lane, four copies
+[[macro]]
+name = "bfp_lane"
+lef = "build/bfp_lane/views/bfp_lane.lef"
+gds = "build/bfp_lane/results/asap7/bfp_lane/base/6_final.gds"
+lib = { slow = "build/bfp_lane/views/bfp_lane_ss.lib", typical = "build/bfp_lane/views/bfp_lane_tt.lib", fast = "build/bfp_lane/views/bfp_lane_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow; the RTL has the scan ports with scan_out tied low"
+
+# asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ref_rst_n", "fab_rst_n", "u_pll/lock"]
+modes = ["func"]
+reason = "outside resets and the PLL lock, each into the first stage of a two-flop bfp_sync in the domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ref_rst_n", "fab_rst_n", "u_pll/lock"]
+modes = ["scan"]
+reason = "in shift the synchronizer flops are chain links and the tester holds the resets; the PLL is bypassed, so lock does not move"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode", "scan_en"]
+reason = "test controls, constant for the whole of a test mode"
+
+[power]
+workload = "test=workload"
