@@ -406,14 +406,14 @@ Resets
      - 3 fabric cycles (3 ns)
      - clears the sideband bits of both bus stations; ``bus_out_sideband`` is 0 from at most four fabric edges after ``fab_rst_n`` falls until the stations have taken two beats after the synchronized reset ends; data bits have no reset and keep passing
 
-The core domain is also held in reset while the synchronized PLL lock is 0, and for 16 core cycles after lock and ``rst_n`` are both high. All lanes and the top's core logic leave reset in the same cycle. While the core domain is in reset, ``row_ready`` and ``verdict_valid`` are 0, and no lane accepts a row or returns a credit. A row stream access in the first cycle after ``core_rst_n_out`` rises is accepted normally.
+The core domain is also held in reset while the synchronized PLL lock is 0, and for 16 core cycles after lock and ``rst_n`` are both high. All lanes and the top's core logic leave reset in the same cycle. While the core domain is in reset, ``row_ready`` and ``verdict_valid`` are 0, and no lane accepts a row or returns a credit. A row stream access in the first cycle after ``core_rst_n_out`` rises is accepted normally. A ``WRITE_WORD`` that is still in flight when the core domain resets may or may not reach the SRAMs, so the configuration must be written again after a core reset.
 
-The decoders and the writer run on ``core_clk_out``, and must drop their batch when ``core_rst_n_out`` falls. When the PLL loses lock, the core clock stops, and ``core_rst_n_out`` falls within three core cycles after the clock returns.
+The decoders and the writer run on ``core_clk_out``, and must drop their batch when ``core_rst_n_out`` falls. The rising edge of ``core_clk_out`` leaves its pin within 30 ps of the mean clock arrival at the row and verdict port registers at every corner, and the chip's own timing must meet the conditions on the outside insertion delay that *Timing constraints* gives under "Forwarded clock". When the PLL loses lock, the core clock stops, and ``core_rst_n_out`` falls within three core cycles after the clock returns.
 
 PLL control
 -----------
 
-The ``pll_*`` inputs are captured on the rising edge of ``ref_clk`` and drive the PLL's pins from flip-flops on the falling edge, so each change reaches the PLL half a reference period after the capturing edge. The PLL's lock is synchronized into the reference domain for ``pll_locked`` and into the core domain for the reset. The PLL model locks 16 reference cycles after its enable rises, and drops lock and stops its clock at once when its enable falls.
+The ``pll_*`` inputs are captured on the rising edge of ``ref_clk`` and drive the PLL's pins from flip-flops on the falling edge, so each change reaches the PLL half a reference period after the capturing edge. The PLL's lock is synchronized into the reference domain for ``pll_locked`` and into the core domain for the reset. The PLL model starts its clock two reference edges after its enable pin rises, raises lock on the 16th rising reference edge after that, and drops lock and stops its clock at once when its enable falls. ``pll_locked`` follows the PLL's lock within three reference cycles. ``scan_mode``, and with it the PLL's ``bypass`` pin, may change only while the core domain is in reset.
 
 The PLL macro ``bfp_pll`` (instance ``u_pll``) has these pins, all on its north side:
 

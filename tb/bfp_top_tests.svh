@@ -1,0 +1,802 @@
+// Runs of the top-level testbench, included in bfp_top_tb
+
+  // waits
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(negedge core_clk_out);
+  endtask
+
+  task automatic ref_wait(int cycles);
+    repeat (cycles) @(negedge ref_clk);
+  endtask
+
+  function automatic real watchdog_ns();
+    case (test_name)
+      "resets", "pll": return 120000.0;
+      default: return 60000.0;
+    endcase
+  endfunction
+
+  task automatic finish();
+    if (model.unwritten_probes > 0) begin
+      fail($sformatf("%0d probes read filter words that the bench never wrote", model.unwritten_probes));
+    end
+    $display("bench: %0d core cycles, %0d beats and %0d rows in, %0d verdict beats out, %0d bus beats checked",
+             core_cycles, beats_accepted, rows_accepted, verdicts_taken, bus_beats_checked);
+    if (first_accesses > 0) begin
+      $display("bench: %0d core resets, %0d beats taken in the first cycle of row_ready, at most %0d core cycles after core_rst_n_out rose",
+               core_resets, first_accesses, first_ready_latest);
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // stream helpers
+  task automatic send(logic [BEAT_BITS-1:0] beat);
+    logic [1:0] verdict;
+    beat_queue.push_back(beat);
+    void'(planner.beat(beat, verdict));
+  endtask
+
+  task automatic send_limited(logic [BEAT_BITS-1:0] beat, int depth = 16);
+    while (beat_queue.size() >= depth) @(negedge core_clk_out);
+    send(beat);
+  endtask
+
+  function automatic int random_rows();
+    int pick;
+    pick = random_below(100);
+    return (pick < 8) ? 0 : (pick < 40) ? 1 : 2;
+  endfunction
+
+  task automatic wait_sent();
+    while (beat_queue.size() > 0 || row_valid) @(negedge core_clk_out);
+  endtask
+
+  task automatic drain(int limit = 20000);
+    int cycles;
+    if (ready_percent == 0) ready_percent = 100;
+    if (offer_percent == 0) offer_percent = 100;
+    wait_sent();
+    cycles = 0;
+    while (expected.size() > 0 && cycles < limit) begin
+      @(negedge core_clk_out);
+      cycles++;
+    end
+    if (expected.size() > 0) begin
+      fail($sformatf("%0d verdict beats still owed %0d core cycles after the last beat was sent",
+                     expected.size(), limit));
+    end
+
+    // a late extra beat is caught by the monitor
+    core_wait(40);
+  endtask
+
+  // configuration
+  logic [63:0] filter_seed [SLOTS];
+  logic [7:0] filter_base [SLOTS];
+  logic [3:0] filter_size [SLOTS];
+  bit filter_column [SLOTS];
+  logic [SLOTS-1:0] filter_pushed = '0;
+
+  task automatic write_region(int base, int size, int density);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < (1 << size); index++) begin
+        send(config_beat(OP_WRITE_WORD, 4'd0, 3'(bank), 8'(base + index), random_word(density)));
+      end
+    end
+  endtask
+
+  task automatic set_filter(int slot, int base, int size, bit column);
+    filter_seed[slot] = next_random();
+    filter_base[slot] = 8'(base);
+    filter_size[slot] = 4'(size);
+    filter_column[slot] = column;
+    send(config_beat(OP_SET_SEED, 4'(slot), 3'd0, 8'd0, filter_seed[slot]));
+    send(config_beat(OP_SET_FILTER, 4'(slot), 3'd0, 8'd0, {51'd0, column, 4'(size), 8'(base)}));
+  endtask
+
+  task automatic push(int slot);
+    filter_pushed[slot] = 1'b1;
+    send(config_beat(OP_PUSH, 4'(slot)));
+  endtask
+
+  task automatic clear_filters();
+    filter_pushed = '0;
+    send(config_beat(OP_CLEAR));
+  endtask
+
+  task automatic set_window(int length);
+    send(config_beat(OP_SET_WINDOW, 4'd0, 3'd0, 8'd0, 64'(length)));
+  endtask
+
+  task automatic set_threshold(int limit);
+    send(config_beat(OP_SET_THRESHOLD, 4'd0, 3'd0, 8'd0, 64'(limit)));
+  endtask
+
+  // a core reset loses every register but the filter words
+  task automatic restore_filters();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      send(config_beat(OP_SET_SEED, 4'(slot), 3'd0, 8'd0, filter_seed[slot]));
+      send(config_beat(OP_SET_FILTER, 4'(slot), 3'd0, 8'd0,
+                       {51'd0, filter_column[slot], filter_size[slot], filter_base[slot]}));
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (filter_pushed[slot]) send(config_beat(OP_PUSH, 4'(slot)));
+    end
+  endtask
+
+  // resets and lock
+  task automatic wait_locked();
+    int cycles;
+    cycles = 0;
+    while (pll_locked !== 1'b1 && cycles < 40) begin
+      @(negedge ref_clk);
+      cycles++;
+    end
+    if (pll_locked !== 1'b1) fail("pll_locked did not rise within 40 reference cycles");
+  endtask
+
+  task automatic wait_core_reset(int resets_before);
+    realtime start;
+    start = $realtime;
+    while (core_resets == resets_before && $realtime - start < 60.0 * ref_period) #(core_period);
+    if (core_resets == resets_before) fail("the core domain did not go into reset");
+  endtask
+
+  task automatic wait_core_release(int releases_before);
+    realtime start;
+    start = $realtime;
+    while (core_releases == releases_before && $realtime - start < 80.0 * ref_period) #(core_period);
+    if (core_releases == releases_before) fail("core_rst_n_out did not rise again");
+  endtask
+
+  task automatic power_up();
+    core_disturbed = 1'b1;
+    rst_n = 1'b0;
+    ref_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    pll_enable = 1'b0;
+    #(4.0 * ref_period);
+    fab_rst_n = 1'b1;
+    ref_rst_n = 1'b1;
+    ref_wait(3);
+    pll_enable = 1'b1;
+    wait_locked();
+    core_wait(12);
+    rst_n = 1'b1;
+    wait_core_release(0);
+    core_wait(4);
+    core_disturbed = 1'b0;
+  endtask
+
+  // causes of a core reset
+  localparam int CAUSE_RST = 0;
+  localparam int CAUSE_REF = 1;
+  localparam int CAUSE_PLL = 2;
+
+  task automatic apply_cause(int cause, real extra_ns);
+    realtime stopped;
+    case (cause)
+      CAUSE_RST: begin
+        rst_n = 1'b0;
+        #(4.5 + extra_ns);
+        rst_n = 1'b1;
+      end
+      CAUSE_REF: begin
+        ref_rst_n = 1'b0;
+        #(3.0 * ref_period + extra_ns);
+        ref_rst_n = 1'b1;
+      end
+      default: begin
+        @(negedge ref_clk);
+        pll_enable = 1'b0;
+
+        // the enable reaches the PLL a reference cycle and a half later
+        ref_wait(3);
+        stopped = last_core_posedge;
+        ref_wait(2);
+        if (last_core_posedge != stopped) fail("core clock still runs three reference cycles after pll_enable fell");
+        ref_wait(6 + random_below(6));
+        pll_enable = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic core_reset_episode(int cause, real extra_ns, bit first_is_row);
+    int resets_before;
+    int releases_before;
+    resets_before = core_resets;
+    releases_before = core_releases;
+    core_disturbed = 1'b1;
+    apply_cause(cause, extra_ns);
+    wait_core_reset(resets_before);
+
+    // beats waiting in reset go in the first cycle row_ready can be 1
+    if (first_is_row) send(row_beat(2));
+    restore_filters();
+    send(row_beat(1));
+    wait_core_release(releases_before);
+    core_wait(4);
+    core_disturbed = 1'b0;
+    wait_sent();
+  endtask
+
+  task automatic traffic(int beats, bit noisy = 1'b0);
+    for (int index = 0; index < beats; index++) send_limited(row_beat(random_rows(), noisy));
+  endtask
+
+  // rows offered for a time, whether or not they are taken
+  task automatic offer_rows(int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      while (beat_queue.size() < 4) send(row_beat(random_rows()));
+      @(negedge core_clk_out);
+    end
+  endtask
+
+  // the run named workload, which also gives the activity for power
+  task automatic test_workload();
+    longint rows_start;
+    longint cycles_start;
+    real rate;
+    int fill_cycles;
+    int window_cycles;
+
+    // Words with 203 of every 256 bits set pass a three-bit probe about half the time.
+    power_up();
+    for (int slot = 0; slot < 4; slot++) begin
+      write_region(16 * slot, 4, 203);
+      set_filter(slot, 16 * slot, 4, slot[0]);
+    end
+    for (int slot = 0; slot < 4; slot++) push(slot);
+    offer_percent = 100;
+    ready_percent = 100;
+    wait_sent();
+
+    // two rows offered every cycle
+    fill_cycles = 600;
+    window_cycles = 5000;
+    rows_start = 0;
+    cycles_start = 0;
+    for (int cycle = 0; cycle < fill_cycles + window_cycles; cycle++) begin
+      while (beat_queue.size() < 8) send(row_beat(2));
+      if (cycle == fill_cycles) begin
+        rows_start = rows_accepted;
+        cycles_start = core_cycles;
+      end
+      @(negedge core_clk_out);
+    end
+    rate = real'(rows_accepted - rows_start) / real'(core_cycles - cycles_start);
+    $display("FIGURE rows_per_cycle %0.4f", rate);
+    $display("bench: %0d rows over %0d core cycles, keep rate %0.4f, %0d windows closed",
+             rows_accepted - rows_start, core_cycles - cycles_start,
+             real'(keeps_seen) / real'(rows_accepted), model.windows_closed);
+    drain();
+  endtask
+
+  // DR-1: one- and two-row beats, empty beats and gaps
+  task automatic test_mixed();
+    int densities [6] = '{203, 180, 230, 203, 245, 160};
+    int offers [3] = '{25, 60, 100};
+    int readies [3] = '{15, 60, 100};
+
+    power_up();
+    for (int slot = 0; slot < 6; slot++) begin
+      int size;
+      size = 1 + random_below(3);
+      write_region(32 * slot, size, densities[slot]);
+      set_filter(slot, 32 * slot, size, chance(50));
+      push(slot);
+    end
+    for (int beat = 0; beat < 2400; beat++) begin
+      if (beat % 200 == 0) begin
+        offer_percent = offers[random_below(3)];
+        ready_percent = readies[random_below(3)];
+      end
+      send_limited(row_beat(random_rows(), chance(30)));
+    end
+    drain();
+  endtask
+
+  // DR-2: keys that pass every filter, at full rate
+  task automatic test_all_pass();
+    longint rows_start;
+    longint cycles_start;
+
+    power_up();
+    write_region(0, 2, 256);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_filter(slot, 0, 2, slot[0]);
+      push(slot);
+    end
+    offer_percent = 100;
+    ready_percent = 100;
+    wait_sent();
+    rows_start = rows_accepted;
+    cycles_start = core_cycles;
+    for (int beat = 0; beat < 1600; beat++) begin
+      if (beat == 1200) ready_percent = 50;
+      send_limited(row_beat(2));
+    end
+    drain();
+    $display("bench: all-pass rows at %0.3f a core cycle with %0d filters",
+             real'(rows_accepted - rows_start) / real'(core_cycles - cycles_start), SLOTS);
+    if (keeps_seen != rows_accepted) fail("not every all-pass row was kept");
+  endtask
+
+  // configuration between row runs
+  task automatic test_config();
+    int densities [4] = '{203, 160, 230, 256};
+
+    power_up();
+    write_region(0, 5, 203);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int size;
+      size = random_below(5);
+      set_filter(slot, random_below(33 - (1 << size)), size, chance(50));
+    end
+    set_window(8);
+    set_threshold(5);
+    for (int slot = 0; slot < 4; slot++) push(slot);
+    offer_percent = 90;
+    ready_percent = 85;
+
+    // statistics restarts only in every fourth phase, so that some windows close
+    for (int phase = 0; phase < 16; phase++) begin
+      int restarts [3] = '{3, 4, 7};
+      int others [6] = '{0, 1, 2, 5, 6, 8};
+      traffic(60 + random_below(120), 1'b1);
+      repeat (1 + random_below(4)) begin
+        int slot;
+        int size;
+        logic [BEAT_BITS-1:0] beat;
+        slot = random_below(SLOTS);
+        case ((phase % 4 == 3 && chance(50)) ? restarts[random_below(3)] : others[random_below(6)])
+          0: send(config_beat(OP_WRITE_WORD, 4'd0, 3'(random_below(8)), 8'(random_below(32)),
+                              random_word(densities[random_below(4)])));
+          1: begin
+            filter_seed[slot] = next_random();
+            send(config_beat(OP_SET_SEED, 4'(slot), 3'd0, 8'd0, filter_seed[slot]));
+          end
+          2: begin
+            size = random_below(5);
+            set_filter(slot, random_below(33 - (1 << size)), size, chance(50));
+          end
+          3: push(slot);
+          4: begin
+            clear_filters();
+            push(random_below(SLOTS));
+            push(random_below(SLOTS));
+          end
+          5: begin
+            beat = config_beat(5'(8 + random_below(24)), 4'(random_below(16)), 3'(random_below(8)),
+                               8'(random_below(256)), next_random());
+            send(chance(50) ? config_beat(OP_NOP, 4'(slot), 3'd1, 8'd7, next_random()) : beat);
+          end
+          6: begin
+            send(config_beat(OP_SET_SEED, 4'(SLOTS + random_below(16 - SLOTS)), 3'd0, 8'd0, next_random()));
+            send(config_beat(OP_PUSH, 4'(SLOTS + random_below(16 - SLOTS))));
+          end
+          7: begin
+            set_threshold(2 + random_below(5));
+            set_window(8 + random_below(5));
+          end
+          default: begin
+
+            // ignored payload and presence bits set
+            filter_seed[slot] = next_random();
+            beat = config_beat(OP_SET_SEED, 4'(slot), 3'(random_below(8)), 8'(random_below(256)), filter_seed[slot]);
+            beat[255:84] = {next_random(), next_random(), 44'(next_random())};
+            beat[79:75] = 5'(random_below(32));
+            beat[BEAT_ROW0_PRESENT] = chance(50);
+            beat[BEAT_ROW1_PRESENT] = chance(50);
+            send(beat);
+          end
+        endcase
+      end
+    end
+    drain();
+    $display("bench: %0d windows closed", model.windows_closed);
+  endtask
+
+  // DR-7: window length 8 under random verdict backpressure
+  task automatic test_backpressure();
+    int densities [5] = '{203, 203, 180, 230, 245};
+
+    power_up();
+    for (int slot = 0; slot < 5; slot++) begin
+      write_region(8 * slot, 3, densities[slot]);
+      set_filter(slot, 8 * slot, 3, chance(50));
+    end
+    set_window(8);
+    set_threshold(4);
+    for (int slot = 0; slot < 5; slot++) push(slot);
+    offer_percent = 100;
+    ready_percent = 40;
+
+    for (int beat = 0; beat < 2600; beat++) begin
+      if (beat == 1000) begin
+
+        // each of these is below 8 and must be ignored
+        set_window(3);
+        set_window(7);
+        set_window(0);
+      end
+      if (beat == 1800) ready_percent = 10;
+      if (beat == 2000) ready_percent = 90;
+      send_limited(row_beat(chance(85) ? 2 : 1));
+    end
+    drain();
+    $display("bench: %0d windows closed, %0d enable vectors changed, %0d filters re-enabled",
+             model.windows_closed, model.enable_changes, model.reenables);
+    if (model.windows_closed < 6 || model.reenables == 0) fail("the run did not close windows that disable and re-enable filters");
+  endtask
+
+  // DR-6: clear and push between a window close and its due row
+  task automatic rows_until_close();
+    longint closed;
+    closed = planner.windows_closed;
+    while (planner.windows_closed == closed) send_limited(row_beat(2));
+  endtask
+
+  task automatic rows_until_sample(int number);
+    while (planner.sample_number < number) send_limited(row_beat(2));
+  endtask
+
+  task automatic test_window();
+    power_up();
+    write_region(0, 1, 0);
+    write_region(2, 1, 256);
+    write_region(4, 3, 203);
+    write_region(12, 3, 245);
+    set_filter(0, 0, 1, 0);
+    set_filter(1, 12, 3, 1);
+    set_filter(2, 4, 3, 0);
+    set_filter(3, 4, 3, 1);
+    set_filter(4, 2, 1, 0);
+    set_window(8);
+    set_threshold(4);
+    push(0);
+    push(1);
+    push(2);
+    offer_percent = 100;
+    ready_percent = 70;
+
+    // slot 0 never passes and stays enabled, so a stale vector shows at once
+    rows_until_close();
+    traffic(60);
+    clear_filters();
+    traffic(500);
+    push(0);
+    push(1);
+    push(2);
+    rows_until_close();
+    traffic(60);
+    clear_filters();
+    push(2);
+    traffic(500);
+
+    // a push alone cancels the scheduled vector
+    push(1);
+    rows_until_close();
+    traffic(40);
+    push(3);
+    traffic(500);
+
+    // a threshold write cancels it and keeps the enable vector
+    rows_until_close();
+    traffic(40);
+    set_threshold(4);
+    traffic(500);
+
+    // window and threshold writes in mid-window
+    rows_until_sample(3);
+    set_window(12);
+    rows_until_sample(5);
+    set_threshold(2);
+    push(4);
+    repeat (3) rows_until_close();
+    traffic(400);
+    drain();
+    $display("bench: %0d windows closed, %0d enable vectors changed", model.windows_closed, model.enable_changes);
+  endtask
+
+  // DR-4: each reset alone in mid-traffic with verdict_ready low
+  task automatic test_resets_alone();
+    int resets_before;
+
+    power_up();
+    for (int slot = 0; slot < 4; slot++) begin
+      write_region(16 * slot, 3, 203);
+      set_filter(slot, 16 * slot, 3, slot[0]);
+      push(slot);
+    end
+    offer_percent = 100;
+    ready_percent = 100;
+    wait_sent();
+    traffic(100);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int cause = CAUSE_RST; cause <= CAUSE_REF; cause++) begin
+        ready_percent = 0;
+        offer_rows(250 + random_below(100));
+        core_reset_episode(cause, real'(random_below(3000)) / 1000.0, round == cause);
+        ready_percent = 100;
+        traffic(150);
+        drain();
+      end
+
+      // the fabric reset leaves the core alone
+      resets_before = core_resets;
+      ready_percent = 0;
+      offer_rows(150);
+      @(posedge fab_clk);
+      #(fab_period * real'(random_below(1000)) / 1000.0);
+      fab_rst_n = 1'b0;
+      #(3.0 * fab_period + real'(random_below(2000)) / 1000.0);
+      fab_rst_n = 1'b1;
+      core_wait(20);
+      ready_percent = 100;
+      traffic(60);
+      drain();
+      if (core_resets != resets_before) fail("a fabric reset reset the core domain");
+    end
+  endtask
+
+  // resets at their minimum lengths, and swept across each clock
+  task automatic test_resets();
+    real offset;
+
+    // from the start state, all three together
+    pll_enable = 1'b1;
+    fork
+      begin
+        #(3.0 * fab_period);
+        fab_rst_n = 1'b1;
+      end
+      begin
+        #4.5;
+        rst_n = 1'b1;
+      end
+      begin
+        #(3.0 * ref_period);
+        ref_rst_n = 1'b1;
+      end
+    join
+    wait_locked();
+    wait_core_release(0);
+    core_wait(4);
+    core_disturbed = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      write_region(16 * slot, 2, 203);
+      set_filter(slot, 16 * slot, 2, slot[0]);
+      push(slot);
+    end
+    offer_percent = 100;
+    ready_percent = 80;
+    wait_sent();
+    traffic(60);
+    drain();
+
+    // the reference reset across a reference period
+    for (int step = 0; step < 8; step++) begin
+      traffic(30);
+      @(posedge ref_clk);
+      #(ref_period * real'(step) / 8.0);
+      core_reset_episode(CAUSE_REF, 0.0, step[0]);
+      traffic(30);
+      drain();
+    end
+
+    // the fabric reset across a fabric period
+    for (int step = 0; step < 8; step++) begin
+      @(posedge fab_clk);
+      #(fab_period * real'(step) / 8.0);
+      fab_rst_n = 1'b0;
+      #(3.0 * fab_period);
+      fab_rst_n = 1'b1;
+      #(10.0 * fab_period);
+    end
+
+    // the core reset across a core period
+    for (int step = 0; step < 8; step++) begin
+      traffic(20);
+      @(posedge core_clk_out);
+      #(core_period * real'(step) / 8.0);
+      core_reset_episode(CAUSE_RST, 0.0, step[0]);
+      traffic(20);
+      drain();
+    end
+
+    // the core reset on each cycle of the lock's way into the core domain
+    for (int step = 0; step < 8; step++) begin
+      int resets_before;
+      int releases_before;
+      resets_before = core_resets;
+      releases_before = core_releases;
+      core_disturbed = 1'b1;
+      apply_cause(CAUSE_REF, 0.0);
+      wait_core_reset(resets_before);
+      while (posedges_since_return < 136 + 4 * step) @(posedge core_clk_out);
+      rst_n = 1'b0;
+      #4.5;
+      rst_n = 1'b1;
+      restore_filters();
+      wait_core_release(releases_before);
+      core_wait(4);
+      core_disturbed = 1'b0;
+      traffic(20);
+      drain();
+    end
+
+    // all three together at their minimum lengths
+    for (int step = 0; step < 3; step++) begin
+      int resets_before;
+      int releases_before;
+      traffic(30);
+      resets_before = core_resets;
+      releases_before = core_releases;
+      core_disturbed = 1'b1;
+      offset = real'(random_below(8000)) / 1000.0;
+      #(offset);
+      fork
+        begin
+          fab_rst_n = 1'b0;
+          #(3.0 * fab_period);
+          fab_rst_n = 1'b1;
+        end
+        begin
+          rst_n = 1'b0;
+          #4.5;
+          rst_n = 1'b1;
+        end
+        begin
+          ref_rst_n = 1'b0;
+          #(3.0 * ref_period);
+          ref_rst_n = 1'b1;
+        end
+      join
+      wait_core_reset(resets_before);
+      restore_filters();
+      wait_core_release(releases_before);
+      core_wait(4);
+      core_disturbed = 1'b0;
+      traffic(30);
+      drain();
+    end
+  endtask
+
+  // DR-8: the PLL enable dropped and restored in mid-traffic
+  task automatic test_pll();
+    power_up();
+    for (int slot = 0; slot < 4; slot++) begin
+      write_region(16 * slot, 3, 203);
+      set_filter(slot, 16 * slot, 3, slot[0]);
+      push(slot);
+    end
+    offer_percent = 100;
+    ready_percent = 100;
+    wait_sent();
+    for (int round = 0; round < 3; round++) begin
+      ready_percent = (round == 1) ? 0 : 60;
+      offer_rows(100 + random_below(200));
+      core_reset_episode(CAUSE_PLL, 0.0, round != 2);
+      ready_percent = 100;
+      traffic(200);
+      drain();
+    end
+  endtask
+
+  // the shared cases, against the case files and the bench's own model
+  task automatic load_case(string path_in, string path_out);
+    int file;
+    int lines;
+    string line;
+    logic [BEAT_BITS-1:0] beat;
+    logic [3:0] digit;
+
+    file = $fopen(path_in, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path_in));
+      return;
+    end
+    lines = 0;
+    while ($fgets(line, file) > 0) begin
+      lines++;
+      while (line.len() > 0 && (line[line.len()-1] == "\n" || line[line.len()-1] == "\r")) begin
+        line = line.substr(0, line.len() - 2);
+      end
+      if (line.len() == 0 || line[0] == "#") continue;
+      if (line.len() != BEAT_BITS / 4 || $sscanf(line, "%h", beat) != 1) begin
+        fail($sformatf("%s line %0d is not a beat of 72 hex digits", path_in, lines));
+        continue;
+      end
+      send(beat);
+    end
+    $fclose(file);
+
+    file = $fopen(path_out, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path_out));
+      return;
+    end
+    lines = 0;
+    while ($fgets(line, file) > 0) begin
+      lines++;
+      while (line.len() > 0 && (line[line.len()-1] == "\n" || line[line.len()-1] == "\r")) begin
+        line = line.substr(0, line.len() - 2);
+      end
+      if (line.len() != 1 || $sscanf(line, "%h", digit) != 1 || digit > 3) begin
+        fail($sformatf("%s line %0d is not a verdict digit", path_out, lines));
+        continue;
+      end
+      case_expected.push_back(digit[1:0]);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic test_cases();
+    string directory;
+    string list;
+    string names [$];
+    int start;
+
+    if (!$value$plusargs("case_dir=%s", directory)) directory = "tests/cases";
+    if (!$value$plusargs("cases=%s", list)) begin
+      fail("no +cases list given");
+      return;
+    end
+    start = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (index > start) names.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+
+    power_up();
+    foreach (names[number]) begin
+      int resets_before;
+      int releases_before;
+      int owed;
+
+      // every case starts from a core reset
+      resets_before = core_resets;
+      releases_before = core_releases;
+      core_disturbed = 1'b1;
+      rst_n = 1'b0;
+      #(10.0 * core_period);
+      rst_n = 1'b1;
+      wait_core_reset(resets_before);
+      case_expected.delete();
+      load_case({directory, "/", names[number], ".in"}, {directory, "/", names[number], ".out"});
+      owed = case_expected.size();
+      replaying = 1'b1;
+      wait_core_release(releases_before);
+      core_wait(4);
+      core_disturbed = 1'b0;
+      offer_percent = 60 + random_below(41);
+      ready_percent = 60 + random_below(41);
+      drain();
+      if (case_expected.size() > 0) fail($sformatf("%s: %0d of %0d verdict beats never came", names[number],
+                                                   case_expected.size(), owed));
+      replaying = 1'b0;
+      $display("bench: case %s, %0d verdict beats checked", names[number], owed - case_expected.size());
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "mixed": test_mixed();
+      "all_pass": test_all_pass();
+      "config": test_config();
+      "backpressure": test_backpressure();
+      "window": test_window();
+      "resets_alone": test_resets_alone();
+      "resets": test_resets();
+      "pll": test_pll();
+      "cases": test_cases();
+      default: fail({"unknown test ", test_name});
+    endcase
+  endtask
