@@ -1,4 +1,4 @@
-// Ditchling-BFP top: spine logic, the four probe lanes and the PLL
+// Ditchling-BFP top with the spine logic, the four probe lanes and the PLL
 module bfp_top
   import bfp_pkg::*;
 (
@@ -41,6 +41,7 @@ module bfp_top
 
   localparam int BEAT_USED_BITS = BEAT_OPCODE_LSB + OPCODE_BITS;
   localparam int SAMPLE_INDEX_BITS = $clog2(ROB_ENTRIES / SAMPLE_INTERVAL);
+  // Both west queues cover a three-cycle credit loop at full rate, with one entry to spare.
   localparam int BEAT_QUEUE_DEPTH = 4;
   localparam int VERDICT_DEPTH = 4;
   localparam int LANE_CHAINS = LANES * LANE_SCAN_CHAINS;
