@@ -2,7 +2,7 @@
 package bfp_pkg;
 
   // sizing parameter, fixed after the first synthesis
-  localparam int FILTER_SLOTS = 8;
+  localparam int FILTER_SLOTS = 7;
 
   // lanes and banks
   localparam int LANES = 4;
