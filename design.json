@@ -42,7 +42,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -86,6 +86,7 @@
       "+test=resets_alone",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=pll",
+      "+test=order",
       "+test=cases +cases=basic,windows,restart,config_mid,edges"
     ]
   },

@@ -61,6 +61,7 @@
       "+test=resets_alone",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=pll",
+      "+test=order",
       "+test=cases +cases=basic,windows,restart,config_mid,edges"
     ]
   },

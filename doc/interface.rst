@@ -413,7 +413,7 @@ The decoders and the writer run on ``core_clk_out``, and must drop their batch w
 PLL control
 -----------
 
-The ``pll_*`` inputs are captured on the rising edge of ``ref_clk`` and drive the PLL's pins from flip-flops on the falling edge, so each change reaches the PLL half a reference period after the capturing edge. The PLL's lock is synchronized into the reference domain for ``pll_locked`` and into the core domain for the reset. The PLL model starts its clock two reference edges after its enable pin rises, raises lock on the 16th rising reference edge after that, and drops lock and stops its clock at once when its enable falls. ``pll_locked`` follows the PLL's lock within three reference cycles. ``scan_mode``, and with it the PLL's ``bypass`` pin, may change only while the core domain is in reset.
+The ``pll_*`` inputs are captured on the rising edge of ``ref_clk`` and drive the PLL's pins from flip-flops on the falling edge, so each change reaches the PLL half a reference period after the capturing edge. The PLL's lock is synchronized into the reference domain for ``pll_locked`` and into the core domain for the reset. The PLL model starts its clock two reference edges after its enable pin rises, raises lock on the 16th rising reference edge after that, and drops lock and stops its clock at once when its enable falls. ``pll_locked`` follows the PLL's lock within three reference cycles. ``scan_mode``, and with it the PLL's ``bypass`` pin, may change only while the core domain is in reset and the PLL is disabled, because a switch between running clocks can leave a short pulse on the core clock.
 
 The PLL macro ``bfp_pll`` (instance ``u_pll``) has these pins, all on its north side:
 

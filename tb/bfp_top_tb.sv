@@ -72,11 +72,12 @@ module bfp_top_tb;
   real core_period = 8.0 / 9.0;
   int errors = 0;
 
-  // random streams: test content, core handshakes, bus traffic
+  // random streams: test content, core handshakes, bus traffic, PLL settings
   localparam int STREAM_TEST = 0;
   localparam int STREAM_DRIVE = 1;
   localparam int STREAM_BUS = 2;
-  longint unsigned random_state [3] = '{0, 0, 0};
+  localparam int STREAM_PLL = 3;
+  longint unsigned random_state [4] = '{0, 0, 0, 0};
 
   function automatic logic [63:0] next_random(int stream = STREAM_TEST);
     logic [63:0] value;
@@ -405,23 +406,57 @@ module bfp_top_tb;
     bus_beats_driven++;
   end
 
-  // reference side: lock and the PLL reset
+  // reference side: lock, the PLL reset and the PLL control pins
   int ref_edges_since_reset = 0;
+  int ref_edges_since_release = 0;
   int ref_edges_since_disable = 0;
   bit ref_armed = 1'b0;
+  logic [6:0] pll_captured [2] = '{7'd0, 7'd0};
+  realtime last_ref_posedge = 0.0;
+  realtime control_checked = 0.0;
+  longint control_checks = 0;
 
   always @(posedge ref_clk) begin
     ref_edges_since_reset = ref_rst_n ? 0 : ref_edges_since_reset + 1;
+    ref_edges_since_release = ref_rst_n ? ref_edges_since_release + 1 : 0;
     ref_edges_since_disable = pll_enable ? 0 : ref_edges_since_disable + 1;
+    pll_captured[1] = pll_captured[0];
+    pll_captured[0] = {pll_enable, pll_bandwidth, pll_trim};
+    last_ref_posedge = $realtime;
   end
 
-  always @(negedge ref_clk) begin
+  always @(negedge ref_clk) begin : reference_side
+    logic [6:0] pins;
+
     if (ref_edges_since_reset >= 3) ref_armed = 1'b1;
     if (ref_armed) begin
       if ($isunknown(pll_locked)) fail("X on pll_locked");
       if (pll_locked && ref_edges_since_reset >= 8) fail("pll_locked is 1 eight reference cycles into ref_rst_n");
       if (pll_locked && ref_edges_since_disable >= 8) fail("pll_locked is 1 eight reference cycles after pll_enable fell");
     end
+
+    // The PLL model keeps the pins it saw at the last rising edge, which must hold
+    // the inputs captured one reference cycle before that edge.
+    pins = {bfp_pll_pins::seen_enable, bfp_pll_pins::seen_bandwidth, bfp_pll_pins::seen_trim};
+    if (ref_edges_since_release >= 5) begin
+      control_checks++;
+      if (pins !== pll_captured[1]) begin
+        fail($sformatf("PLL pins enable, bandwidth, trim are %b, the inputs captured a cycle earlier were %b",
+                       pins, pll_captured[1]));
+      end
+    end else if (ref_edges_since_reset >= 4 && pins !== 7'd0) begin
+      fail($sformatf("PLL pins enable, bandwidth, trim are %b during ref_rst_n", pins));
+    end
+    if (bfp_pll_pins::control_changed > control_checked
+        && bfp_pll_pins::control_changed - last_ref_posedge < 0.15
+        && last_ref_posedge - bfp_pll_pins::control_changed < 0.15) begin
+      fail("a PLL control pin changed within 150 ps of a rising reference edge");
+    end
+    control_checked = $realtime;
+
+    // bandwidth and trim are free in every run
+    if (chance(50, STREAM_PLL)) pll_bandwidth = 2'(random_below(4, STREAM_PLL));
+    if (chance(50, STREAM_PLL)) pll_trim = 4'(random_below(16, STREAM_PLL));
   end
 
   `include "bfp_top_tests.svh"
@@ -431,12 +466,16 @@ module bfp_top_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", ref_period)) ref_period = 8.0;
+
+    // The lane's own sign-off passes its clock, which is the core clock, so the reference is nine times slower.
+    if (ref_period < 2.0) ref_period = 9.0 * ref_period;
     if (!$value$plusargs("fab_period_ns=%f", fab_period)) fab_period = 1.0;
     core_period = ref_period / 9.0;
     foreach (test_name[index]) seed = seed * 131 + longint'(test_name[index]);
     random_state[STREAM_TEST] = seed;
     random_state[STREAM_DRIVE] = seed ^ 64'h5555_0000_aaaa_0001;
     random_state[STREAM_BUS] = seed ^ 64'h0123_4567_89ab_cdef;
+    random_state[STREAM_PLL] = seed ^ 64'h0f1e_2d3c_4b5a_6978;
 
     fork
       begin

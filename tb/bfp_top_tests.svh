@@ -20,8 +20,9 @@
     if (model.unwritten_probes > 0) begin
       fail($sformatf("%0d probes read filter words that the bench never wrote", model.unwritten_probes));
     end
-    $display("bench: %0d core cycles, %0d beats and %0d rows in, %0d verdict beats out, %0d bus beats checked",
-             core_cycles, beats_accepted, rows_accepted, verdicts_taken, bus_beats_checked);
+    if (control_checks == 0) fail("the PLL control pins were never checked");
+    $display("bench: %0d core cycles, %0d beats and %0d rows in, %0d verdict beats out, %0d bus beats checked, %0d PLL pin checks",
+             core_cycles, beats_accepted, rows_accepted, verdicts_taken, bus_beats_checked, control_checks);
     if (first_accesses > 0) begin
       $display("bench: %0d core resets, %0d beats taken in the first cycle of row_ready, at most %0d core cycles after core_rst_n_out rose",
                core_resets, first_accesses, first_ready_latest);
@@ -268,6 +269,7 @@
     end
     rate = real'(rows_accepted - rows_start) / real'(core_cycles - cycles_start);
     $display("FIGURE rows_per_cycle %0.4f", rate);
+    if (rate < 2.0) fail($sformatf("sustained rate %0.4f rows a core cycle is below 2.0", rate));
     $display("bench: %0d rows over %0d core cycles, keep rate %0.4f, %0d windows closed",
              rows_accepted - rows_start, core_cycles - cycles_start,
              real'(keeps_seen) / real'(rows_accepted), model.windows_closed);
@@ -298,13 +300,30 @@
     drain();
   endtask
 
+  // keys drawn until the planner's filters give the wanted results for the slots in mask
+  function automatic logic [127:0] key_pair(logic [SLOTS-1:0] mask, logic [SLOTS-1:0] want);
+    logic [63:0] key0;
+    logic [63:0] key1;
+    logic [SLOTS-1:0] got;
+    for (int attempt = 0; attempt < 10000; attempt++) begin
+      key0 = next_random();
+      key1 = next_random();
+      for (int slot = 0; slot < SLOTS; slot++) got[slot] = mask[slot] && planner.probe(slot, key0, key1, 1'b0);
+      if (got == (want & mask)) return {key1, key0};
+    end
+    fail($sformatf("no key found for filter results %b under mask %b", want, mask));
+    return {key1, key0};
+  endfunction
+
   // DR-2: keys that pass every filter, at full rate
+  // The words are dense but not full, so a probe of the wrong bank or word would fail some rows.
   task automatic test_all_pass();
     longint rows_start;
     longint cycles_start;
+    logic [BEAT_BITS-1:0] beat;
 
     power_up();
-    write_region(0, 2, 256);
+    write_region(0, 2, 240);
     for (int slot = 0; slot < SLOTS; slot++) begin
       set_filter(slot, 0, 2, slot[0]);
       push(slot);
@@ -314,9 +333,17 @@
     wait_sent();
     rows_start = rows_accepted;
     cycles_start = core_cycles;
-    for (int beat = 0; beat < 1600; beat++) begin
-      if (beat == 1200) ready_percent = 50;
-      send_limited(row_beat(2));
+    for (int number = 0; number < 1600; number++) begin
+
+      // every slot takes its other key column for the second half
+      if (number == 800) begin
+        for (int slot = 0; slot < SLOTS; slot++) set_filter(slot, 0, 2, !slot[0]);
+      end
+      if (number == 1200) ready_percent = 50;
+      beat = row_beat(2);
+      beat[127:0] = key_pair('1, '1);
+      beat[255:128] = key_pair('1, '1);
+      send_limited(beat);
     end
     drain();
     $display("bench: all-pass rows at %0.3f a core cycle with %0d filters",
@@ -666,6 +693,69 @@
     end
   endtask
 
+  // scan_mode raised during a core reset: the core clock follows scan_clk, then the PLL again
+  // The PLL is stopped around both switches of the bypass, so that neither cuts a short pulse
+  // into the core clock.
+  task automatic scan_bypass_episode();
+    int resets_before;
+    int releases_before;
+    longint posedges_before;
+    longint scan_posedges;
+    int mismatches;
+    realtime start;
+    real measured;
+
+    resets_before = core_resets;
+    releases_before = core_releases;
+    core_disturbed = 1'b1;
+    rst_n = 1'b0;
+    wait_core_reset(resets_before);
+    @(negedge ref_clk);
+    pll_enable = 1'b0;
+    ref_wait(3);
+    scan_mode = 1'b1;
+    #1.0;
+
+    // scan_clk at 10 ns, compared a nanosecond before each of its edges
+    posedges_before = core_posedges;
+    mismatches = 0;
+    repeat (24) begin
+      #4.0;
+      if (core_clk_out !== scan_clk) mismatches++;
+      #1.0 scan_clk = 1'b1;
+      #4.0;
+      if (core_clk_out !== scan_clk) mismatches++;
+      #1.0 scan_clk = 1'b0;
+    end
+    scan_posedges = core_posedges - posedges_before;
+    if (mismatches > 0 || scan_posedges != 24) begin
+      fail($sformatf("with scan_mode at 1, core_clk_out differed from scan_clk at %0d of 48 samples and rose %0d times in 24 scan cycles",
+                     mismatches, scan_posedges));
+    end
+
+    // back on the PLL clock before the reset ends
+    scan_mode = 1'b0;
+    @(negedge ref_clk);
+    pll_enable = 1'b1;
+    wait_locked();
+    @(posedge core_clk_out);
+    start = $realtime;
+    repeat (18) @(posedge core_clk_out);
+    measured = ($realtime - start) / 18.0;
+    if (measured < 0.98 * core_period || measured > 1.02 * core_period) begin
+      fail($sformatf("after scan_mode fell, the core clock period is %0.4f ns", measured));
+    end
+    $display("bench: scan bypass, %0d core clock edges in 24 scan cycles, then a %0.4f ns period",
+             scan_posedges, measured);
+    rst_n = 1'b1;
+    restore_filters();
+    send(row_beat(2));
+    wait_core_release(releases_before);
+    core_wait(4);
+    core_disturbed = 1'b0;
+    wait_sent();
+  endtask
+
   // DR-8: the PLL enable dropped and restored in mid-traffic
   task automatic test_pll();
     power_up();
@@ -685,6 +775,75 @@
       traffic(200);
       drain();
     end
+    ready_percent = 60;
+    offer_rows(150);
+    scan_bypass_episode();
+    ready_percent = 100;
+    traffic(200);
+    drain();
+  endtask
+
+  // the learned order decides throughput
+  // Filters 4 and up read zero words and never pass. Ordinary rows pass filters 0 to 3, so
+  // they need five probes in slot order and one under the learned order. Sampled rows give
+  // filters 2 and 3 a count of 16 in a window of 20, with filter 0 at 10 between them and
+  // the zero counts, so a compare that lost count bit 4 of either would break the order.
+  function automatic logic [BEAT_BITS-1:0] order_beat();
+    logic [BEAT_BITS-1:0] beat;
+    longint number;
+    longint index;
+    logic [SLOTS-1:0] want;
+    beat = row_beat(2);
+    for (int row = 0; row < 2; row++) begin
+      number = planner.row_number + row;
+      want = '1;
+      if (number % SAMPLE_INTERVAL == 0) begin
+        index = planner.sample_number % 20;
+        want[0] = (index % 2 == 0);
+        want[2] = (index % 5 != 4);
+        want[3] = (index % 5 != 0);
+      end
+      beat[128*row +: 128] = key_pair(SLOTS'(15), want);
+    end
+    return beat;
+  endfunction
+
+  task automatic test_order();
+    longint rows_start;
+    longint cycles_start;
+    real slot_rate;
+    real learned_rate;
+
+    power_up();
+    write_region(0, 3, 203);
+    write_region(8, 0, 0);
+    for (int slot = 0; slot < SLOTS; slot++) set_filter(slot, (slot < 4) ? 0 : 8, (slot < 4) ? 3 : 0, slot >= 4);
+    set_window(20);
+    for (int slot = 0; slot < SLOTS; slot++) push(slot);
+    offer_percent = 100;
+    ready_percent = 100;
+    wait_sent();
+
+    // slot order until the first window closes
+    rows_start = rows_accepted;
+    cycles_start = core_cycles;
+    while (planner.windows_closed == 0) send_limited(order_beat(), 8);
+    wait_sent();
+    slot_rate = real'(rows_accepted - rows_start) / real'(core_cycles - cycles_start);
+    repeat (300) send_limited(order_beat(), 8);
+
+    // learned order
+    rows_start = rows_accepted;
+    cycles_start = core_cycles;
+    for (int cycle = 0; cycle < 1500; cycle++) begin
+      while (beat_queue.size() < 8) send(order_beat());
+      @(negedge core_clk_out);
+    end
+    learned_rate = real'(rows_accepted - rows_start) / real'(core_cycles - cycles_start);
+    $display("bench: %0.4f rows a core cycle in slot order, %0.4f under the learned order, %0d windows closed",
+             slot_rate, learned_rate, planner.windows_closed);
+    if (learned_rate < 2.0) fail($sformatf("%0.4f rows a core cycle under the learned order, below 2.0", learned_rate));
+    drain();
   endtask
 
   // the shared cases, against the case files and the bench's own model
@@ -796,6 +955,7 @@
       "resets_alone": test_resets_alone();
       "resets": test_resets();
       "pll": test_pll();
+      "order": test_order();
       "cases": test_cases();
       default: fail({"unknown test ", test_name});
     endcase

@@ -1,6 +1,14 @@
 // Behavioral PLL for simulation
 `timescale 1ns/1ps
 
+// Control pins as the PLL last sampled them, read by the testbench
+package bfp_pll_pins;
+  logic       seen_enable = 1'b0;
+  logic [1:0] seen_bandwidth = 2'b00;
+  logic [3:0] seen_trim = 4'b0000;
+  realtime    control_changed = 0.0;
+endpackage
+
 module bfp_pll (
   input  logic       ref_clk,
   input  logic       byp_clk,
@@ -11,6 +19,8 @@ module bfp_pll (
   output logic       clk_out,
   output logic       lock
 );
+
+  import bfp_pll_pins::*;
 
   localparam int MULTIPLY = 9;
   localparam int LOCK_CYCLES = 16;
@@ -55,6 +65,17 @@ module bfp_pll (
       oscillator = 1'b0;
       wait (enable && ref_period > 0.0);
     end
+  end
+
+  // control pins for the testbench
+  always @(posedge ref_clk) begin
+    seen_enable = enable;
+    seen_bandwidth = bandwidth;
+    seen_trim = trim;
+  end
+
+  always @(enable or bandwidth or trim) begin
+    control_changed = $realtime;
   end
 
   // output select, forced low at once when the enable falls
