@@ -22,3 +22,6 @@ source constraints/bfp_common.tcl
 
 # every functional port and the chains, half the period each way
 bfp_port_budget core_clk 444.4 [get_ports {rst_n row_* result_* cfg_* order_* scan_in* scan_out*}]
+
+# test controls, so the flow times scan_en into the scan flops and clock gates
+bfp_port_budget core_clk 444.4 [get_ports {scan_en scan_mode}]

@@ -48,4 +48,7 @@ To find the cost of a slot, we synthesized both levels again at 10 slots with a 
    
 The top at 10 slots was read from the flat total of 114,264 cells less four lanes. Scaled to the flow's counts, the totals are about 108,400 at 8 slots, 103,000 at 7 and 97,700 at 6. Seven slots come nearest the planned size, so ``FILTER_SLOTS`` is set to 7 in ``bfp_pkg``. Throughput does not depend on it.
 
-Before the change, the testbench was run at 7 slots in a scratch copy of the repository (``signoff run --only design,bench``): bench PASS, 15 of 15 items, ``bench_rows_per_cycle`` = 2. The shared cases were regenerated at 7 slots. The counts at 7 slots are recorded in ``runs/runs.csv`` once the flow has run again.
+Before the change, the testbench was run at 7 slots in a scratch copy of the repository (``signoff run --only design,bench``): bench PASS, 15 of 15 items, ``bench_rows_per_cycle`` = 2. The shared cases were regenerated at 7 slots.
+
+The flow's synthesis at 7 slots then gave 20,825 logic cells a lane (22,474 with buffers and ties, 4,529 flops, 69 clock gates) and 18,629 at the top (20,235, 4,884 flops, 13 clock gates), from the same ``1_cell_counts.log`` files. That is 101,929 logic cells in all, 2.0% under the planned 104,000, against 4.3% over at 8 slots. With buffers and ties the total is 110,131.
+

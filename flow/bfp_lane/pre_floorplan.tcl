@@ -1,0 +1,2 @@
+# Outline from the lane plan
+source $::env(LANE_PLAN_DIR)/floorplan.tcl

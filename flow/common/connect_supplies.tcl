@@ -1,0 +1,2 @@
+# Supply pins of cells added since the power grid
+global_connect
