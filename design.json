@@ -87,6 +87,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=pll",
       "+test=order",
+      "+test=slots",
       "+test=cases +cases=basic,windows,restart,config_mid,edges"
     ]
   },

@@ -944,6 +944,189 @@
     end
   endtask
 
+  // keys steered filter by filter, on the planner's configuration
+  // H3 is linear, so a key's hash is the XOR of one table entry for each of its eight bytes.
+  logic [31:0] h3_bytes [8][256];
+  bit h3_bytes_ready = 1'b0;
+
+  function automatic logic [31:0] fast_h3(logic [63:0] key);
+    logic [31:0] result;
+    if (!h3_bytes_ready) begin
+      for (int position = 0; position < 8; position++) begin
+        for (int value = 0; value < 256; value++) begin
+          h3_bytes[position][value] = bfp_ref_model::h3(64'(value) << (8 * position));
+        end
+      end
+      h3_bytes_ready = 1'b1;
+    end
+    result = '0;
+    for (int position = 0; position < 8; position++) result ^= h3_bytes[position][key[8*position +: 8]];
+    return result;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] filter_results(logic [63:0] key0, logic [63:0] key1);
+    logic [31:0] column_hash [2];
+    logic [31:0] hash;
+    logic [7:0] mask;
+    logic [63:0] word;
+    logic [SLOTS-1:0] results;
+    column_hash[0] = fast_h3(key0);
+    column_hash[1] = fast_h3(key1);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      hash = column_hash[planner.column[slot]] ^ planner.seed_hash[slot];
+      mask = (planner.size_code[slot] >= 8) ? 8'hff : 8'((9'd1 << planner.size_code[slot]) - 9'd1);
+      word = planner.words[hash[2:0]][8'(planner.base[slot] + (hash[10:3] & mask))];
+      results[slot] = word[hash[16:11]] & word[hash[22:17]] & word[hash[28:23]];
+    end
+    return results;
+  endfunction
+
+  function automatic logic [127:0] steered_keys(logic [SLOTS-1:0] want);
+    logic [63:0] key0;
+    logic [63:0] key1;
+    for (int attempt = 0; attempt < 200000; attempt++) begin
+      key0 = next_random();
+      key1 = next_random();
+      if (filter_results(key0, key1) == want) return {key1, key0};
+    end
+    fail($sformatf("no key found for filter results %b", want));
+    return {key1, key0};
+  endfunction
+
+  // every slot pushed and sized apart, window counts at the threshold, then banks crowded
+  // Each window gives every filter a count of exactly T or T + 1, so one wrong per-filter result
+  // of a sampled row flips that filter's enable. Half the ordinary rows fail exactly one filter,
+  // so the flip shows in their verdicts.
+  int slot_sizes [7] = '{3, 12, 0, 7, 1, 6, 5};
+  logic [SLOTS-1:0] window_plan [8];
+
+  task automatic plan_window(longint window_number);
+    for (int sample = 0; sample < 8; sample++) window_plan[sample] = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int passes;
+      int order [8];
+      passes = ((slot + window_number) % 2 == 0) ? 4 : 5;
+      foreach (order[index]) order[index] = index;
+      for (int index = 7; index > 0; index--) begin
+        int other;
+        int held;
+        other = random_below(index + 1);
+        held = order[index];
+        order[index] = order[other];
+        order[other] = held;
+      end
+      for (int index = 0; index < passes; index++) window_plan[order[index]][slot] = 1'b1;
+    end
+  endtask
+
+  function automatic logic [BEAT_BITS-1:0] threshold_beat();
+    logic [BEAT_BITS-1:0] beat;
+    longint number;
+    logic [SLOTS-1:0] want;
+    beat = row_beat(2);
+    for (int row = 0; row < 2; row++) begin
+      number = planner.row_number + row;
+      want = '1;
+      if (number % SAMPLE_INTERVAL == 0) begin
+        want = window_plan[planner.sample_number % 8];
+      end else if (chance(50)) begin
+        want[random_below(SLOTS)] = 1'b0;
+      end
+      beat[128*row +: 128] = steered_keys(want);
+    end
+    return beat;
+  endfunction
+
+  task automatic set_banked_filter(int slot);
+    logic [63:0] seed;
+    logic [31:0] hash;
+    do begin
+      seed = next_random();
+      hash = fast_h3(seed);
+    end while (hash[2:0] != 3'd0);
+    filter_seed[slot] = seed;
+    filter_base[slot] = 8'd0;
+    filter_size[slot] = 4'd0;
+    filter_column[slot] = 1'b0;
+    send(config_beat(OP_SET_SEED, 4'(slot), 3'd0, 8'd0, seed));
+    send(config_beat(OP_SET_FILTER, 4'(slot)));
+  endtask
+
+  function automatic logic [63:0] key_in_bank(int bank);
+    logic [63:0] key;
+    logic [31:0] hash;
+    do begin
+      key = next_random();
+      hash = fast_h3(key);
+    end while (hash[2:0] != 3'(bank));
+    return key;
+  endfunction
+
+  task automatic test_slots();
+    longint rows_start;
+    longint cycles_start;
+    longint window_number;
+    real rate;
+    real port_limit;
+    logic [BEAT_BITS-1:0] beat;
+
+    power_up();
+    write_region(0, 8, 230);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      set_filter(slot, random_below(256), slot_sizes[slot % 7], chance(50));
+    end
+    set_window(8);
+    set_threshold(4);
+    for (int slot = SLOTS - 1; slot >= 0; slot--) push(slot);
+    offer_percent = 100;
+    ready_percent = 100;
+
+    // counts on the threshold for 32 windows
+    window_number = -1;
+    while (planner.windows_closed < 32) begin
+      if (planner.sample_number / 8 != window_number) begin
+        window_number = planner.sample_number / 8;
+        plan_window(window_number);
+      end
+      send_limited(threshold_beat(), 8);
+    end
+    traffic(300);
+    wait_sent();
+    $display("bench: %0d windows closed on the threshold, %0d enable vectors changed",
+             planner.windows_closed, planner.enable_changes);
+
+    // Every filter reads word 0 on column 0 with a seed hash that keeps the key's bank, so each
+    // row probes one bank seven times. Rows go to banks 5, 6 and 7 alike, so two of the three
+    // nearly always have a probe waiting and both ports of a lane should be busy. A grant that
+    // keeps favouring fixed banks leaves ports idle and falls below the bar.
+    for (int bank = 0; bank < BANKS; bank++) send(config_beat(OP_WRITE_WORD, 4'd0, 3'(bank), 8'd0, '1));
+    for (int slot = 0; slot < SLOTS; slot++) set_banked_filter(slot);
+    set_threshold(16'hffff);
+    push(0);
+    wait_sent();
+    for (int cycle = 0; cycle < 3300; cycle++) begin
+      while (beat_queue.size() < 8) begin
+        beat = row_beat(2);
+        beat[63:0] = key_in_bank(5 + random_below(3));
+        beat[191:128] = key_in_bank(5 + random_below(3));
+        send(beat);
+      end
+      if (cycle == 300) begin
+        rows_start = rows_accepted;
+        cycles_start = core_cycles;
+      end
+      @(negedge core_clk_out);
+    end
+    rate = real'(rows_accepted - rows_start) / real'(core_cycles - cycles_start);
+    port_limit = real'(2 * LANES) / real'(SLOTS);
+    $display("bench: %0.4f rows a core cycle with three banks busy, %0.1f%% of the port limit of %0.4f",
+             rate, 100.0 * rate / port_limit, port_limit);
+    if (rate < 0.95 * port_limit) begin
+      fail($sformatf("%0.4f rows a core cycle with three banks busy, below 95%% of the port limit", rate));
+    end
+    drain();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -957,6 +1140,7 @@
       "pll": test_pll();
       "order": test_order();
       "cases": test_cases();
+      "slots": test_slots();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
