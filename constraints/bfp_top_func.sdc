@@ -51,6 +51,16 @@ bfp_port_budget fab_clk 300 [bfp_bits scan_out 20 20]
 bfp_port_budget ref_clk 2400 [bfp_bits scan_in 21 21]
 bfp_port_budget ref_clk 2400 [bfp_bits scan_out 21 21]
 
+# test controls
+bfp_port_budget core_clk 266.7 [get_ports scan_mode]
+
+# In the flow scan_en stays free and reaches flops of all three clocks, so we bound it by the
+# core period instead of a port budget on one clock, which would time it against the others.
+if {!([info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE])} {
+    set_max_delay -ignore_clock_latency 888.8 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
+
 # asynchronous inputs
 set core_clock core_clk
 source constraints/bfp_top_async.tcl

@@ -5,7 +5,7 @@ The plan was reviewed before design work, by reading and arithmetic against the 
 
 The first review also recomputed lane area and utilization, die size and aspect, pin counts, channel and PLL-side tracks, SRAM and port timing, the PLL control window, the IR split, scan chain lengths and sorting depths, and found them closing. It could not check two long single-cycle wires, which stay open (rows LW-1 and LW-2) until the first placement shows them.
 
-Status is "planned" until the covering test or run has been run and passed. Nothing has been run yet.
+The status gives the outcome of the covering test or run. Bench results are from ``signoff run --only lock,design,bench,mutants`` at commit e8e8c99 (``build/verif2/mutants_top``), the loop figures from ``tests/loop/run_loop.sh`` at the same commit, and the long-wire slacks from the top placement recorded in ``runs/bfp_top_place_1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -22,88 +22,88 @@ Status is "planned" until the covering test or run has been run and passed. Noth
      - A one-row beat followed by two-row beats. The reorder buffer paired rows across beat boundaries, so every later verdict beat carried keep bits of two different row beats.
      - The distributor stores an end-of-beat bit with each entry, and the reorder buffer sends one verdict beat for each row beat.
      - random beats run, each verdict beat checked against its row beat
-     - planned
+     - passed: mixed run
    * - DR-2
      - high
      - All-pass keys at full rate need two probes a cycle in every lane. The queues fill, and with a registered ready on both sides of the lane boundary two more rows arrive at a full queue and are lost. The reorder buffer head never completes and the stream hangs.
      - Rows and configuration entries cross into a lane on credits (``row_credit``, ``cfg_credit``), with queues deeper than the credit round trip.
      - all-pass run, and the lane assertion that nothing arrives at a full queue
-     - planned
+     - passed: all_pass run, assertion silent
    * - DR-3
      - high
      - The loop budget ended at the lane's order register and left out the result queue. With the queue full the window's last sampled result waited about eight cycles, and the loop reached 18 to 19 cycles.
      - Sampled results overtake the result queue, and the loop is counted until the first probe under the new order is sent to its bank (11 to 12 cycles).
      - selectivity loop simulation, result queue full, at 8 slots and at the chosen count
-     - planned
+     - failed at 7 slots: 16 cycles in one scenario (runs/selectivity_loop.rst)
    * - DR-4
      - high
      - A core reset while ``verdict_ready`` is low. The reorder buffer's gated valid bits were not clocked during the synchronous reset, kept their values, and sent old verdicts for new rows.
      - ``bfp_clock_gate`` ORs its domain's reset into its enable.
      - resets run (each reset alone in mid-traffic with ``verdict_ready`` low, then traffic), and the four-state reset simulation
-     - planned
+     - passed: resets_alone and resets runs; four-state simulation not run
    * - DR-5
      - high
      - With every lane port registered, ``scan_en`` reached the lane through two scan flops that themselves shifted, so lane flops mixed shift and capture and every lane chain failed.
      - Clock and test ports are not registered. ``scan_en`` and ``scan_mode`` are buffered nets, timed in mode ``scan``.
      - scan shift simulation through every chain at both levels
-     - planned
+     - not run: no scan shift simulation yet
    * - DR-6
      - high
      - A clear and new pushes within 512 rows of a window close. The scheduled enable vector turned empty slots back on at its due row, and rows that passed every pushed filter were rejected.
      - A push or clear cancels the scheduled vector and the distributor's wait for it, and every applied vector is ANDed with the pushed mask.
      - clear and push before the due row run, checked against the model
-     - planned
+     - passed: window run and restart case
    * - DR-7
      - medium
      - With W below 8 several enable vectors fell due at once, and out-of-order samples mixed two windows in one counter, so verdicts depended on lane timing.
      - W is at least 8, and a smaller write is ignored. Each filter has two pass counters, chosen by window parity.
      - backpressure W = 8 run, exact against the untimed model with lane timing varied by verdict backpressure, and a write of W below 8 that must be ignored
-     - planned
+     - passed: backpressure run
    * - DR-8
      - medium
      - A PLL lock loss reset the core domain while the decoders and the writer on ``core_clk_out`` saw only a pause. Accepted rows lost their verdicts and later keep bits were misaligned.
      - ``core_rst_n_out`` carries the core reset out on the west edge, and the PLL integration note says the decoders and the writer drop their batch when it falls.
      - PLL drop run, checking ``core_rst_n_out`` and every verdict after relock
-     - planned
+     - passed: pll run
    * - R2-1
      - high
      - A run of equal keys that pass both active filters, whose seeds put the key in one bank. All 16 row contexts want that bank, about five probes are in flight and eleven requests wait. Under rotating priority the first request under a new order is the most recently granted, waits behind about ten old requests, and the loop takes about 21 cycles.
      - The first request chosen under a new order wins the next grant for its bank in each lane (*Ditchling-BFP interface*, "Ordering where requests meet").
      - selectivity loop simulation with every row context waiting on one bank
-     - planned
+     - failed at 7 slots: 16 cycles (runs/selectivity_loop.rst)
    * - R2-2
      - high
      - A write of T lands while a sort is running, so whether the old or the new T disables a filter depends on timing, and verdicts no longer follow from the input stream.
      - ``SET_WINDOW`` and ``SET_THRESHOLD`` restart the window and cancel the scheduled vector, and leave the enable vector and order in force (*Ditchling-BFP interface*, "Statistics, sort and enable vectors").
      - the restart case in tests/cases (case replay run), and the configuration mid-stream run, which writes T and W mid-window
-     - planned
+     - passed: window run and restart case
    * - R2-3
      - medium
      - ``core_clk_out`` had no defined phase against the row and verdict port registers, so the 0 ps and 355 ps port budgets could not be met or checked by the decoders and the writer.
      - The arrival of ``core_clk_out`` is constrained against the mean arrival at the west port registers at each corner, with the external insertion delay range for which both budgets hold (the constraints document).
      - sign-off timing at every corner, and flat timing across both levels
-     - planned
+     - constrained; not checked until a routed sign-off run
    * - R2-4
      - high
      - Dealing resumed as soon as the configuration beat was sent, so a row could reach a lane before the lane had applied the write and be probed under the old configuration.
      - A lane returns a configuration credit only once the write has taken effect, and dealing resumes only when all four lanes have returned every credit (*Ditchling-BFP interface*, "Ordering where requests meet").
      - configuration mid-stream run
-     - planned
+     - passed: config run
    * - R2-5
      - medium
      - The top IR run had no stated load for the four lanes. The SRAMs alone draw 4 x 8 x 2.5 = 80 mW, so a top run with unloaded lanes would show far too little drop and pass.
      - In the top IR run each ``bfp_lane`` carries its measured total power, including its 20 mW of SRAMs, at its M6 supply pins, and the run fails if any lane has no load (*Ditchling-BFP plan*, "Power grid and IR drop").
      - top IR run
-     - planned
+     - not run: no top IR run yet
    * - LW-1
      - open
      - Station 1 to station 2 is a single-cycle wire of about 320 um at 1 GHz, which the plan's arithmetic cannot close by itself.
      - Repeaters on M5 or M7 along the spine, and a full fabric cycle for the wire.
      - timing of the first placement
-     - planned
+     - placed: about 330 um, +513 ps slack at SS
    * - LW-2
      - open
      - The statistics block to the southern lanes' order pins is a single-cycle wire of about 190 um at 1.125 GHz, inside the selectivity loop.
      - Repeaters along the spine. A retimed stage would cost one loop cycle, which the 14-cycle budget can take.
      - timing of the first placement
-     - planned
+     - placed: worst +129.7 ps at SS

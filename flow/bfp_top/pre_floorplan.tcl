@@ -1,0 +1,2 @@
+# Outline from the top plan
+source $::env(TOP_PLAN_DIR)/floorplan.tcl
