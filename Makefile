@@ -12,3 +12,8 @@ include flow/bfp_lane/lane.mk
 -include flow/bfp_top/top.mk
 
 include mk/ci.mk
+
+# both levels to placement in one command; the top's lane views come from the placed lane
+.PHONY: place
+top-lane-views: lane-place
+place: lane-place top-place

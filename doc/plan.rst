@@ -5,7 +5,7 @@ Ditchling-BFP is the Bloom filter prober of the scan offload chip. It sits betwe
 
 The block is taken to sign-off in ASAP7 with OpenROAD-flow-scripts, at about 104,000 cells and 32 SRAMs. What is seen at the ports and in the configuration registers is given in *Ditchling-BFP interface*, and is not repeated here.
 
-The areas, track counts and timing figures below are worked out from the requirements and the kit's LEF and Liberty files. No run has made any of them yet. Each figure marked "planned" will be replaced by the first synthesis or placement figure, with the run that made it named in the Source column.
+The areas, track counts and timing figures below are worked out from the requirements and the kit's LEF and Liberty files. Figures marked "planned" are the arithmetic made before any run. Where a run has since measured a figure, the text under the table gives it and names the run.
 
 Levels and names
 ----------------
@@ -176,6 +176,8 @@ We take a mean cell area of 0.14 um² for the planned netlist. That is about one
 
 The height is set by the SRAM columns, so a larger netlist widens the lane. Every 1,000 cells more add about 1.5 um of width.
 
+The first synthesis at 7 slots gave 22,474 cells (20,825 without buffers and ties), and the floorplan script made the core 100.386 x 168.210 um inside a die of 100.386 x 169.290 um, at a measured starting utilization of 51.9%. The height is four SRAMs with no gap, and the bank channel came out at 16.2 um, because rows narrower than 14 um get no taps (runs ``bfp_lane_place_2`` and ``bfp_lane_place_3``).
+
 Die outline
 ~~~~~~~~~~~
 
@@ -210,6 +212,8 @@ Die outline
      - 16,000 x 0.14 um² over 76 x 364 um
      - 2,240 um², about 8%
      - planned
+
+The first placement of the top came out at 290.898 x 378.810 um (aspect 1.302) with a spine of 82.080 um and an 11.958 um mid channel (run ``bfp_top_place_1``). The spine is set by the south edge, where the 272 bus outputs on each side, the control pins and the PLL must fit side by side, and two 14.2 um strips at the north and south edges bring the aspect up to 1.3.
 
 The spine is wide for its cells, because its width is set by the bus passing the PLL. The 2 um bands along the north and south edges keep the lanes off the die edge. With a 76 um spine the die stays within the aspect for lanes up to 99 um wide. A lane that comes out wider would push the aspect below 1.3, and would be made taller instead, with room between its SRAMs.
 

@@ -2,11 +2,39 @@
 
 Ditchling-BFP is the partitioned-hash Bloom filter prober of a storage scan offload chip. It takes up to two rows a cycle from the scan decoders on a 288-bit valid/ready stream, probes each row's 64-bit keys against up to `FILTER_SLOTS` pushed Bloom filters, and returns one keep bit a row, in row order, to the selection-vector writer. Four hardened probe lanes (`bfp_lane`), each holding a full replica of the filters in eight 256x64 SRAMs, do the probing. The top (`bfp_top`) deals the rows, reorders the verdicts, keeps the statistics that reorder and disable filters, carries the fabric's 544-bit bus through two stations, and holds the PLL that makes the 1.125 GHz core clock. The target is ASAP7 with OpenROAD-flow-scripts.
 
-STATUS_PICTURE
+![Placed top level: four lanes around the spine, PLL at the south end (run bfp_top_place_1)](runs/bfp_top_place_1.png)
+
+The design is placed at both levels and not signed off. Clock trees, routing, GDS and the full sign-off run have not been run yet.
 
 ## Targets and measured results
 
-STATUS_TABLE
+Each figure names the commit it was measured at and the run that made it. Run records are in `runs/`; "not run" means no figure exists yet.
+
+| target | specification | measured | commit, run |
+|---|---|---|---|
+| sustained throughput (`bench_rows_per_cycle`) | at least 2.0 rows a cycle | 2.0 | e8e8c99, `signoff run --only lock,design,bench,mutants` (top) |
+| selectivity loop, every lane | at most 14 cycles | 13 with the result queue full, 11 with every context on one bank, **16** with every context on one bank as the window ends (miss, listed in `signoff/pending`) | e8e8c99, `tests/loop/run_loop.sh`, `runs/selectivity_loop.rst` |
+| size | about 104,000 cells | 101,929 logic cells (110,131 with buffers and ties) at `FILTER_SLOTS` = 7 | a56c8e1, flow synthesis, `runs/filter_slots.rst` |
+| lane cells | 44,000 at most (locked) | 20,825 logic, 22,474 in all | a56c8e1, `runs/bfp_lane_place_2.rst` |
+| top cells | 32,000 at most (locked) | 18,629 logic, 20,235 in all | a796e24, `runs/bfp_top_place_1.rst` |
+| lane starting utilization | 52% | 51.9% | c038d98, `runs/bfp_lane_place_3.rst` |
+| lane outline | from 52% | 100.386 x 169.290 um | c038d98, `runs/bfp_lane_place_3.rst` |
+| die aspect | 1.3 to 1.4 | 290.898 x 378.810 um, 1.302 | a796e24, `runs/bfp_top_place_1.rst` |
+| plain channel between lanes | at most 12 um | 11.958 um | a796e24, `runs/bfp_top_place_1.rst` |
+| placed setup WNS at SS, lane | at least -44 ps (5% of the period) | +23.4 ps, TNS 0 | c038d98, `runs/bfp_lane_place_3.rst` |
+| placed setup WNS at SS, top | at least -44 ps | register paths +78.4 ps (`core_clk`), +224.8 ps (`fab_clk`); the `core_clk_out` window -256.5 ps on the unbuffered clock net, judged only after the clock tree | a796e24, `runs/bfp_top_place_1.rst` |
+| SLVT share | at most 35% of cells | 17.4% in the lane and 12.0% at the top, in synthesis | a56c8e1 and a796e24, flow synthesis counts |
+| mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | e8e8c99, `signoff run --only ...,mutants` (top) |
+| mutants, lane | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | e8e8c99, `signoff run --only ...,mutants` (lane) |
+| coverage | 90% of lines and branches | 761 of 761 lines, 252 of 252 branches | a0aab16, `signoff run --only coverage` (top) |
+| early constraint checks | pass | lane: PARTIAL with lock, placement, sdc, constrained and exceptions passing | c038d98, `signoff run --early` on the placed lane |
+| setup and hold at SS and FF, both modes, extracted | no negative slack | not run | |
+| static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | not run | |
+| DRC, LVS, antennas | clean | not run | |
+| flat timing across both levels | clean in both orientations | not run | |
+| sign-off | SIGNOFF PASS at every level | not run | |
+
+Figures from placement rest on ideal clocks and placement parasitics, and the top's figures on a lane abstract from the placed lane, so they are estimates. The SRAMs have a typical view only.
 
 ## Layout of the repository
 
@@ -35,6 +63,15 @@ The project needs the installed tools of the `chip` machine: OpenROAD-flow-scrip
 make ci
 ```
 
-It runs the model's unit tests and the case regeneration check, `signoff run --only lock,design,bench` at both levels, synthesis, floorplan and global placement of `bfp_lane` with its constraint and supply checks, `signoff run --early` at both levels, and the floorplan and scan target check. `.ci/run` installs pytest and calls it.
+It runs the model's unit tests and the case regeneration check, the PLL view check, `signoff run --only lock,design,bench,mutants` at both levels, synthesis, floorplan and placement of `bfp_lane` with its constraint, macro and supply checks and the floorplan and scan target check, and `signoff run --early` on the placed lane and on the top's netlist. `.ci/run` installs pytest and calls it.
 
-`make place` builds both levels to placement from a clean checkout. The `build/` folder holds every product and is never committed.
+`make place` builds both levels to placement from a clean checkout. Every stage restarts only when the content of its inputs changed. The `build/` folder holds every product and is never committed.
+
+## Open items
+
+The items that fail or have not run stand in `signoff/pending` and in the table above. Known weaknesses:
+
+- The selectivity loop takes 16 cycles in one scenario at 7 slots (`runs/selectivity_loop.rst`).
+- Flat synthesis of the top merges the lane port registers that all four lanes load alike, so some lanes are driven from another lane's port register over up to 234 um, which the plan does not allow (`runs/bfp_top_place_1.rst`).
+- The top's own placement check (`make top-checks`) fails: the asynchronous inputs and `scan_en` carry a maximum delay but no input delay, so the checker lists their endpoints, and `u_pll/lock` is no valid start point in the PLL's Liberty, so its bound does not apply.
+- Mutant survivors and their reasons are listed in `tb/README.rst`.
