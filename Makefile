@@ -16,4 +16,5 @@ include mk/ci.mk
 # both levels to placement in one command; the top's lane views come from the placed lane
 .PHONY: place
 top-lane-views: lane-place
-place: lane-place top-place
+place: lane-place
+	$(MAKE) --no-print-directory top-place

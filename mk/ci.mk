@@ -23,6 +23,8 @@ ci-function:
 	signoff run signoff/bfp_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lane_function
 
 # constraints and taps before routing: the lane on its placed database, the top on its netlist
-ci-early: lane-place top-synth
+# The top's view choice is made when make reads top.mk, so it runs in a make of its own after the lane is placed.
+ci-early: lane-place
+	$(MAKE) --no-print-directory top-lane-views top-synth
 	signoff run signoff/bfp_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(CI_OUT)/lane_early
 	signoff run signoff/bfp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top_early
