@@ -27,7 +27,7 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | e8e8c99, `signoff run --only ...,mutants` (top) |
 | mutants, lane | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | e8e8c99, `signoff run --only ...,mutants` (lane) |
 | coverage | 90% of lines and branches | 761 of 761 lines, 252 of 252 branches | a0aab16, `signoff run --only coverage` (top) |
-| early constraint checks | pass | lane: PARTIAL with lock, placement, sdc, constrained and exceptions passing | c038d98, `signoff run --early` on the placed lane |
+| early constraint checks | pass | lane: PARTIAL with lock, placement, sdc, constrained and exceptions passing; top: PARTIAL with lock, sdc, constrained and exceptions passing | 78f2caf, `make ci-early` on an empty build (lane placement, top netlist) |
 | setup and hold at SS and FF, both modes, extracted | no negative slack | not run | |
 | static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | not run | |
 | DRC, LVS, antennas | clean | not run | |
