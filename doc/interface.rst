@@ -381,7 +381,7 @@ Ordering where requests meet
    * - the due row against its sort
      - the due row waits for the vector
    * - a new order against probes in flight
-     - probes already requested finish under the old order; the first request chosen under the new order in each lane wins the next grant for its bank
+     - granted probes, and waiting requests of sampled rows, finish under the old order; until the first request chosen under the new order is granted, a lane drops the waiting requests of ordinary rows, which choose again under the new order, and its ports take only that first request, which wins the next grant for its bank
 
 Verdict backpressure holds verdict beats in the reorder buffer. When it holds 256 rows, dealing stops and ``row_ready`` falls.
 

@@ -275,6 +275,7 @@ module bfp_lane
   logic [ROW_CONTEXTS-1:0][BANKS-1:0] request_bank;
   logic [ROW_CONTEXTS-1:0][SLOT_INDEX_BITS-1:0] probe_slot;
   logic [ROW_CONTEXTS-1:0][HASH_BITS-1:0] probe_hash;
+  logic [ROW_CONTEXTS-1:0] dropped;
   logic [ROW_CONTEXTS-1:0] retire;
   logic [ROW_CONTEXTS-1:0] done;
   logic [ROW_CONTEXTS-1:0] sampled;
@@ -308,6 +309,7 @@ module bfp_lane
       .request_bank(request_bank[c]),
       .probe_slot(probe_slot[c]),
       .probe_hash(probe_hash[c]),
+      .dropped(dropped[c]),
       .result_hit(result_hit[c]),
       .result_pass(result_bit[c]),
       .retire(retire[c]),
@@ -323,7 +325,8 @@ module bfp_lane
   // first request under a new order
   // The first context to choose after an order change is marked urgent and takes port 0 in the
   // next grant. Requests already waiting were chosen under the old order and would otherwise
-  // hold it back for many cycles when they all want one bank.
+  // hold it back for many cycles when they all want one bank. The grant therefore drops the
+  // waiting requests of ordinary rows until this first request, and their contexts choose again.
   logic [ROW_CONTEXTS-1:0] choosing_first;
   logic [ROW_CONTEXTS-1:0] urgent;
 
@@ -358,6 +361,9 @@ module bfp_lane
     .request(request),
     .request_bank(request_bank),
     .urgent(urgent),
+    .order_fresh(order_fresh),
+    .sampled(sampled),
+    .dropped(dropped),
     .port_valid(port_valid),
     .port_context(port_context),
     .port_bank(port_bank)

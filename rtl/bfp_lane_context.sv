@@ -4,7 +4,8 @@
 // probe outstanding. While choosing, it takes the first filter in the current order that is still
 // to be tested (enabled filters for an ordinary row, pushed filters for a sampled row) and writes
 // its request with the filter's bank. Each probe result clears that filter, and the row finishes
-// on the last filter or, for an ordinary row, on the first failure.
+// on the last filter or, for an ordinary row, on the first failure. A request that the grant drops
+// after an order change sends the context back to choosing.
 module bfp_lane_context
   import bfp_pkg::*;
 #(
@@ -32,6 +33,7 @@ module bfp_lane_context
   output logic [BANKS-1:0] request_bank,
   output logic [SLOT_INDEX_BITS-1:0] probe_slot,
   output logic [HASH_BITS-1:0] probe_hash,
+  input  logic dropped,
 
   // probe result
   input  logic result_hit,
@@ -184,6 +186,8 @@ module bfp_lane_context
       done <= entry_remaining == '0;
     end else if (request) begin
       choosing <= 1'b0;
+    end else if (dropped) begin
+      choosing <= 1'b1;
     end else if (result_hit) begin
       choosing <= !finished;
       done <= finished;
@@ -196,5 +200,6 @@ module bfp_lane_context
   assert property (@(posedge clk) disable iff (!rst_n) !(choosing && !found));
   assert property (@(posedge clk) disable iff (!rst_n) !(allocate && busy));
   assert property (@(posedge clk) disable iff (!rst_n) !(result_hit && (!busy || choosing || done)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(dropped && (!busy || choosing || done || sampled || result_hit)));
 
 endmodule

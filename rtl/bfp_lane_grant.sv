@@ -5,6 +5,8 @@
 // rotating pointer over the banks gives port 0 the first waiting bank at or after it and port 1
 // the last one before it, so the two ports never share a bank. Granted slots are cleared in the
 // same cycle, and a request marked urgent (the first one chosen under a new order) takes port 0.
+// When the order changes, the requests of ordinary rows chosen under the old order are dropped
+// without a grant, and their contexts choose again.
 module bfp_lane_grant
   import bfp_pkg::*;
 (
@@ -15,6 +17,11 @@ module bfp_lane_grant
   input  logic [ROW_CONTEXTS-1:0] request,
   input  logic [ROW_CONTEXTS-1:0][BANKS-1:0] request_bank,
   input  logic [ROW_CONTEXTS-1:0] urgent,
+
+  // requests dropped after an order change
+  input  logic order_fresh,
+  input  logic [ROW_CONTEXTS-1:0] sampled,
+  output logic [ROW_CONTEXTS-1:0] dropped,
 
   // one granted probe per port
   output logic [1:0] port_valid,
@@ -27,6 +34,7 @@ module bfp_lane_grant
   logic [BANKS-1:0] bank_mask;
   logic urgent_valid;
   logic [ROW_CONTEXTS-1:0] urgent_context;
+  logic dropping;
 
   // requests seen from each bank
   logic [BANKS-1:0][ROW_CONTEXTS-1:0] bank_request;
@@ -100,8 +108,10 @@ module bfp_lane_grant
     end
   end
 
-  assign bank0 = urgent_valid ? urgent_bank : first_bank;
-  assign bank1 = last_bank & ~bank0;
+  // While requests are dropped, the ports take only an urgent request. The hold comes from
+  // registers alone, so it settles well before the picks.
+  assign bank0 = urgent_valid ? urgent_bank : first_bank & {BANKS{!dropping}};
+  assign bank1 = last_bank & ~bank0 & {BANKS{!dropping}};
 
   always_comb begin
     context0 = '0;
@@ -112,10 +122,29 @@ module bfp_lane_grant
     end
     if (urgent_valid) begin
       context0 = urgent_context;
+    end else if (dropping) begin
+      context0 = '0;
     end
   end
 
   assign granted = context0 | context1;
+
+  // requests chosen under the old order
+  // Until the first request under a new order, every waiting request of an ordinary row is
+  // dropped, because a grant would issue a probe of the old order. A sampled row keeps its
+  // request, since it probes every pushed filter whatever the order.
+  logic [ROW_CONTEXTS-1:0] slot_full;
+  logic [ROW_CONTEXTS-1:0] urgent_granted;
+
+  always_comb begin
+    for (int c = 0; c < ROW_CONTEXTS; c++) begin
+      slot_full[c] = |slot[c];
+    end
+  end
+
+  assign urgent_granted = urgent_context & {ROW_CONTEXTS{urgent_valid}};
+  assign dropped = slot_full & ~sampled & ~urgent_granted & {ROW_CONTEXTS{order_fresh}};
+  assign dropping = |dropped;
 
   // request slots
   always_ff @(posedge clk) begin
@@ -124,7 +153,7 @@ module bfp_lane_grant
         slot[c] <= '0;
       end else if (request[c]) begin
         slot[c] <= request_bank[c];
-      end else if (granted[c]) begin
+      end else if (granted[c] || dropped[c]) begin
         slot[c] <= '0;
       end
     end
@@ -167,11 +196,11 @@ module bfp_lane_grant
     end
   end
 
-  // An urgent grant leaves both pointers alone, so the rotation resumes where it stood.
+  // An urgent grant or a drop leaves both pointers alone, so the rotation resumes where it stood.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_mask <= '1;
-    end else if (!urgent_valid && |bank_waiting) begin
+    end else if (!urgent_valid && !dropping && |bank_waiting) begin
       bank_mask <= bank_above;
     end
   end
@@ -191,7 +220,7 @@ module bfp_lane_grant
     if (!rst_n) begin
       port_valid <= '0;
     end else begin
-      port_valid[0] <= urgent_valid || |bank_waiting;
+      port_valid[0] <= urgent_valid || (!dropping && |bank_waiting);
       port_valid[1] <= |bank1;
     end
   end
@@ -204,16 +233,10 @@ module bfp_lane_grant
   end
 
   // grant checks
-  logic [ROW_CONTEXTS-1:0] slot_full;
-
-  always_comb begin
-    for (int c = 0; c < ROW_CONTEXTS; c++) begin
-      slot_full[c] = |slot[c];
-    end
-  end
-
   assert property (@(posedge clk) disable iff (!rst_n) !(port_valid[0] && port_valid[1] && |(port_bank[0] & port_bank[1])));
   assert property (@(posedge clk) disable iff (!rst_n) !(|(request & slot_full)));
   assert property (@(posedge clk) disable iff (!rst_n) !(urgent_valid && !(|(urgent_context & slot_full))));
+  assert property (@(posedge clk) disable iff (!rst_n) !(|(granted & dropped)));
+  assert property (@(posedge clk) disable iff (!rst_n) !($past(order_fresh) && |(slot_full & ~sampled & ~$past(request))));
 
 endmodule
