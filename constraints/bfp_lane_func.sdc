@@ -25,3 +25,9 @@ bfp_port_budget core_clk 444.4 [get_ports {rst_n row_* result_* cfg_* order_* sc
 
 # test controls, so the flow times scan_en into the scan flops and clock gates
 bfp_port_budget core_clk 444.4 [get_ports {scan_en scan_mode}]
+
+# The flow keeps scan_en for hold repair only. Its setup matters in mode scan alone, at the
+# 10 ns shift period, and sign-off holds it at 0 in this mode.
+if {!([info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE])} {
+    set_false_path -setup -from [get_ports scan_en]
+}

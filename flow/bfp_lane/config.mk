@@ -65,3 +65,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_LIMIT = 1500
 export SCAN_SYNC_FIRST_STAGE = *first_stage*
+
+
+# Clock tree to GDS
+include $(LANE_FLOW)/backend.mk

@@ -1,4 +1,4 @@
-# Probe lane flow, synthesis to placement
+# Probe lane flow, synthesis to GDS and views
 
 LANE_CONFIG = flow/bfp_lane/config.mk
 LANE_WORK = build/bfp_lane
@@ -20,9 +20,11 @@ lane_make = $(call orfs_make,$(LANE_CONFIG),$(LANE_WORK),\
 
 LANE_SETTINGS = orfs=$(FLOW_HOME) cores=$(ORFS_CORES) dont_use='$(ORFS_DONT_USE)'
 LANE_SHARED = $(LANE_CONFIG)
+LANE_BACKEND = flow/bfp_lane/backend.mk
 
 .PHONY: lane-synth lane-plan lane-floorplan lane-place lane-timing lane-checks \
-	lane-check-floorplan lane-check-floorplan-self-test lane-counts lane-image ci-lane
+	lane-check-floorplan lane-check-floorplan-self-test lane-counts lane-image ci-lane \
+	lane-cts lane-grt lane-route lane-final lane-views lane-gds
 
 lane-synth:
 	$(call stage,$(LANE_STAMPS)/synth,$(LANE_SHARED) $(LANE_RTL) $(LANE_SDC) $(LANE_SDC_SHARED),$(LANE_SETTINGS),\
@@ -50,6 +52,52 @@ lane-place: lane-floorplan
 	  flow/bfp_lane/post_global_place.tcl flow/common/scan.tcl flow/common/connect_supplies.tcl,,\
 	  $(LANE_RESULTS)/3_place.odb,\
 	  $(call lane_make,do-place))
+
+# Clock tree, with timing repair against the built tree
+LANE_CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/sram_clock.tcl
+
+lane-cts: lane-place
+	$(call stage,$(LANE_STAMPS)/cts,$(LANE_STAMPS)/place $(LANE_SHARED) $(LANE_BACKEND) $(LANE_CTS_HOOKS) \
+	  $(LANE_SDC) $(LANE_SDC_SHARED),,\
+	  $(LANE_RESULTS)/4_cts.odb,\
+	  $(call lane_make,do-cts))
+
+# Global route, where we judge congestion and timing before the detailed router
+lane-grt: lane-cts
+	$(call stage,$(LANE_STAMPS)/grt,$(LANE_STAMPS)/cts $(LANE_SHARED) $(LANE_BACKEND),,\
+	  $(LANE_RESULTS)/5_1_grt.odb,\
+	  $(call lane_make,do-5_1_grt))
+
+lane-route: lane-grt
+	$(call stage,$(LANE_STAMPS)/route,$(LANE_STAMPS)/grt $(LANE_SHARED) $(LANE_BACKEND),,\
+	  $(LANE_RESULTS)/5_route.odb,\
+	  $(call lane_make,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+
+lane-final: lane-route
+	$(call stage,$(LANE_STAMPS)/final,$(LANE_STAMPS)/route $(LANE_SHARED) $(LANE_BACKEND),,\
+	  $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef,\
+	  $(call lane_make,do-finish))
+
+lane-gds: lane-final
+	$(call stage,$(LANE_STAMPS)/gds,$(LANE_STAMPS)/final $(LANE_SHARED) $(LANE_BACKEND),,\
+	  $(LANE_RESULTS)/6_final.gds,\
+	  $(call lane_make,do-gds))
+
+# Hand-off views from the routed lane, one corner a session
+lane-views: lane-final
+	$(call stage,$(LANE_STAMPS)/views,$(LANE_STAMPS)/final $(LANE_SDC) $(LANE_SDC_SHARED) \
+	  flow/bfp_lane/views.tcl,,\
+	  $(LANE_WORK)/views/bfp_lane.lef $(LANE_WORK)/views/bfp_lane_ss.lib \
+	  $(LANE_WORK)/views/bfp_lane_tt.lib $(LANE_WORK)/views/bfp_lane_ff.lib,\
+	  rm -f $(LANE_WORK)/views/bfp_lane* && \
+	  for corner in SS TT FF; do \
+	    $(call lane_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_lane/views.tcl \
+	      RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner \
+	      LANE_VIEW_ODB=$(BFP_ROOT)/$(LANE_RESULTS)/6_final.odb \
+	      LANE_VIEW_SPEF=$(BFP_ROOT)/$(LANE_RESULTS)/6_final.spef \
+	      LANE_VIEW_SDC=$(BFP_ROOT)/$(LANE_SDC) LANE_VIEW_DIR=$(BFP_ROOT)/$(LANE_WORK)/views) && \
+	    test -s $(LANE_WORK)/views/bfp_lane_`echo $$corner | tr A-Z a-z`.lib || exit 1; \
+	  done && test -s $(LANE_WORK)/views/bfp_lane.lef)
 
 lane-timing: lane-place
 	$(call lane_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_timing)

@@ -5,7 +5,7 @@ PYTHON ?= python3
 STAMP = $(PYTHON) $(BFP_ROOT)/flow/common/stamp.py
 
 # Runs repeat exactly only at a fixed thread count.
-ORFS_CORES = 4
+ORFS_CORES = 8
 
 # The platform sets its own list and overwrites anything but the command line. DFFHQx4 has no
 # scan twin, so flops map to DFFHQN and are swapped for SDFH after the floorplan.

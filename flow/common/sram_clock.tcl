@@ -1,0 +1,99 @@
+# SRAM clock pins on the register tree
+#
+# The tree builder puts macros on a tree of their own, which clocked the SRAMs well ahead of the
+# flops beside them. We take their clock pins off before the tree and hang each one on the leaf
+# net of the ungated tree nearest to it afterwards.
+
+proc bfp_sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match fakeram_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    lappend pins [$inst findITerm clk]
+  }
+  return $pins
+}
+
+proc bfp_detach_sram_clocks {} {
+  set ::bfp_sram_clock_roots {}
+  foreach pin [bfp_sram_clock_pins] {
+    set net [$pin getNet]
+    if { $net == "NULL" } {
+      utl::error FLW 920 "SRAM [[$pin getInst] getName] has no clock net"
+    }
+    dict set ::bfp_sram_clock_roots [[$pin getInst] getName] [$net getName]
+    $pin disconnect
+  }
+  utl::info FLW 921 "took [dict size $::bfp_sram_clock_roots] SRAM clock pins off the tree"
+}
+
+# Nets below the root through clock buffers only, which drive at least one flop
+proc bfp_tree_leaves { root } {
+  set leaves {}
+  set queue [list $root]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set flops 0
+    foreach term [$net getITerms] {
+      if { [$term getIoType] != "INPUT" } {
+        continue
+      }
+      set master [[$term getInst] getMaster]
+      if { [$master isSequential] } {
+        incr flops
+      } elseif { [string match BUFx* [$master getName]] } {
+        foreach out [[$term getInst] getITerms] {
+          if { [$out getIoType] == "OUTPUT" && [$out getNet] != "NULL" } {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+    if { $flops > 0 } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc bfp_net_driver_location { net } {
+  foreach term [$net getITerms] {
+    if { [$term getIoType] == "OUTPUT" } {
+      return [[$term getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+proc bfp_attach_sram_clocks {} {
+  set block [ord::get_db_block]
+  set report [open $::env(REPORTS_DIR)/4_sram_clocks.txt w]
+  puts $report "sram leaf_net distance_um"
+  dict for {name root_name} $::bfp_sram_clock_roots {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    set root [$block findNet $root_name]
+    set box [$pin getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set best $root
+    set best_distance -1
+    foreach leaf [bfp_tree_leaves $root] {
+      set location [bfp_net_driver_location $leaf]
+      if { $location == {} } {
+        continue
+      }
+      set distance [expr { abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $pin connect $best
+    puts $report "$name [$best getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]"
+  }
+  close $report
+  utl::info FLW 922 "hung [dict size $::bfp_sram_clock_roots] SRAM clock pins on the register tree"
+}
