@@ -12,6 +12,7 @@ include flow/bfp_lane/lane.mk
 -include flow/bfp_top/top.mk
 
 include mk/ci.mk
+include mk/checks.mk
 
 # both levels to placement in one command; the top's lane views come from the placed lane
 .PHONY: place
