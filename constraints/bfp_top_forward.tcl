@@ -18,9 +18,11 @@ if {![dict size $means]} {
 }
 set forward_driver [get_pins -of_objects [get_nets core_clk_out] -filter "direction == output"]
 
-# The window applies once the flow has placed the pin's buffer. Before that the PLL output drives
-# the pin straight and there is no path to hold.
-if {[get_full_name $forward_driver] ne "u_pll/clk_out"} {
+# The window applies once the clock tree is built and the pin has its own buffer. Before the
+# tree the window would be measured on an ideal, unbuffered net of some 1,600 sinks, and on a
+# synthesized netlist the PLL output drives the pin straight, so there is no path to hold.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built && [get_full_name $forward_driver] ne "u_pll/clk_out"} {
     # forwarded clock no later than the port registers' mean plus 30 ps
     set_max_delay $late -rise_to $forward_driver
     # and no earlier than that mean minus 30 ps

@@ -52,12 +52,14 @@ bfp_port_budget ref_clk 2400 [bfp_bits scan_in 21 21]
 bfp_port_budget ref_clk 2400 [bfp_bits scan_out 21 21]
 
 # test controls
-bfp_port_budget core_clk 266.7 [get_ports scan_mode]
+bfp_port_budget core_clk 266.7 [get_ports {scan_mode scan_en}]
 
-# In the flow scan_en stays free and reaches flops of all three clocks, so we bound it by the
-# core period instead of a port budget on one clock, which would time it against the others.
+# Sign-off holds scan_en at 0 here, and in mode scan it only has to settle within the 10 ns shift
+# period. The flow keeps it free for hold repair on the shift paths, and bounds it by the shift
+# period into flops of all three clocks, so that it neither steers setup repair nor counts as a
+# crossing between asynchronous clocks.
 if {!([info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE])} {
-    set_max_delay -ignore_clock_latency 888.8 -from [get_ports scan_en]
+    set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 }
 

@@ -78,8 +78,10 @@ core clock's network.
 The layout flow reads the ``func`` SDCs too, but there ``scan_en`` is left free: the hold on
 ``scan_en`` applies only when the SDC is read by sign-off (``SIGNOFF_MODE`` is set). With
 ``scan_en`` free, the flow sees the shift paths beside the functional ones and repairs their
-hold, which sign-off then checks in mode ``scan``. Paths from the ``scan_en`` pin itself are
-unconstrained in the flow.
+hold, which sign-off then checks in mode ``scan``. In the flow, paths from the ``scan_en`` pin
+itself are bounded by the 10 ns shift period with ``set_max_delay`` and have no hold check, so
+they neither steer setup repair at the core period nor count as crossings between the three
+asynchronous clocks.
 
 Derates
 -------
@@ -134,10 +136,14 @@ built and at every corner. Every input, clocks included, is driven by
      - 2400 (30%)
      - 5360
    * - ``rst_n``, ``ref_rst_n``, ``fab_rst_n``
-     - none
-     - bounded by ``set_max_delay``
+     - the clock that samples each
+     - 30% of that period, and the wire bounded to one period by ``set_max_delay``
      -
-   * - ``scan_mode``, ``scan_en``, ``scan_clk``
+   * - ``scan_mode``, ``scan_en``
+     - ``core_clk``
+     - 266.7 (30%), held constant by sign-off
+     -
+   * - ``scan_clk``
      - none
      - constant
      -
@@ -180,7 +186,9 @@ balanced against the lanes, so the two are not the same edge unless we make them
 rule is:
 
 * The rising edge of ``core_clk_out`` leaves our pin within A - 30 ps to A + 30 ps, at every
-  corner. Sign-off's clocks check holds the port registers themselves near A as well.
+  corner. Sign-off's clocks check holds the port registers themselves near A as well. The
+  window is applied once the clock tree is built, since before it the edge is measured on an
+  ideal net.
 
 Now let L be the insertion delay outside, from our ``core_clk_out`` pin to the clock pins of
 the decoder and writer registers that face our ports. The outside registers see the edge at

@@ -27,4 +27,5 @@ ci-function:
 ci-early: lane-place
 	$(MAKE) --no-print-directory top-lane-views top-synth
 	signoff run signoff/bfp_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(CI_OUT)/lane_early
-	signoff run signoff/bfp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top_early
+	signoff run signoff/bfp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D lane_views=$(LANE_PLACED_VIEWS) \
+	  --out $(CI_OUT)/top_early

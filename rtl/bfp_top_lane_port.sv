@@ -60,6 +60,9 @@ module bfp_top_lane_port
   logic cfg_clk;
 
   // lane reset copy
+  // We keep the registers that all four ports load alike, because flat synthesis would
+  // merge them into one register that drives every lane from one place.
+  (* keep *)
   always_ff @(posedge clk) begin
     lane_rst_n <= !reset_hold;
   end
@@ -97,11 +100,13 @@ module bfp_top_lane_port
   end
 
   // The order copy needs no enable, since its source holds between updates.
+  (* keep *)
   always_ff @(posedge clk) begin
     lane_order_rank <= order_rank;
   end
 
   // valids and returns
+  (* keep *)
   always_ff @(posedge clk) begin
     if (core_reset) begin
       lane_row_valid <= 1'b0;

@@ -2,6 +2,10 @@
 include = "signoff/bfp_top.limits.toml"
 design = "design.json"
 
+# the routed lane's views; the early run takes the placed lane's with -D lane_views=...
+[vars]
+lane_views = "build/bfp_lane/views"
+
 [files]
 synth = "build/bfp_top/results/asap7/bfp_top/base/1_2_yosys.v"
 odb = "build/bfp_top/results/asap7/bfp_top/base/6_final.odb"
@@ -28,9 +32,9 @@ model = ["views/bfp_pll_model.sv"]
 # hardened lane, four copies
 [[macro]]
 name = "bfp_lane"
-lef = "build/bfp_lane/views/bfp_lane.lef"
+lef = "$lane_views/bfp_lane.lef"
 gds = "build/bfp_lane/results/asap7/bfp_lane/base/6_final.gds"
-lib = { slow = "build/bfp_lane/views/bfp_lane_ss.lib", typical = "build/bfp_lane/views/bfp_lane_tt.lib", fast = "build/bfp_lane/views/bfp_lane_ff.lib" }
+lib = { slow = "$lane_views/bfp_lane_ss.lib", typical = "$lane_views/bfp_lane_tt.lib", fast = "$lane_views/bfp_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,7 +3,6 @@
 BFP_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_FLOW = $(BFP_ROOT)/flow/bfp_top
 export COMMON_FLOW_DIR = $(BFP_ROOT)/flow/common
-export TOP_FLOW_DIR = $(TOP_FLOW)
 
 export DESIGN_NAME = bfp_top
 export DESIGN_NICKNAME = bfp_top
@@ -71,9 +70,14 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 export SCAN_CHAIN_LIMIT = 1500
 export SCAN_SYNC_FIRST_STAGE = *first_stage*
 
 # Repair
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree to GDS
+export TOP_FLOW_DIR = $(TOP_FLOW)
+include $(TOP_FLOW)/backend.mk

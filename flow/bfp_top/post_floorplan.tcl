@@ -1,8 +1,8 @@
 # Top pins, scan flops, then the station regions
 source $::env(TOP_PLAN_DIR)/pins.tcl
 
-source $::env(TOP_FLOW_DIR)/scan.tcl
-top_swap_flops scan_en
+source $::env(COMMON_FLOW_DIR)/scan.tcl
+scan_swap_flops scan_en
 
 # The placer has no reason to pull a station toward its end of the spine, since the pin to
 # station to station to pin length is the same anywhere along it. Each station gets a region.

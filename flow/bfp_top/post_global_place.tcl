@@ -1,10 +1,10 @@
 # Top scan chains, one clock domain each, stitched by placement
-source $::env(TOP_FLOW_DIR)/scan.tcl
+source $::env(COMMON_FLOW_DIR)/scan.tcl
 
 set domains [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match SDF* [[$inst getMaster] getName]] } {
-    dict lappend domains [top_scan_domain $inst] $inst
+    dict lappend domains [scan_clock_root $inst] $inst
   }
 }
 
@@ -23,33 +23,12 @@ dict for {domain chains} $chain_plan {
   if { ![dict exists $domains $domain] } {
     utl::error FLW 931 "scan: no flops clocked from $domain"
   }
-  set flops [dict get $domains $domain]
-  if { [llength $flops] > $count * $::env(SCAN_CHAIN_LIMIT) } {
-    utl::error FLW 932 "scan: [llength $flops] flops on $domain exceed $count chains of $::env(SCAN_CHAIN_LIMIT)"
-  }
-
-  # Falling-edge flops lead their chain, so each keeps its own bit through a shift cycle.
-  set falling {}
-  set rising {}
-  foreach inst $flops {
-    if { [string match SDFL* [[$inst getMaster] getName]] } {
-      lappend falling $inst
-    } else {
-      lappend rising $inst
-    }
-  }
-  if { [llength $falling] > 0 && $count != 1 } {
-    utl::error FLW 933 "scan: falling-edge flops on $domain, which has $count chains"
-  }
-  set orders [top_chain_orders $rising $count 5.0]
-  if { [llength $falling] > 0 } {
-    set orders [list [concat [lindex [top_chain_orders $falling 1 5.0] 0] [lindex $orders 0]]]
-  }
-
-  for { set index 0 } { $index < $count } { incr index } {
-    set chain [expr { $first + $index }]
-    set order [top_stitch_chain $chain [lindex $orders $index] $::env(SCAN_SYNC_FIRST_STAGE)]
-    puts $report "$chain [llength $order] $domain"
+  set lengths [scan_stitch_domain $first $count [dict get $domains $domain] \
+    $::env(SCAN_CHAIN_LIMIT) 5.0 $::env(SCAN_SYNC_FIRST_STAGE)]
+  set chain $first
+  foreach length $lengths {
+    puts $report "$chain $length $domain"
+    incr chain
   }
 }
 close $report

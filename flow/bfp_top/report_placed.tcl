@@ -11,8 +11,8 @@ set report_file $::env(REPORTS_DIR)/3_place_timing.txt
 set report [open $report_file w]
 
 # Whole design, and each clock alone
-# Before the clock tree the forwarded clock's window is measured on an unbuffered clock net
-# (path group "path delay"), so each clock's own register paths are reported beside it.
+# Path group "path delay" holds the bounds on the asynchronous inputs and on scan_en. The
+# forwarded clock's window joins it once the clock tree is built.
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
 set report [open $report_file w]
@@ -115,9 +115,16 @@ foreach lane {sw se nw ne} {
   long_wire "$lane lane port to statistics" [unit_pins u_lane_port_$lane QN] [unit_pins u_stats D]
 }
 
-# Each lane's input pins against every lane port register, since synthesis may share a
-# register between lane ports
+# Each lane's input pins from its own port registers, and from the other lanes' port
+# registers, which must reach them by no path
 foreach lane {sw se nw ne} {
-  long_wire "lane port registers to the $lane lane pins" [unit_pins u_lane_port_* QN] \
-    [get_pins -quiet u_lane_$lane/* -filter "direction == input"]
+  set lane_pins [get_pins -quiet u_lane_$lane/* -filter "direction == input"]
+  long_wire "$lane lane port registers to the $lane lane pins" [unit_pins u_lane_port_$lane QN] $lane_pins
+  set others {}
+  foreach pin [unit_pins u_lane_port_* QN] {
+    if { ![string match "u_lane_port_$lane.*" [get_full_name $pin]] } {
+      lappend others $pin
+    }
+  }
+  long_wire "other lane port registers to the $lane lane pins" $others $lane_pins
 }

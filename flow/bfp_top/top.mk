@@ -1,7 +1,7 @@
-# Top level flow, lane views to placement
+# Top level flow, lane views to GDS
 
 TOP_CONFIG = flow/bfp_top/config.mk
-TOP_WORK = build/bfp_top
+TOP_WORK ?= build/bfp_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/bfp_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/bfp_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/bfp_top/base
@@ -12,11 +12,13 @@ TOP_SDC_FILES = $(TOP_SDC) constraints/bfp_common.tcl constraints/bfp_top_forwar
 	constraints/bfp_top_async.tcl
 TOP_RTL = rtl/bfp_pkg.sv rtl/bfp_sync.sv rtl/bfp_clock_gate.sv $(sort $(wildcard rtl/bfp_top*.sv))
 
-# Lane views come from the lane's placed database. Until it exists, and until the PLL views
-# are committed, the flow falls back to scratch abstracts of the same size under the build folder.
+# Lane views come from the routed lane (build/bfp_lane/views, make lane-views) for the full
+# flow, and from the lane's placed database for the early runs. Until the placed database exists,
+# and until the PLL views are committed, the flow falls back to scratch abstracts of the same size.
 LANE_PLACED = build/bfp_lane/results/asap7/bfp_lane/base/3_place.odb
+LANE_PLACED_VIEWS = build/bfp_lane/views_placed
 LANE_VIEW_SDC ?= constraints/bfp_lane_func.sdc
-TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_PLACED)),build/bfp_lane/views,$(TOP_WORK)/scratch)
+TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_PLACED)),$(LANE_PLACED_VIEWS),$(TOP_WORK)/scratch)
 TOP_PLL_VIEWS ?= $(if $(wildcard views/bfp_pll.lef),views,$(TOP_WORK)/scratch)
 TOP_VIEWS = $(TOP_LANE_VIEWS)/bfp_lane.lef $(TOP_LANE_VIEWS)/bfp_lane_ss.lib \
 	$(TOP_LANE_VIEWS)/bfp_lane_ff.lib $(TOP_PLL_VIEWS)/bfp_pll.lef $(TOP_PLL_VIEWS)/bfp_pll_ss.lib \
@@ -35,25 +37,28 @@ TOP_SETTINGS = orfs=$(FLOW_HOME) cores=$(ORFS_CORES) dont_use='$(TOP_DONT_USE)' 
 TOP_SHARED = flow/common/orfs.mk flow/bfp_top/top.mk $(TOP_CONFIG)
 
 .PHONY: top-lane-views top-synth top-counts top-plan top-floorplan top-place top-timing \
-	top-checks top-image
+	top-checks top-image top-cts top-grt top-route top-final top-gds
 
-# Lane views, one corner a session
+# Placed lane views, one corner a session
 top-lane-views:
 	$(call stage,$(TOP_STAMPS)/lane_views,$(LANE_PLACED) $(LANE_VIEW_SDC) constraints/bfp_common.tcl \
 	  flow/bfp_top/lane_views.tcl flow/common/orfs.mk flow/bfp_top/top.mk,,\
-	  build/bfp_lane/views/bfp_lane.lef build/bfp_lane/views/bfp_lane_ss.lib \
-	  build/bfp_lane/views/bfp_lane_tt.lib build/bfp_lane/views/bfp_lane_ff.lib,\
-	  rm -f build/bfp_lane/views/bfp_lane* && \
+	  $(LANE_PLACED_VIEWS)/bfp_lane.lef $(LANE_PLACED_VIEWS)/bfp_lane_ss.lib \
+	  $(LANE_PLACED_VIEWS)/bfp_lane_tt.lib $(LANE_PLACED_VIEWS)/bfp_lane_ff.lib,\
+	  rm -f $(LANE_PLACED_VIEWS)/bfp_lane* && \
 	  for corner in SS TT FF; do \
 	    $(call top_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_top/lane_views.tcl \
 	      RUN_LOG_NAME_STEM=0_lane_views_$$corner VIEW_CORNER=$$corner \
 	      LANE_VIEW_ODB=$(BFP_ROOT)/$(LANE_PLACED) LANE_VIEW_SDC=$(BFP_ROOT)/$(LANE_VIEW_SDC) \
-	      LANE_VIEW_DIR=$(BFP_ROOT)/build/bfp_lane/views) && \
-	    test -s build/bfp_lane/views/bfp_lane_`echo $$corner | tr A-Z a-z`.lib || exit 1; \
-	  done && test -s build/bfp_lane/views/bfp_lane.lef)
+	      LANE_VIEW_DIR=$(BFP_ROOT)/$(LANE_PLACED_VIEWS)) && \
+	    test -s $(LANE_PLACED_VIEWS)/bfp_lane_`echo $$corner | tr A-Z a-z`.lib || exit 1; \
+	  done && test -s $(LANE_PLACED_VIEWS)/bfp_lane.lef)
 
-ifeq ($(TOP_LANE_VIEWS),build/bfp_lane/views)
+ifeq ($(TOP_LANE_VIEWS),$(LANE_PLACED_VIEWS))
 top-synth: top-lane-views
+endif
+ifeq ($(TOP_LANE_VIEWS),build/bfp_lane/views)
+top-synth: lane-views
 endif
 
 top-synth:
@@ -75,15 +80,15 @@ top-plan: top-synth
 top-floorplan: top-plan
 	$(call stage,$(TOP_STAMPS)/floorplan,$(TOP_STAMPS)/plan $(TOP_SHARED) \
 	  flow/bfp_top/pre_floorplan.tcl flow/bfp_top/post_floorplan.tcl flow/bfp_top/post_macro_place.tcl \
-	  flow/bfp_top/pdn.tcl flow/bfp_top/post_pdn.tcl flow/bfp_top/scan.tcl flow/common/scan.tcl \
+	  flow/bfp_top/pdn.tcl flow/bfp_top/post_pdn.tcl flow/common/scan.tcl \
 	  $(wildcard $(TOP_WORK)/plan/*.tcl),,\
 	  $(TOP_RESULTS)/2_floorplan.odb,\
 	  $(call top_make,do-floorplan))
 
 top-place: top-floorplan
 	$(call stage,$(TOP_STAMPS)/place,$(TOP_STAMPS)/floorplan $(TOP_SHARED) \
-	  flow/bfp_top/post_global_place.tcl flow/bfp_top/pre_detail_place.tcl flow/bfp_top/scan.tcl \
-	  flow/common/scan.tcl,,\
+	  flow/bfp_top/post_global_place.tcl flow/bfp_top/pre_detail_place.tcl flow/common/scan.tcl \
+	  flow/common/connect_supplies.tcl,,\
 	  $(TOP_RESULTS)/3_place.odb,\
 	  $(call top_make,do-place))
 
@@ -106,3 +111,37 @@ top-image: top-place
 	  -rd lefs='$(TOP_LEFS)' -rd png=$(TOP_WORK)/bfp_top_placed.png -rd width=800 \
 	  > $(TOP_LOGS)/3_image.log 2>&1
 	test -s $(TOP_WORK)/bfp_top_placed.png
+
+# Clock tree, with the forwarded clock and timing repair against the built tree
+TOP_BACKEND = flow/bfp_top/backend.mk
+TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/common/sram_clock.tcl flow/bfp_top/post_cts.tcl \
+	flow/bfp_top/forward_clock.tcl
+
+top-cts: top-place
+	$(call stage,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place $(TOP_SHARED) $(TOP_BACKEND) $(TOP_CTS_HOOKS) \
+	  $(TOP_SDC_FILES),,\
+	  $(TOP_RESULTS)/4_cts.odb,\
+	  $(call top_make,do-cts))
+
+# Global route, where we judge congestion and timing before the detailed router
+top-grt: top-cts
+	$(call stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts $(TOP_SHARED) $(TOP_BACKEND),,\
+	  $(TOP_RESULTS)/5_1_grt.odb,\
+	  $(call top_make,do-5_1_grt))
+
+top-route: top-grt
+	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt $(TOP_SHARED) $(TOP_BACKEND),,\
+	  $(TOP_RESULTS)/5_route.odb,\
+	  $(call top_make,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+
+top-final: top-route
+	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route $(TOP_SHARED) $(TOP_BACKEND) \
+	  flow/bfp_top/pre_final_report.tcl,,\
+	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef,\
+	  $(call top_make,do-finish))
+
+top-gds: top-final lane-gds
+	$(call stage,$(TOP_STAMPS)/gds,$(TOP_STAMPS)/final $(TOP_SHARED) $(TOP_BACKEND) \
+	  build/bfp_lane/results/asap7/bfp_lane/base/6_final.gds,,\
+	  $(TOP_RESULTS)/6_final.gds,\
+	  $(call top_make,do-gds))

@@ -27,6 +27,39 @@ proc finish { failures passed } {
   exit 1
 }
 
+# An output pin of a macro that has no timing arc in its Liberty
+proc arcless_macro_output { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin == "" || [get_property $pin direction] != "output" } {
+    return 0
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  if { $db_pin == "NULL" || ![[[$db_pin getInst] getMaster] isBlock] } {
+    return 0
+  }
+  return [expr { [llength [get_timing_edges -to $pin]] == 0 }]
+}
+
+# An endpoint reached only from a macro output with no arc (the PLL lock) has an unclocked
+# arrival, which check_setup counts as unconstrained even under a set_max_delay. Such an endpoint
+# passes when its worst path starts at that pin and is timed against the bound. An input port
+# without an input delay also starts unclocked paths, and those still fail.
+proc bounded_from_macro { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    return 0
+  }
+  set ends [find_timing_paths -to $pin -path_delay max]
+  if { [llength $ends] == 0 } {
+    return 0
+  }
+  set end [lindex $ends 0]
+  if { ![$end is_path_delay] || [$end is_unconstrained] } {
+    return 0
+  }
+  return [arcless_macro_output [get_full_name [get_property $end startpoint]]]
+}
+
 # Constraints as committed
 # A name that matches nothing is only a warning in sta, so every warning read here fails.
 utl::teeStringBegin
@@ -35,20 +68,68 @@ set sdc_log [utl::teeStringEnd]
 if { $sdc_error } {
   lappend failures "sdc: $sdc_message"
 }
+# Sign-off takes the asynchronous output of a black box only as the start of its set_max_delay,
+# which the timer flags as no valid start point when the pin has no arc. Such a warning is noted,
+# and the bound itself is checked below at the endpoints.
 foreach line [split $sdc_log "\n"] {
-  if { [regexp {WARNING|ERROR} $line] } {
+  if { [regexp {STA-1554.* '([^']+)' is not a valid start point} $line -> name]
+       && [arcless_macro_output $name] } {
+    puts "NOTE sdc: $name is an output of a black box with no timing arc ($line)"
+  } elseif { [regexp {WARNING|ERROR} $line] } {
     lappend failures "sdc: $line"
   }
 }
 
 # Unconstrained endpoints and other gaps
 if { $::env(CHECK_SETUP) } {
+  # A forwarded clock leaves on an output port that is the source of a generated clock.
+  # check_setup lists that port as an output with no delay and as an unconstrained endpoint,
+  # although it carries a clock, so only those two entries are taken out, with a note.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    if { [get_property $clock is_generated] } {
+      foreach source [get_property $clock sources] {
+        if { [get_ports -quiet [get_full_name $source]] != "" } {
+          lappend clock_ports [get_full_name $source]
+        }
+      }
+    }
+  }
+
   utl::teeStringBegin
   check_setup -verbose
   set setup_log [string trim [utl::teeStringEnd]]
-  if { $setup_log != "" } {
-    foreach line [split $setup_log "\n"] {
-      lappend failures "check_setup: $line"
+
+  # Each warning line, then its indented entries
+  set sections {}
+  foreach line [split $setup_log "\n"] {
+    if { [string match "  *" $line] && [llength $sections] > 0 } {
+      lset sections end 1 [concat [lindex $sections end 1] [list $line]]
+    } elseif { $line != "" } {
+      lappend sections [list $line {}]
+    }
+  }
+  foreach section $sections {
+    lassign $section header entries
+    set kept {}
+    foreach entry $entries {
+      set name [string trim $entry]
+      if { [lsearch -exact $clock_ports $name] >= 0
+           && [regexp {missing set_output_delay|unconstrained endpoint} $header] } {
+        puts "NOTE check_setup: $name is the source of a generated clock, not a data output ($header)"
+        continue
+      }
+      if { [regexp {unconstrained endpoint} $header] && [bounded_from_macro $name] } {
+        puts "NOTE check_setup: $name is timed by a set_max_delay from a black box pin with no arc ($header)"
+        continue
+      }
+      lappend kept $entry
+    }
+    if { [llength $entries] == 0 || [llength $kept] > 0 } {
+      lappend failures "check_setup: $header"
+      foreach entry $kept {
+        lappend failures "check_setup: $entry"
+      }
     }
   }
 } else {

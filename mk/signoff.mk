@@ -1,0 +1,40 @@
+# Every level to GDS, the sign-off command on each, then the project's own checks
+
+SIGNOFF_OUT = build/signoff
+HANDOFF = build/handoff
+
+.PHONY: signoff signoff-lane signoff-top top-full own-checks handoff
+
+# Sign-off prints its verdict and exits 1 on a fail; a fail is a result to record, so the
+# next level still runs and `make signoff` ends with the verdicts of both.
+signoff-lane: lane-gds lane-views
+	-signoff run signoff/bfp_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfp_lane \
+	  > $(SIGNOFF_OUT)_bfp_lane.log 2>&1; tail -1 $(SIGNOFF_OUT)_bfp_lane.log
+
+# The top's full flow takes the routed lane's views.
+ROUTED_VIEWS = TOP_LANE_VIEWS=build/bfp_lane/views
+
+top-full: lane-gds lane-views
+	$(MAKE) --no-print-directory top-gds $(ROUTED_VIEWS)
+
+signoff-top: top-full
+	-signoff run signoff/bfp_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfp_top \
+	  > $(SIGNOFF_OUT)_bfp_top.log 2>&1; tail -1 $(SIGNOFF_OUT)_bfp_top.log
+
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory signoff-lane
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory -k own-checks handoff
+	@grep -h '^SIGNOFF' $(SIGNOFF_OUT)_bfp_lane.log $(SIGNOFF_OUT)_bfp_top.log
+
+# Hand-off views of both levels
+handoff: top-full
+	mkdir -p $(HANDOFF)/bfp_lane $(HANDOFF)/bfp_top
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
+	  $(LANE_RESULTS)/6_final.sdc $(LANE_WORK)/views/bfp_lane.lef $(LANE_WORK)/views/bfp_lane_*.lib \
+	  $(HANDOFF)/bfp_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/bfp_top/
+	cp constraints/bfp_top_*.sdc constraints/bfp_top_*.tcl constraints/bfp_common.tcl $(HANDOFF)/bfp_top/
+	cp constraints/bfp_lane_*.sdc $(HANDOFF)/bfp_lane/
