@@ -14,6 +14,7 @@ include flow/bfp_lane/lane.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
+include mk/floorplan.mk
 
 # both levels to placement in one command; the top's lane views come from the placed lane
 .PHONY: place

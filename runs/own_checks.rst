@@ -255,3 +255,111 @@ Not covered
   pass here is the stronger result for the outputs, but a fault that synthesis removes is not
   seen. Resets in each cycle of a transfer between clocks and from random start states are
   left to the testbench.
+
+Top floorplan
+-------------
+
+``scripts/check_top_floorplan.py`` holds the top's database and its flow settings
+(``flow/bfp_top/config.mk``) to the floorplan of the plan. It reads the database with odb and
+prints every figure it measures, a PASS or FAIL line for each rule and a MISS line for each
+fault. It fails on any miss, and also when the database or the settings cannot be read. Its
+default input is the final database, so ``make check-top-floorplan`` fails until the top is
+routed, and an earlier stage is given with ``TOP_FLOORPLAN_ODB``. The logs are under
+``build/checks/top_floorplan``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What is held
+   * - flow settings
+     - ``MAX_ROUTING_LAYER`` is M7, ``MID_CHANNEL`` at most 12 um, ``PLL_HALO`` at least 5 um
+   * - die outline
+     - aspect 1.3 to 1.4, and width and height within 1 um of the plan's outline (290.898 x 378.810 um)
+   * - lanes
+     - ``u_lane_nw`` and ``u_lane_sw`` at R0, ``u_lane_ne`` and ``u_lane_se`` at MY, fixed, in two columns and two rows, on the 0.192 um pin-track step, every lane signal pin on the edge that faces the spine
+   * - channels, strip, spine
+     - Both mid channels are at most 12 um, within one lane step of ``MID_CHANNEL`` and free of macros. The west strip is ``WEST_STRIP`` to one site more, and the spine within 1 um of the plan's 82.080 um.
+   * - PLL place and halo
+     - ``u_pll`` is 30 x 24 um at R0, fixed, centred on the spine within 0.5 um, no further north than the southern lanes, its halo inside the spine, and no row or cell in the halo
+   * - PLL routing blockage
+     - the top's own blockage on each of M1 to M7, and no part of the body open on those layers, counting the PLL's LEF obstructions too, except within 0.25 um of its pins
+   * - pin edges and layers
+     - every port of the interface's port table on its edge (row, verdict and forwarded clock and reset west, fabric bus in north, bus out, PLL, reset and test south), west pins on M4 or M6, north and south pins on M5 or M7 and within the spine, none in the PLL halo, the west span centred on the west mid channel within 5 um, and ``ref_clk`` the south pin nearest the PLL on its side
+   * - routing layers
+     - On a routed database, no signal wire is above M7 or over the PLL body except into its own pins, and every signal net is routed. On a globally routed one, no guide is above M7. Both supply nets have straps on M8 and M9 and on M8 over the PLL, no signal has special wiring there, and there are supply pins on M9.
+   * - macros on the grid
+     - every macro on the manufacturing grid and inside the die, and every lane and PLL signal pin on the top's routing tracks
+   * - top utilization
+     - the standard cells (taps and buffers in, fill and decaps out) over the row area, at most ``PLACE_DENSITY``
+
+Each lane's own utilization and floorplan are held by the lane's check, so here the lanes are
+only measured as placed blocks.
+
+The check ran on the trial top's placement database in ``build/trial_top`` and on the older top
+placement in ``build/bfp_top``, both with the committed ``config.mk``. Both passed with the
+same outline. The standard cells differ because the trial is built from the current RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``build/trial_top``, ``3_place.odb``
+     - ``build/bfp_top``, ``3_place.odb``
+   * - die
+     - 290.898 x 378.810 um, 110,195 um², aspect 1.3022
+     - same
+   * - lanes
+     - 100.386 x 169.290 um, west at x = 8.046, east at x = 190.512, south at y = 14.208, north at y = 195.456
+     - same
+   * - mid channels, west strip, spine
+     - 11.958, 8.046 and 82.080 um
+     - same
+   * - PLL
+     - at (134.460, 14.208), 0.012 um west of the spine centre, no row or cell in its halo
+     - same
+   * - top blockage over the PLL
+     - 100% of the body on M1 to M4 and M6, 98.2% on M5 and 81.1% on M7, the rest covered by the PLL's own obstructions
+     - same
+   * - pins
+     - 296 west (M4 158, M6 138), 546 north (M5 267, M7 279), 602 south (M5 299, M7 303)
+     - same
+   * - west span centre from the west channel
+     - 0.235 um
+     - same
+   * - ``ref_clk`` from the PLL body
+     - 1.068 um
+     - same
+   * - macro pins off the tracks
+     - 0 of 1,152
+     - same
+   * - standard cells
+     - 31,455, 3,730.0 um²
+     - 31,257, 3,704.9 um²
+   * - utilization of the rows (39,038.8 um²)
+     - 9.55%
+     - 9.49%
+   * - result
+     - pass (``build/checks/top_floorplan/trial_place/check.log``)
+     - pass (``build/checks/top_floorplan/dev_bfp_top.log``)
+
+``make check-top-floorplan-self-test`` plants thirteen faults, one at a time, in temporary copies
+of the settings and of the database, and expects each to fail with its own miss: routing layer
+M8, a 14 um mid channel, a 3 um PLL halo, ``u_lane_ne`` turned to R0, the PLL moved 40 um
+north, a cell in the PLL halo, the top's M3 blockage removed, the PLL's M6 obstruction and the
+top's M6 blockage both removed, ``row_data[0]`` moved to the north edge, ``u_lane_sw`` moved
+0.024 um off its step, a signal wire on M8, a signal wire across the PLL on M4, and a missing
+database. On both placements above every one failed as expected
+(``build/checks/top_floorplan/trial_place/self_test.log`` and
+``build/checks/top_floorplan/dev/self_test.log``).
+
+Not covered
+~~~~~~~~~~~
+
+* No top database is routed yet, so the wire rules have run only on the planted wires of the
+  self-test, and the guide rule has not run on a top database at all.
+* The supply pins are on M1, M2, M6 and M8 as well as on M9 (1,542, 1,542, 153, 72 and 28
+  shapes for both nets together). The plan names only the M9 straps, and the check holds only
+  that M9 pins exist.
+* The die and spine are held to the outline that the plan records. A deliberate change of the
+  outline must change the plan and the two constants in the script together.

@@ -2,7 +2,7 @@
 
 # Clock tree
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again and core_clk_out is moved.
-export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/pre_cts.tcl
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BFP_FLOW_SDC = $(TOP_SDC)

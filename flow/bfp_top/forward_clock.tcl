@@ -1,6 +1,6 @@
 # core_clk_out from a leaf of the core tree
 #
-# The tree builder leaves the pin's buffer on the root net, some 250 ps ahead of the registers.
+# Before the tree the pin's buffer hangs off the PLL output, some 250 ps ahead of the registers.
 # We try it on the leaf nets nearest to it and keep the one whose window slack is best, judged
 # with the constraints of constraints/bfp_top_forward.tcl.
 
@@ -34,7 +34,11 @@ proc bfp_balance_forwarded_clock { candidates } {
       set output $term
     }
   }
-  set root [$input getNet]
+  set root [[[$block findInst u_pll] findITerm clk_out] getNet]
+  if { [$input getNet] == "NULL" } {
+    $input connect $root
+    estimate_parasitics -placement
+  }
   set out_pin [get_pins [$buffer getName]/[[$output getMTerm] getName]]
   set location [$buffer getLocation]
 

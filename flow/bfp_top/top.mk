@@ -114,7 +114,7 @@ top-image: top-place
 
 # Clock tree, with the forwarded clock and timing repair against the built tree
 TOP_BACKEND = flow/bfp_top/backend.mk
-TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/common/sram_clock.tcl flow/bfp_top/post_cts.tcl \
+TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/bfp_top/pre_cts.tcl flow/common/sram_clock.tcl flow/bfp_top/post_cts.tcl \
 	flow/bfp_top/forward_clock.tcl
 
 top-cts: top-place

@@ -1,0 +1,25 @@
+# Clock wires on M5, and core_clk_out off the tree
+source $::env(COMMON_FLOW_DIR)/pre_cts.tcl
+
+# The forwarded clock's port sits on the core clock net, and the tree builder stops on a port
+# among its sinks. We give the port a buffer of its own, left without input until the tree is
+# built; the port net keeps its name, which the window constraint uses.
+set block [ord::get_db_block]
+set port [$block findBTerm core_clk_out]
+set tree_net [$port getNet]
+$tree_net rename core_clk_tree
+set port_net [odb::dbNet_create $block core_clk_out]
+$port disconnect
+$port connect $port_net
+
+set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set buffer [odb::dbInst_create $block $master core_clk_out_buffer]
+[$buffer findITerm Y] connect $port_net
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin])) }]
+set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin])) }]
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+global_connect
+utl::info FLW 932 "core_clk_out has its own buffer at ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }]) um"
