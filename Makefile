@@ -15,6 +15,7 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
 include mk/floorplan.mk
+include mk/flat.mk
 
 # both levels to placement in one command; the top's lane views come from the placed lane
 .PHONY: place

@@ -11,11 +11,9 @@ signoff-lane: lane-gds lane-views
 	-signoff run signoff/bfp_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfp_lane \
 	  > $(SIGNOFF_OUT)_bfp_lane.log 2>&1; tail -1 $(SIGNOFF_OUT)_bfp_lane.log
 
-# The top's full flow takes the routed lane's views.
-ROUTED_VIEWS = TOP_LANE_VIEWS=build/bfp_lane/views
-
-top-full: lane-gds lane-views
-	$(MAKE) --no-print-directory top-gds $(ROUTED_VIEWS)
+# The top is placed with the placed lane's abstract and takes the routed lane's views from
+# the clock tree on.
+top-full: lane-gds lane-views top-gds
 
 signoff-top: top-full
 	-signoff run signoff/bfp_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfp_top \

@@ -2,19 +2,18 @@
 source $::env(COMMON_FLOW_DIR)/pre_cts.tcl
 
 # The forwarded clock's port sits on the core clock net, and the tree builder stops on a port
-# among its sinks. We give the port a buffer of its own, left without input until the tree is
-# built; the port net keeps its name, which the window constraint uses.
+# among its sinks. We give the port a buffer and a net of its own, driven from the PLL output.
+# Renaming the tree's net instead confuses the tree builder.
 set block [ord::get_db_block]
 set port [$block findBTerm core_clk_out]
-set tree_net [$port getNet]
-$tree_net rename core_clk_tree
-set port_net [odb::dbNet_create $block core_clk_out]
+set port_net [odb::dbNet_create $block core_clk_forward]
 $port disconnect
 $port connect $port_net
 
 set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set buffer [odb::dbInst_create $block $master core_clk_out_buffer]
 [$buffer findITerm Y] connect $port_net
+[$buffer findITerm A] connect [[[$block findInst u_pll] findITerm clk_out] getNet]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin])) }]
