@@ -17,10 +17,10 @@ ci-views:
 	$(PYTHON) scripts/check_pll_views.py
 	$(PYTHON) scripts/check_pll_views.py --self-test
 
-# bench and mutants at both levels; the lane is tested where it stands in the top
+# bench, mutants and coverage at both levels; the lane is tested where it stands in the top
 ci-function:
-	signoff run signoff/bfp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
-	signoff run signoff/bfp_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lane_function
+	signoff run signoff/bfp_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
+	signoff run signoff/bfp_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/lane_function
 
 # constraints and taps before routing: the lane on its placed database, the top on its netlist
 # The top's view choice is made when make reads top.mk, so it runs in a make of its own after the lane is placed.

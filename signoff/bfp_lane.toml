@@ -37,6 +37,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow; the RTL has the scan ports with scan_out tied low"
 
+# The lane has no test-mode logic of its own: its clock gates take scan_en, and its flops have
+# no asynchronous reset to bypass. scan_mode is a port so that the lane's test ports follow the
+# top's, where it selects the PLL bypass.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "test-mode port kept for the chip's scan plan; the lane has no test-mode logic that reads it"
+
 [[crossing]]
 scheme = "static"
 from = ["scan_mode", "scan_en"]
