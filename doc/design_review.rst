@@ -5,7 +5,7 @@ The plan was reviewed before design work, by reading and arithmetic against the 
 
 The first review also recomputed lane area and utilization, die size and aspect, pin counts, channel and PLL-side tracks, SRAM and port timing, the PLL control window, the IR split, scan chain lengths and sorting depths, and found them closing. It could not check two long single-cycle wires, which stay open (rows LW-1 and LW-2) until the first placement shows them.
 
-The status gives the outcome of the covering test or run. Bench results are from ``signoff run --only lock,design,bench,mutants`` at commit e8e8c99 (``build/verif2/mutants_top``), the loop figures from ``tests/loop/run_loop.sh`` at the same commit, and the long-wire slacks from the top placement recorded in ``runs/bfp_top_place_1.rst``.
+The status gives the outcome of the covering test or run. Bench results are from ``signoff run --only lock,design,bench,mutants`` at commit e8e8c99 (``build/verif2/mutants_top``), the loop figures from ``tests/loop/run_loop.sh`` at commit 2bbcf7a, the scan figures from the project's scan shift check (``runs/own_checks.rst``), and the long-wire slacks from the top placement recorded in ``runs/bfp_top_place_1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ The status gives the outcome of the covering test or run. Bench results are from
      - The loop budget ended at the lane's order register and left out the result queue. With the queue full the window's last sampled result waited about eight cycles, and the loop reached 18 to 19 cycles.
      - Sampled results overtake the result queue, and the loop is counted until the first probe under the new order is sent to its bank (11 to 12 cycles).
      - selectivity loop simulation, result queue full, at 8 slots and at the chosen count
-     - failed at 7 slots: 16 cycles in one scenario (runs/selectivity_loop.rst)
+     - passed at 7 slots after the grant change of commit 2bbcf7a: 13, 11 and 12 cycles at worst in the three scenarios (runs/selectivity_loop.rst)
    * - DR-4
      - high
      - A core reset while ``verdict_ready`` is low. The reorder buffer's gated valid bits were not clocked during the synchronous reset, kept their values, and sent old verdicts for new rows.
@@ -46,7 +46,7 @@ The status gives the outcome of the covering test or run. Bench results are from
      - With every lane port registered, ``scan_en`` reached the lane through two scan flops that themselves shifted, so lane flops mixed shift and capture and every lane chain failed.
      - Clock and test ports are not registered. ``scan_en`` and ``scan_mode`` are buffered nets, timed in mode ``scan``.
      - scan shift simulation through every chain at both levels
-     - not run: no scan shift simulation yet
+     - passed: all 4 lane chains on the routed lane netlist (run bfp_lane_route_1) and all 22 top chains through the lanes on a placed top netlist (runs/own_checks.rst); the top's routed netlist does not exist yet
    * - DR-6
      - high
      - A clear and new pushes within 512 rows of a window close. The scheduled enable vector turned empty slots back on at its due row, and rows that passed every pushed filter were rejected.

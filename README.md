@@ -4,7 +4,9 @@ Ditchling-BFP is the partitioned-hash Bloom filter prober of a storage scan offl
 
 ![Placed top level: four lanes around the spine, PLL at the south end (run bfp_top_place_1)](runs/bfp_top_place_1.png)
 
-The design is placed at both levels and not signed off. Clock trees, routing, GDS and the full sign-off run have not been run yet.
+The lane is routed to GDS with its hand-off views and has had a whole sign-off run; the top is placed and stops at its clock tree (see the open items). The design is not signed off.
+
+The RTL is frozen from commit 9584e7b on (the RTL last changed in 3780338). From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -12,29 +14,32 @@ Each figure names the commit it was measured at and the run that made it. Run re
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| sustained throughput (`bench_rows_per_cycle`) | at least 2.0 rows a cycle | 2.0 | e8e8c99, `signoff run --only lock,design,bench,mutants` (top) |
-| selectivity loop, every lane | at most 14 cycles | 13 with the result queue full, 11 with every context on one bank, **16** with every context on one bank as the window ends (miss, listed in `signoff/pending`) | e8e8c99, `tests/loop/run_loop.sh`, `runs/selectivity_loop.rst` |
+| sustained throughput (`bench_rows_per_cycle`) | at least 2.0 rows a cycle | 2.0 | 9584e7b, `make ci` (top bench); lane sign-off run 2 |
+| selectivity loop, every lane | at most 14 cycles | 13 with the result queue full, 11 with every context on one bank, 12 with every context on one bank as the window ends | 2bbcf7a, `tests/loop/run_loop.sh`, `runs/selectivity_loop.rst` |
 | size | about 104,000 cells | 101,929 logic cells (110,131 with buffers and ties) at `FILTER_SLOTS` = 7 | a56c8e1, flow synthesis, `runs/filter_slots.rst` |
-| lane cells | 44,000 at most (locked) | 20,825 logic, 22,474 in all | a56c8e1, `runs/bfp_lane_place_2.rst` |
+| lane cells | 44,000 at most (locked) | 20,825 logic, 22,474 in all after synthesis; 28,518 standard cells routed | a56c8e1, `runs/bfp_lane_place_2.rst`; 8f51ed7, `runs/bfp_lane_route_1.rst` |
 | top cells | 32,000 at most (locked) | 18,629 logic, 20,235 in all | a796e24, `runs/bfp_top_place_1.rst` |
-| lane starting utilization | 52% | 51.9% | c038d98, `runs/bfp_lane_place_3.rst` |
-| lane outline | from 52% | 100.386 x 169.290 um | c038d98, `runs/bfp_lane_place_3.rst` |
-| die aspect | 1.3 to 1.4 | 290.898 x 378.810 um, 1.302 | a796e24, `runs/bfp_top_place_1.rst` |
+| lane starting utilization | 52% | 51.9% | c038d98, `runs/bfp_lane_place_3.rst`; held by `make lane-check-floorplan` at 8f51ed7 |
+| lane outline | from 52% | 100.386 x 169.290 um die | c038d98, `runs/bfp_lane_place_3.rst` |
+| die outline and aspect | 1.3 to 1.4 | 290.898 x 378.810 um, 110,196 um2, aspect 1.302 | a796e24, `runs/bfp_top_place_1.rst`; held by `make check-top-floorplan` on the trial placement |
 | plain channel between lanes | at most 12 um | 11.958 um | a796e24, `runs/bfp_top_place_1.rst` |
-| placed setup WNS at SS, lane | at least -44 ps (5% of the period) | +23.4 ps, TNS 0 | c038d98, `runs/bfp_lane_place_3.rst` |
-| placed setup WNS at SS, top | at least -44 ps | register paths +78.4 ps (`core_clk`), +224.8 ps (`fab_clk`); the `core_clk_out` window -256.5 ps on the unbuffered clock net, judged only after the clock tree | a796e24, `runs/bfp_top_place_1.rst` |
-| SLVT share | at most 35% of cells | 17.4% in the lane and 12.0% at the top, in synthesis | a56c8e1 and a796e24, flow synthesis counts |
-| mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | e8e8c99, `signoff run --only ...,mutants` (top) |
-| mutants, lane | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | e8e8c99, `signoff run --only ...,mutants` (lane) |
-| coverage | 90% of lines and branches | 761 of 761 lines, 252 of 252 branches | a0aab16, `signoff run --only coverage` (top) |
-| early constraint checks | pass | lane: PARTIAL with lock, placement, sdc, constrained and exceptions passing; top: PARTIAL with lock, sdc, constrained and exceptions passing | 78f2caf, `make ci-early` on an empty build (lane placement, top netlist) |
-| setup and hold at SS and FF, both modes, extracted | no negative slack | not run | |
-| static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| flat timing across both levels | clean in both orientations | not run | |
-| sign-off | SIGNOFF PASS at every level | not run | |
+| placed setup WNS at SS, top | at least -44 ps | +84.1 ps `core_clk`, +147.8 ps `fab_clk`, +1295.6 ps `ref_clk`, TNS 0 | f12cf7d, `make top-timing`, `runs/bfp_top_cts_1.rst` |
+| lane setup and hold, SS and FF, `func` and `scan`, extracted | no negative slack | setup +2.7 ps at SS, hold +6.3 ps at FF; all 36 slack items pass | 9584e7b, lane sign-off run 2 (`runs/bfp_lane_signoff_1.rst`) |
+| lane routing | no DRC marker | 6 M4 spacing markers where the SRAMs of a column abut | 8f51ed7, `runs/bfp_lane_route_1.rst`; lane sign-off run 2 |
+| lane clock | slew 60 ps at TT, port skew 44.4 ps | slew 80.4 ps at 4 pins, port skew 57.1 ps at 6 of 985 port registers | 9584e7b, lane sign-off run 2 |
+| SLVT share | at most 35% of cells | lane 12.6% routed; top 7.5% placed | 8f51ed7, `make check-vt-lane`; `runs/own_checks.rst` |
+| scan shift, every chain (DR-5) | every chain shifts | lane: 4 chains, 4,529 flops, routed netlist; top: 22 chains on a placed netlist | 8f51ed7, `make check-scan-lane`; `runs/own_checks.rst` |
+| four-state reset simulation | no unknown control output after reset | pass on the synthesized netlists | `runs/own_checks.rst` |
+| mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | 9584e7b, `make ci` |
+| mutants, lane | 26 of 30 and 14 of 20 | 26 of 30, 15 of 20 | 9584e7b, `make ci` |
+| coverage | 90% of lines and branches | top 765 of 765 lines, 254 of 254 branches; lane 328 of 328 and 97 of 97 | 9584e7b, `make ci` |
+| static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | lane 0.65% (4.6 mV); top and PLL pins not run | 9584e7b, lane sign-off run 2 |
+| flat timing across both levels | clean in both orientations | not run: the top is not routed | |
+| lane power on the workload | (SRAMs at 2.5 mW each) | 51.7 mW, of which 45.0 mW the SRAMs | 9584e7b, lane sign-off run 2 |
+| DRC and LVS, lane | clean | pass (DRC on 38 of 187 windows, stock-block rules not judged; LVS by tracing metal to cell pins) | 9584e7b, lane sign-off run 2 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF OPEN, 24 checks pass, open: `routing`, `clocks`, `electrical`; top not run | 9584e7b, lane sign-off run 2 (`runs/bfp_lane_signoff_1.rst`) |
 
-Figures from placement rest on ideal clocks and placement parasitics, and the top's figures on a lane abstract from the placed lane, so they are estimates. The SRAMs have a typical view only.
+Figures from placement rest on ideal clocks and placement parasitics, and the top's on a lane abstract from the placed lane, so they are estimates. The SRAMs have a typical view only.
 
 ## Layout of the repository
 
@@ -63,15 +68,36 @@ The project needs the installed tools of the `chip` machine: OpenROAD-flow-scrip
 make ci
 ```
 
-It runs the model's unit tests and the case regeneration check, the PLL view check, `signoff run --only lock,design,bench,mutants` at both levels, synthesis, floorplan and placement of `bfp_lane` with its constraint, macro and supply checks and the floorplan and scan target check, and `signoff run --early` on the placed lane and on the top's netlist. `.ci/run` installs pytest and calls it.
+It runs the model's unit tests and the case regeneration check, the PLL view check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, synthesis, floorplan and placement of `bfp_lane` with its constraint, macro and supply checks and the floorplan and scan target check, and `signoff run --early` on the placed lane and on the top's netlist. `.ci/run` installs pytest and calls it.
 
-`make place` builds both levels to placement from a clean checkout. Every stage restarts only when the content of its inputs changed. The `build/` folder holds every product and is never committed.
+## Other targets
+
+| target | what it does |
+|---|---|
+| `make place` | both levels to placement from a clean checkout |
+| `make lane-gds lane-views` | the lane to GDS, and its LEF abstract and Liberty at SS, TT and FF, each corner in a session of its own |
+| `make top-gds` | the top from the routed lane's views to GDS (stops today, see below) |
+| `make signoff` | both levels to GDS, `signoff run` on each, the own checks and the hand-off views in `build/handoff` |
+| `make check-scan-lane`, `check-scan-top` | scan shift simulation through every chain of a level's final netlist |
+| `make check-reset` | four-state reset simulation in Icarus |
+| `make check-vt-lane`, `check-vt-top` | SLVT share of the cells |
+| `make check-flat`, `check-pll-ir` | flat timing across both levels at SS and FF in both modes, and the drop at the PLL's supply pins |
+| `make lane-check-floorplan`, `check-top-floorplan` | the floorplan rules of each level |
+| `make check-self-tests`, `check-flat-self-test`, `check-pll-ir-self-test`, `check-top-floorplan-self-test` | each own check against planted faults |
+
+Every stage restarts only when the content of its inputs changed. The `build/` folder holds every product and is never committed. `signoff` judges every level; the own checks cover what it does not measure.
 
 ## Open items
 
-The items that fail or have not run stand in `signoff/pending` and in the table above. Known weaknesses:
+The items that fail or have not run stand in `signoff/pending` and in the table above.
 
-- The selectivity loop takes 16 cycles in one scenario at 7 slots (`runs/selectivity_loop.rst`).
-- Flat synthesis of the top merges the lane port registers that all four lanes load alike, so some lanes are driven from another lane's port register over up to 234 um, which the plan does not allow (`runs/bfp_top_place_1.rst`).
-- The top's own placement check (`make top-checks`) fails: the asynchronous inputs and `scan_en` carry a maximum delay but no input delay, so the checker lists their endpoints, and `u_pll/lock` is no valid start point in the PLL's Liberty, so its bound does not apply.
+- The top stops at its clock tree. The tree builder skips the PLL's `clk_out` net (CTS-0122) because the PLL LEF marks that pin `USE CLOCK`, and the detailed router finds no access point on any PLL pin (DRT-0073). Both need a change to `views/bfp_pll.lef` and a new top run from synthesis (`runs/bfp_top_cts_1.rst`). So the top has no GDS, no flat timing, no IR and no sign-off run, and `make signoff` does not finish today.
+- The top tree is built without the lanes' insertion delay, since the tree builder's latency balancer crashed with it in; the lanes' skew against the top is not balanced yet.
+- The forwarded clock `core_clk_out` hangs on the PLL output and is not balanced to the port registers; its window is measured, not constrained, because the timer takes no path constraint on a clock pin.
+- The lane's routing leaves 6 M4 spacing markers where the SRAMs of a column abut; the floorplan needs a gap between them (`runs/bfp_lane_route_1.rst`).
+- The lane's `scan_out[0..2]` ports are driven straight from the chains' last flops with no port buffer (sign-off `electrical`), because the chains are stitched after the port buffers go in.
+- The NE and NW lane port registers are placed up to 164 um from their lane pins, where the plan has them beside the pins (`runs/bfp_top_place_2.rst`).
+- Icarus cannot read the RTL's H3 table package, so the four-state reset simulation runs on the synthesized netlists, not on the RTL.
+- The sign-off power figure counts the PLL twice, once from its Liberty and once as the locked 3 mW macro figure.
+- A comment in `rtl/bfp_lane.sv` says `scan_mode` reaches the lane's flops once the chains are stitched; it does not, and the lane's configuration lists it as an unread input.
 - Mutant survivors and their reasons are listed in `tb/README.rst`.
