@@ -24,7 +24,7 @@ What was found
        [INFO CTS-0007] Net "net1415" found for clock "core_clk".
        [INFO CTS-0122] Clock net "net1415" is skipped for CTS because it is not connected to any output instance pin or input block terminal.
 
-   It built trees only below the clock gates, so the registers hang on the buffers that placement had put on the clock net. The resizer refuses the net too (``RSZ-3002 insertBufferAfterDriver: No driver found for net net1415``), although the timer gives ``u_pll/clk_out`` as its driver. The PLL's LEF marks ``clk_out`` (and ``ref_clk`` and ``byp_clk``) ``USE CLOCK``. In a trial session with the pins' signal type set to SIGNAL on the database's copy of the PLL, the builder took the net and the balancer no longer crashed (``build/trial_top/dbg5_sigtype.log``), but balancing against the placed lane's 437 ps insertion delay added 576 delay buffers and gave a mean register arrival of 3.2 ns at the slow corner, over the placement's clock buffers. So the next run needs ``USE SIGNAL`` on the PLL's output in ``views/bfp_pll.lef``, the placement's buffers removed from the clock net before the tree, and the routed lane's views.
+   It built trees only below the clock gates, so the registers hang on the buffers that placement had put on the clock net. The resizer refuses the net too (``RSZ-3002 insertBufferAfterDriver: No driver found for net net1415``), although the timer gives ``u_pll/clk_out`` as its driver. The PLL's LEF marks ``clk_out`` (and ``ref_clk`` and ``byp_clk``) ``USE CLOCK``. In a trial session with the pins' signal type set to SIGNAL on the database's copy of the PLL, the builder took the net and the balancer no longer crashed (``build/trial_top/dbg5_sigtype.log``), but balancing against the placed lane's 437 ps insertion delay added 576 delay buffers and gave a mean register arrival of 3.2 ns at the slow corner, over the placement's clock buffers. So the next run needs ``USE SIGNAL`` on the PLL's output in ``views/bfp_pll.lef``, the placement's buffers removed from the clock net before the tree, and the routed lane's views, whose Liberty gives a maximum clock tree path of 332 ps at SS (sign-off measured a mean register arrival of 263 ps inside the lane) against the placed view's 437 ps.
 
 3. Moving pins and inserting buffers by raw odb calls inside one session left the timer without clock arrivals on the changed pins, so a hand-balanced tap for the lanes and for ``core_clk_out`` (measured and placed in the same session) could not be judged and was dropped.
 
@@ -34,7 +34,7 @@ What was found
 
        [ERROR DRT-0073] No access point for u_pll/ref_clk (bfp_pll).
 
-   With ``ref_clk`` disconnected the next pin failed the same way (``byp_clk``), so none of the PLL's M5 edge pins is reachable. The error stayed with every top-level obstruction and every supply wire removed, with the PLL's own M5 and M6 obstructions removed, with the PLL shifted by half a track and with the pins' signal type changed. The pin shapes (0.024 by 0.24 um of M5 on the north edge) therefore need rework in ``views/bfp_pll.lef``; this is open.
+   With ``ref_clk`` disconnected the next pin failed the same way (``byp_clk``), so none of the PLL's M5 edge pins is reachable. The error stayed with every top-level obstruction and every supply wire removed, with the PLL's own M5 and M6 obstructions removed, with the PLL shifted by half a track, with the pins' signal type changed, with the pins made twice as long and with them made three tracks wide (each a change to the database's copy of the PLL in a scratch session). So the cause is not the pin's size or its neighbours, and it is not found yet; the next step is to compare with a macro whose M5 edge pins the router does reach, and to try the pins on the PLL's other edges.
 
 5. The forwarded-clock window of ``constraints/bfp_top_forward.tcl`` was a ``set_max_delay`` and ``set_min_delay`` to the pin of the buffer that drives ``core_clk_out``. The timer drops both (``STA-1551 'core_clk_out_buffer/Y' is not a valid endpoint``), so the window is now stated in that file and measured, not constrained.
 
@@ -43,4 +43,4 @@ With the tree built without the lanes' delay, the trial's repair after the tree 
 Open
 ----
 
-The items above stand in ``signoff/pending`` as ``top_clock_tree``, ``top_route`` and ``forwarded_clock_window``. The next top run changes the PLL LEF (``USE SIGNAL`` on outputs and new edge pins), and therefore starts again from synthesis.
+The items above stand in ``signoff/pending`` as ``top_clock_tree``, ``top_route`` and ``forwarded_clock_window``. The next top run changes the PLL LEF (``USE SIGNAL`` on its output, and whatever the pin-access search shows), and therefore starts again from synthesis.
