@@ -34,7 +34,7 @@ What was found
 
        [ERROR DRT-0073] No access point for u_pll/ref_clk (bfp_pll).
 
-   With ``ref_clk`` disconnected the next pin failed the same way (``byp_clk``), so none of the PLL's M5 edge pins is reachable. The error stayed with every top-level obstruction and every supply wire removed, with the PLL's own M5 and M6 obstructions removed, with the PLL shifted by half a track, with the pins' signal type changed, with the pins made twice as long and with them made three tracks wide (each a change to the database's copy of the PLL in a scratch session). So the cause is not the pin's size or its neighbours, and it is not found yet; the next step is to compare with a macro whose M5 edge pins the router does reach, and to try the pins on the PLL's other edges.
+   With ``ref_clk`` disconnected the next pin failed the same way (``byp_clk``), so none of the PLL's M5 edge pins is reachable. The error stayed with every top-level obstruction and every supply wire removed, with the PLL's own M5 and M6 obstructions removed, with the PLL shifted by half a track, with the pins' signal type changed, with the pins made twice as long and with them made three tracks wide (each a change to the database's copy of the PLL in a scratch session). With every supply wire and every obstruction of the top and of the PLL removed at once, it still failed. Pins of the same size on M3 or M4 at the north edge failed too, while M4 pins on the PLL's west edge, placed like the SRAMs' pins, were all reached (3,195 pins, no error). So the router does not reach this macro's north edge on any layer, and the cause is not the pin's size or its neighbours. The requirements put the PLL's pins on its north side, so the next step is to find what the router sees along that edge (the PLL's row and halo edges lie there) before the pins move.
 
 5. The forwarded-clock window of ``constraints/bfp_top_forward.tcl`` was a ``set_max_delay`` and ``set_min_delay`` to the pin of the buffer that drives ``core_clk_out``. The timer drops both (``STA-1551 'core_clk_out_buffer/Y' is not a valid endpoint``), so the window is now stated in that file and measured, not constrained.
 
