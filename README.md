@@ -91,7 +91,7 @@ Every stage restarts only when the content of its inputs changed. The `build/` f
 
 The items that fail or have not run stand in `signoff/pending` and in the table above.
 
-- The top stops at its clock tree. The tree builder skips the PLL's `clk_out` net (CTS-0122) because the PLL LEF marks that pin `USE CLOCK`, and the detailed router finds no access point on any PLL pin (DRT-0073). Both need a change to `views/bfp_pll.lef` and a new top run from synthesis (`runs/bfp_top_cts_1.rst`). So the top has no GDS, no flat timing, no IR and no sign-off run, and `make signoff` does not finish today.
+- The top stops at its clock tree. The tree builder skips the PLL's `clk_out` net (CTS-0122) because the PLL LEF marks that pin `USE CLOCK`, and the detailed router finds no access point on any PLL pin (DRT-0073): in trial sessions it reached no pin on the PLL's north edge on M3, M4 or M5, where the requirements put them, but did reach M4 pins on its west edge. Both need a change to `views/bfp_pll.lef` and a new top run from synthesis (`runs/bfp_top_cts_1.rst`). So the top has no GDS, no flat timing, no IR and no sign-off run, and `make signoff` does not finish today.
 - The top tree is built without the lanes' insertion delay, since the tree builder's latency balancer crashed with it in; the lanes' skew against the top is not balanced yet.
 - The forwarded clock `core_clk_out` hangs on the PLL output and is not balanced to the port registers; its window is measured, not constrained, because the timer takes no path constraint on a clock pin.
 - The lane's routing leaves 6 M4 spacing markers where the SRAMs of a column abut; the floorplan needs a gap between them (`runs/bfp_lane_route_1.rst`).
