@@ -6,9 +6,11 @@ The core clock of Ditchling-BFP comes from ``bfp_pll`` (instance ``u_pll``), the
 Placement and keep-outs
 -----------------------
 
-The PLL is placed at R0, centred at the south end of the spine, next to the ``ref_clk`` pin. Its signal pins are on the north edge, facing the PLL control registers just north of it. A 5 um cell halo is kept around it. The LEF obstructs M1 to M6 over the whole body and M7 everywhere except the supply stripes, so no signal can be routed over it. The bus bundles pass on both sides.
+The PLL is placed at R0, centred at the south end of the spine, next to the ``ref_clk`` pin. Its signal pins are on the north edge, facing the PLL control registers just north of it. A 5 um cell halo is kept around it. The LEF obstructs M1 to M4 over the whole body, M5 and M6 over all of it but a band along the pin row, and M7 everywhere except the supply stripes, so no signal can be routed over it. The bus bundles pass on both sides.
 
-The signal pins sit on M5 at multiples of 48 nm from the macro origin. The flow's M5 tracks start 12 nm from the die origin, so the origin x must be 12 nm plus a multiple of 48 nm to put the pins on the router's tracks. Each pin is 24 nm wide and 240 nm long, and the M5 obstruction is cut back 48 nm around it, so a pin is reached on M5 from the north.
+The signal pins sit on M5 at multiples of 48 nm from the macro origin. The flow's M5 tracks start 12 nm from the die origin, so the origin x must be 12 nm plus a multiple of 48 nm to put the pins on the router's tracks. Each pin is 24 nm wide and 240 nm long. The M5 obstruction is cut back 96 nm on each side of a pin and 72 nm below it, since the kit's M5 spacing to metal wider than 25 nm is 72 nm; and M6 is open from 48 nm below the pin ends to the north edge, from 0.2 um west of the first pin to 0.2 um east of the last. The router needs that M6 room for its via access: with M6 obstructed over the whole body, it found no access point on any pin (DRT-0073), and with the M5 cut back only 36 nm, every routed pin had an M5 spacing marker against the obstruction. Both were found and cleared on a small test layout of the PLL and six buffers routed by the same OpenROAD, with the PLL on the M5 tracks (0 markers) and 24 nm off them (9 markers); the test layout is not part of the flow.
+
+``clk_out`` is ``USE SIGNAL`` in the LEF, though it is the core clock: with ``USE CLOCK`` the database does not take the pin as an output signal, and the clock tree builder skipped the core clock net for want of a driver (CTS-0122). The Liberty files are unchanged; the SDC defines the core clock on the pin.
 
 Supply
 ------
@@ -103,4 +105,4 @@ Checks
 
 ``scripts/check_pll_views.py`` holds the LEF, the three Liberty files, the model and the stub to each other and to the figures above. Its ``--self-test`` option builds bad copies of the views in a temporary folder and expects each to fail. The views were also read by OpenSTA, Yosys (``read_liberty -lib``, ``read_slang`` with ``hierarchy``) and OpenROAD without warnings, and the model was run in Verilator and Icarus with an 8 ns reference, where ``clk_out`` measured 0.888 ns.
 
-The PLL has not yet been placed and routed in the top, so pin access from the north on M5, the V7 connection to the stripes and the pin IR drop are still unchecked. There is no GDS of the PLL, so DRC and LVS of the top see only its abstract.
+Until the top is routed with these views, the PLL's pin access in the full top, the V7 connection to the stripes and the pin IR drop are unchecked. There is no GDS of the PLL, so DRC and LVS of the top see only its abstract.

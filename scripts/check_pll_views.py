@@ -18,7 +18,12 @@ PIN_LAYER = "M5"
 PIN_PITCH = 0.048
 SUPPLY_LAYER = "M7"
 SUPPLY_SPACING = 0.032
-PIN_CLEARANCE = 0.048
+# M5 is open this far around a signal pin: the spacing to the wide metal of the obstruction
+PIN_CLEARANCE = 0.096
+# M6 is open above the pin row, this far past the outer pins and from this far below the pin
+# ends, so that the router has room for its via access (an obstructed M6 left no access point)
+M6_ACCESS_X = 0.2
+M6_ACCESS_Y = 0.048
 GRID = 0.001
 WINDOW_PS = 150.0
 CONTROL_PINS = ["enable", "bandwidth[1]", "bandwidth[0]", "trim[3]", "trim[2]", "trim[1]", "trim[0]"]
@@ -205,6 +210,10 @@ def check_lef(path, misses):
         holes = uncovered(body, obstructions.get(layer, []))
         if layer == PIN_LAYER:
             allowed = [bloat(rect, PIN_CLEARANCE) for pin in signal.values() for lay, rect in pin["rects"] if lay == layer]
+        elif layer == "M6":
+            ends = [rect for pin in signal.values() for lay, rect in pin["rects"] if lay == PIN_LAYER]
+            allowed = [(min(r[0] for r in ends) - M6_ACCESS_X, min(r[1] for r in ends) - M6_ACCESS_Y,
+                        max(r[2] for r in ends) + M6_ACCESS_X, body[3])] if ends else []
         elif layer == SUPPLY_LAYER:
             allowed = [bloat(rect, SUPPLY_SPACING) for pin in supply.values() for lay, rect in pin["rects"] if lay == layer]
         else:
@@ -452,6 +461,7 @@ def self_test(views, rtl):
     cases = [
         ("trim[0] moved to M4", "bfp_pll.lef", r"(PIN trim\[0\].*?PORT\s*LAYER )M5", r"\1M4", "trim[0] is on M4"),
         ("M3 obstruction cut short", "bfp_pll.lef", r"(LAYER M3 ;\s*RECT 0.000 0.000 )30.000", r"\g<1>29.000", "M3 is not obstructed"),
+        ("M6 opened below the pin band", "bfp_pll.lef", r"(LAYER M6 ;\s*RECT 0.000 0.000 30.000 )23.712", r"\g<1>23.000", "M6 is not obstructed"),
         ("trim hold at 140 ps in SS", "bfp_pll_ss.lib", r"(hold_rising;\s*rise_constraint \(bfp_pll_constraint_2x2\) \{\s*values \()\"150", r'\1"140', "hold_rising"),
         ("arc on lock in FF", "bfp_pll_ff.lib", r"(pin \(lock\) \{)", r'\1\n      timing () {\n        related_pin : "ref_clk";\n        timing_type : rising_edge;\n      }', "lock has an arc"),
         ("model without lock", "bfp_pll_model.sv", r",\s*output logic\s+lock", "", "model: pins differ"),

@@ -104,7 +104,7 @@ MACRO bfp_pll
   END trim[0]
   PIN clk_out
     DIRECTION OUTPUT ;
-    USE CLOCK ;
+    USE SIGNAL ;
     ANTENNADIFFAREA 0.032 LAYER M5 ;
     PORT
       LAYER M5 ;
@@ -153,24 +153,29 @@ MACRO bfp_pll
     LAYER M4 ;
       RECT 0.000 0.000 30.000 24.000 ;
 
-    # M5 is open only around the signal pins
+    # M5 is open around the signal pins, 96 nm on each side and 72 nm below them (the
+    # spacing to wide metal)
     LAYER M5 ;
-      RECT 0.000 0.000 30.000 23.712 ;
-      RECT 0.000 23.712 11.376 24.000 ;
-      RECT 11.472 23.712 11.856 24.000 ;
-      RECT 11.952 23.712 12.336 24.000 ;
-      RECT 12.432 23.712 12.816 24.000 ;
-      RECT 12.912 23.712 13.296 24.000 ;
-      RECT 13.392 23.712 13.776 24.000 ;
-      RECT 13.872 23.712 14.256 24.000 ;
-      RECT 14.352 23.712 14.736 24.000 ;
-      RECT 14.832 23.712 15.696 24.000 ;
-      RECT 15.792 23.712 16.656 24.000 ;
-      RECT 16.752 23.712 17.616 24.000 ;
-      RECT 17.712 23.712 18.576 24.000 ;
-      RECT 18.672 23.712 30.000 24.000 ;
+      RECT 0.000 0.000 30.000 23.688 ;
+      RECT 0.000 23.688 11.316 24.000 ;
+      RECT 11.532 23.688 11.796 24.000 ;
+      RECT 12.012 23.688 12.276 24.000 ;
+      RECT 12.492 23.688 12.756 24.000 ;
+      RECT 12.972 23.688 13.236 24.000 ;
+      RECT 13.452 23.688 13.716 24.000 ;
+      RECT 13.932 23.688 14.196 24.000 ;
+      RECT 14.412 23.688 14.676 24.000 ;
+      RECT 14.892 23.688 15.636 24.000 ;
+      RECT 15.852 23.688 16.596 24.000 ;
+      RECT 16.812 23.688 17.556 24.000 ;
+      RECT 17.772 23.688 18.516 24.000 ;
+      RECT 18.732 23.688 30.000 24.000 ;
+    # M6 is open in a band above the signal pins, reaching 0.2 um past the outer ones, for the
+    # router's via access
     LAYER M6 ;
-      RECT 0.000 0.000 30.000 24.000 ;
+      RECT 0.000 0.000 30.000 23.712 ;
+      RECT 0.000 23.712 11.224 24.000 ;
+      RECT 18.824 23.712 30.000 24.000 ;
 
     # M7 is open only over the supply stripes, with one spacing on each side
     LAYER M7 ;

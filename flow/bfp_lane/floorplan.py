@@ -21,6 +21,10 @@ SRAM_ROWS = 4
 SRAM_HALO_X = float(os.environ.get("MACRO_ROWS_HALO_X", "1.08"))
 SRAM_HALO_Y = float(os.environ.get("MACRO_ROWS_HALO_Y", "0.54"))
 
+# Gap between the SRAMs of a column, at least one row: with the SRAMs abutted, the router left M4
+# spacing markers between one SRAM and the rd_out[0] wire of the SRAM below it.
+SRAM_GAP_Y = ROW_HEIGHT
+
 # Rows shorter than this get no tap cell, so the bank channel is never made narrower.
 MIN_TAPPED_ROW = 14.0
 
@@ -134,7 +138,8 @@ def main():
     inner_x = snap_up(sram_width + channel, SITE_WIDTH)
 
     # Outline at the starting utilization; the height is the SRAM column
-    height = snap_up(SRAM_ROWS * sram_height, ROW_HEIGHT)
+    pitch_y = snap_up(sram_height + SRAM_GAP_Y, ROW_HEIGHT)
+    height = snap_up((SRAM_ROWS - 1) * pitch_y + sram_height, ROW_HEIGHT)
     rows = round(height / ROW_HEIGHT)
     width = (cell_area + sram_area) / START_UTILIZATION / height
     for _ in range(3):
@@ -149,7 +154,7 @@ def main():
     # SRAM sites, north to south, outer column at MY and inner at R0
     sites = []
     for row in range(SRAM_ROWS):
-        y = CORE_MARGIN_Y + (SRAM_ROWS - 1 - row) * sram_height
+        y = CORE_MARGIN_Y + (SRAM_ROWS - 1 - row) * pitch_y
         sites.append({"bank": 2 * row, "x": 0.0, "y": y, "orient": "MY"})
         sites.append({"bank": 2 * row + 1, "x": inner_x, "y": y, "orient": "R0"})
     for site in sites:
@@ -230,6 +235,7 @@ def main():
         "bank_unit_area_um2": {str(k): round(v, 2) for k, v in sorted(unit_area.items())},
         "hold_buffer_area_um2": round(hold_area, 2),
         "sram_halo_um": [SRAM_HALO_X, SRAM_HALO_Y],
+        "sram_gap_um": round(pitch_y - sram_height, 3),
         "srams": sites,
         "pins": {"edge": "east", "count": len(pins), "span_um": [round(v, 3) for v in span]},
     }

@@ -73,6 +73,8 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 export SCAN_CHAIN_LIMIT = 1500
 export SCAN_SYNC_FIRST_STAGE = *first_stage*
+# scan_out ports get this buffer when the chain is stitched (flow/common/scan.tcl)
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Repair
 export HOLD_SLACK_MARGIN = 20

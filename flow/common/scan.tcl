@@ -169,7 +169,33 @@ proc scan_connect_output_port { port net } {
     $bterm disconnect
     scan_remove_dead_driver $old_net
   }
-  $bterm connect $net
+  scan_port_buffer $bterm $net
+}
+
+# A buffer between the chain's last flop and its scan_out port, placed at the port; the port
+# buffers went in before the chains were stitched, so this port has none. Detailed placement
+# legalizes it and the supply script connects its power pins.
+proc scan_port_buffer { bterm net } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if { $master == "NULL" } {
+    utl::error FLW 906 "scan: no buffer cell $::env(SCAN_PORT_BUFFER)"
+  }
+  set name [string map {[ _ ] _} "[$bterm getName]_port_buffer"]
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block "${name}_out"]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  $bterm connect $out
+
+  # At the port, moved inside the core
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  utl::info FLW 907 "scan: [$bterm getName] gets port buffer $name"
 }
 
 # Placement order of a list of flops: horizontal bands, one a chain, each walked as a snake

@@ -1,8 +1,9 @@
 # SRAM clock pins on the register tree
 #
 # The tree builder puts macros on a tree of their own, which clocked the SRAMs well ahead of the
-# flops beside them. We take their clock pins off before the tree and hang each one on the leaf
-# net of the ungated tree nearest to it afterwards.
+# flops beside them. We take their clock pins off before the tree and hang each one afterwards on
+# the leaf net of the ungated tree that has a pin nearest to it. (Measured to the leaf's driver
+# alone, bank 0's SRAM went to a leaf 56.6 um away, with 80 ps of slew at its flops.)
 
 proc bfp_sram_clock_pins {} {
   set pins {}
@@ -58,13 +59,20 @@ proc bfp_tree_leaves { root } {
   return $leaves
 }
 
-proc bfp_net_driver_location { net } {
+# Shortest Manhattan distance from a point to a pin of the net, its driver or a sink: the SRAM
+# clock pin joins the leaf's route there, so this is the wire the SRAM adds to the leaf.
+proc bfp_net_distance { net x y } {
+  set best -1
   foreach term [$net getITerms] {
-    if { [$term getIoType] == "OUTPUT" } {
-      return [[$term getInst] getLocation]
+    set box [$term getBBox]
+    set tx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set ty [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set distance [expr { abs($tx - $x) + abs($ty - $y) }]
+    if { $best < 0 || $distance < $best } {
+      set best $distance
     }
   }
-  return {}
+  return $best
 }
 
 proc bfp_attach_sram_clocks {} {
@@ -81,11 +89,10 @@ proc bfp_attach_sram_clocks {} {
     set best $root
     set best_distance -1
     foreach leaf [bfp_tree_leaves $root] {
-      set location [bfp_net_driver_location $leaf]
-      if { $location == {} } {
+      set distance [bfp_net_distance $leaf $x $y]
+      if { $distance < 0 } {
         continue
       }
-      set distance [expr { abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) }]
       if { $best_distance < 0 || $distance < $best_distance } {
         set best $leaf
         set best_distance $distance
