@@ -10,6 +10,7 @@ include flow/bfp_lane/lane.mk
 
 # The top level adds its own targets here.
 -include flow/bfp_top/top.mk
+-include flow/bfp_top/back.mk
 
 include mk/ci.mk
 include mk/checks.mk

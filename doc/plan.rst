@@ -176,7 +176,9 @@ We take a mean cell area of 0.14 um² for the planned netlist. That is about one
 
 The height is set by the SRAM columns, so a larger netlist widens the lane. Every 1,000 cells more add about 1.5 um of width.
 
-The first synthesis at 7 slots gave 22,474 cells (20,825 without buffers and ties), and the floorplan script made the core 100.386 x 168.210 um inside a die of 100.386 x 169.290 um, at a measured starting utilization of 51.9%. The height is four SRAMs with no gap, and the bank channel came out at 16.2 um, because rows narrower than 14 um get no taps (runs ``bfp_lane_place_2`` and ``bfp_lane_place_3``).
+The first synthesis at 7 slots gave 22,474 cells (20,825 without buffers and ties), and the floorplan script made the core 100.386 x 168.210 um inside a die of 100.386 x 169.290 um, at a measured starting utilization of 51.9%. The height was four SRAMs with no gap, and the bank channel came out at 16.2 um, because rows narrower than 14 um get no taps (runs ``bfp_lane_place_2`` and ``bfp_lane_place_3``).
+
+The first routed lane had M4 spacing markers between each SRAM and the ``rd_out[0]`` wire of the SRAM below it, whose pin sits 48 nm above that SRAM's south edge (run ``bfp_lane_route_1``). The SRAMs of a column now stand one row pitch apart: each SRAM starts on a row, 42.39 um (157 rows) above the one below, which leaves a 0.39 um gap. The core is 627 rows, 169.290 um, and the die 100.116 x 170.370 um (17,057 um²) at a starting utilization of 52.0% (run ``bfp_lane_route_2``).
 
 Die outline
 ~~~~~~~~~~~
@@ -213,7 +215,7 @@ Die outline
      - 2,240 um², about 8%
      - planned
 
-The first placement of the top came out at 290.898 x 378.810 um (aspect 1.302) with a spine of 82.080 um and an 11.958 um mid channel (run ``bfp_top_place_1``). The spine is set by the south edge, where the 272 bus outputs on each side, the control pins and the PLL must fit side by side, and two 14.2 um strips at the north and south edges bring the aspect up to 1.3.
+The first placement of the top came out at 290.898 x 378.810 um (aspect 1.302) with a spine of 82.080 um and an 11.958 um mid channel (run ``bfp_top_place_1``). With the lane's gap between SRAMs (above) the die is 290.358 x 378.000 um, 109,755 um², aspect 1.302, with the same spine and an 11.838 um mid channel (run ``bfp_top_route_1``). The spine is set by the south edge, where the 272 bus outputs on each side, the control pins and the PLL must fit side by side, and two 14.2 um strips at the north and south edges bring the aspect up to 1.3.
 
 The spine is wide for its cells, because its width is set by the bus passing the PLL. The 2 um bands along the north and south edges keep the lanes off the die edge. With a 76 um spine the die stays within the aspect for lanes up to 99 um wide. A lane that comes out wider would push the aspect below 1.3, and would be made taller instead, with room between its SRAMs.
 

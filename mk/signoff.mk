@@ -3,7 +3,7 @@
 SIGNOFF_OUT = build/signoff
 HANDOFF = build/handoff
 
-.PHONY: signoff signoff-lane signoff-top top-full own-checks handoff
+.PHONY: signoff signoff-lane signoff-top top-full own-checks check-loop handoff
 
 # Sign-off prints its verdict and exits 1 on a fail; a fail is a result to record, so the
 # next level still runs and `make signoff` ends with the verdicts of both.
@@ -25,6 +25,17 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory -k own-checks handoff
 	@grep -h '^SIGNOFF' $(SIGNOFF_OUT)_bfp_lane.log $(SIGNOFF_OUT)_bfp_top.log
+
+# The project's own checks, each into build/checks; -k in `make signoff` runs every one and
+# make ends with a failure if any failed. check-pll-ir reads the top's sign-off run.
+OWN_CHECKS = check-flat check-scan-lane check-scan-top check-reset check-pll-ir check-vt-lane \
+	check-vt-top check-loop lane-check-floorplan check-top-floorplan
+
+own-checks: $(OWN_CHECKS)
+
+check-loop:
+	@mkdir -p $(CHECKS_OUT) && { bash tests/loop/run_loop.sh > $(CHECKS_OUT)/loop.log 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/loop.log; exit $$status; }
 
 # Hand-off views of both levels
 handoff: top-full

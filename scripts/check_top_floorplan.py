@@ -22,9 +22,9 @@ PLL_SIZE_UM = (30.0, 24.0)
 PLL_HALO_MIN_UM = 5.0
 PLL_CENTRE_TOLERANCE_UM = 0.5
 
-# Outline from the requirements, and the die measured in the first top placement as the plan records it
+# Outline from the requirements, and the die the plan records for the lane with its SRAM gap
 ASPECT_RANGE = (1.3, 1.4)
-PLAN_DIE_UM = (290.898, 378.810)
+PLAN_DIE_UM = (290.358, 378.000)
 PLAN_SPINE_UM = 82.080
 OUTLINE_TOLERANCE_UM = 1.0
 CHANNEL_LIMIT_UM = 12.0

@@ -24,7 +24,7 @@ LANE_BACKEND = flow/bfp_lane/backend.mk
 
 .PHONY: lane-synth lane-plan lane-floorplan lane-place lane-timing lane-checks \
 	lane-check-floorplan lane-check-floorplan-self-test lane-counts lane-image ci-lane \
-	lane-cts lane-grt lane-route lane-final lane-views lane-gds
+	lane-cts lane-grt lane-route lane-final lane-views lane-views-cts lane-gds
 
 lane-synth:
 	$(call stage,$(LANE_STAMPS)/synth,$(LANE_SHARED) $(LANE_RTL) $(LANE_SDC) $(LANE_SDC_SHARED),$(LANE_SETTINGS),\
@@ -98,6 +98,23 @@ lane-views: lane-final
 	      LANE_VIEW_SDC=$(BFP_ROOT)/$(LANE_SDC) LANE_VIEW_DIR=$(BFP_ROOT)/$(LANE_WORK)/views) && \
 	    test -s $(LANE_WORK)/views/bfp_lane_`echo $$corner | tr A-Z a-z`.lib || exit 1; \
 	  done && test -s $(LANE_WORK)/views/bfp_lane.lef)
+
+# The same views from the lane after its clock tree, with parasitics estimated from placement.
+# The top's clock tree and routing start from these, so that the top does not wait for the
+# lane's detailed route; the top's sign-off and the flat timing read the routed lane.
+lane-views-cts: lane-cts
+	$(call stage,$(LANE_STAMPS)/views_cts,$(LANE_STAMPS)/cts $(LANE_SDC) $(LANE_SDC_SHARED) \
+	  flow/bfp_lane/views.tcl,,\
+	  $(LANE_WORK)/views_cts/bfp_lane.lef $(LANE_WORK)/views_cts/bfp_lane_ss.lib \
+	  $(LANE_WORK)/views_cts/bfp_lane_tt.lib $(LANE_WORK)/views_cts/bfp_lane_ff.lib,\
+	  rm -f $(LANE_WORK)/views_cts/bfp_lane* && \
+	  for corner in SS TT FF; do \
+	    $(call lane_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_lane/views.tcl \
+	      RUN_LOG_NAME_STEM=4_views_$$corner VIEW_CORNER=$$corner \
+	      LANE_VIEW_ODB=$(BFP_ROOT)/$(LANE_RESULTS)/4_cts.odb LANE_VIEW_SPEF= \
+	      LANE_VIEW_SDC=$(BFP_ROOT)/$(LANE_SDC) LANE_VIEW_DIR=$(BFP_ROOT)/$(LANE_WORK)/views_cts) && \
+	    test -s $(LANE_WORK)/views_cts/bfp_lane_`echo $$corner | tr A-Z a-z`.lib || exit 1; \
+	  done && test -s $(LANE_WORK)/views_cts/bfp_lane.lef)
 
 lane-timing: lane-place
 	$(call lane_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_timing)

@@ -1,4 +1,6 @@
-# One corner of the routed lane's timing view, and its abstract
+# One corner of the lane's timing view, and its abstract: from the routed lane with its
+# extracted parasitics, or, with LANE_VIEW_SPEF empty, from the lane after its clock tree with
+# parasitics estimated from placement (the views the top's clock tree and routing start from)
 set corner $::env(VIEW_CORNER)
 set libraries [dict create SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES]
 if { ![dict exists $libraries $corner] } {
@@ -21,7 +23,14 @@ read_sdc $::env(LANE_VIEW_SDC)
 rename set_driving_cell {}
 rename bfp_set_driving_cell set_driving_cell
 
-read_spef $::env(LANE_VIEW_SPEF)
+if { $::env(LANE_VIEW_SPEF) eq "" } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # clock wires on M5, as the lane's clock tree stage estimates them
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(LANE_VIEW_SPEF)
+}
 set_propagated_clock [all_clocks]
 
 set name [string tolower $corner]

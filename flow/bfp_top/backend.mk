@@ -7,9 +7,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BFP_FLOW_SDC = $(TOP_SDC)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# The latency balancer crashes on this design with the lanes' insertion delay in (a segfault in
-# dbBTerm::getBBox), so the tree is built without it and the lanes' clock pins are plain sinks.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
+# The tree balances the lanes' clock pins by the insertion delay of their timing views. (With the
+# PLL's clk_out marked USE CLOCK the builder skipped the core clock net, and its latency
+# balancer crashed; clk_out is USE SIGNAL now.)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
 
 # Finishing
 # The platform gives M8 and M9 no resistance, which stops the final report's grid analysis.

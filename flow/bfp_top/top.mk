@@ -37,7 +37,7 @@ TOP_SETTINGS = orfs=$(FLOW_HOME) cores=$(ORFS_CORES) dont_use='$(TOP_DONT_USE)' 
 TOP_SHARED = flow/common/orfs.mk flow/bfp_top/top.mk $(TOP_CONFIG)
 
 .PHONY: top-lane-views top-synth top-counts top-plan top-floorplan top-place top-timing \
-	top-checks top-image top-cts top-grt top-route top-final top-gds
+	top-checks top-image
 
 # Placed lane views, one corner a session
 top-lane-views:
@@ -111,44 +111,3 @@ top-image: top-place
 	  -rd lefs='$(TOP_LEFS)' -rd png=$(TOP_WORK)/bfp_top_placed.png -rd width=800 \
 	  > $(TOP_LOGS)/3_image.log 2>&1
 	test -s $(TOP_WORK)/bfp_top_placed.png
-
-# From the clock tree on, the top takes the routed lane's views, whose clock insertion delay
-# the tree balances against. The placed database keeps the abstract it was placed with, which
-# has the same outline and pins.
-TOP_ROUTED_VIEWS = build/bfp_lane/views
-TOP_ROUTED_VIEW_FILES = $(TOP_ROUTED_VIEWS)/bfp_lane.lef $(TOP_ROUTED_VIEWS)/bfp_lane_ss.lib \
-	$(TOP_ROUTED_VIEWS)/bfp_lane_ff.lib
-top_back_make = $(call top_make,LANE_VIEW_DIR=$(BFP_ROOT)/$(TOP_ROUTED_VIEWS) $(1))
-
-# Clock tree, with the forwarded clock and timing repair against the built tree
-TOP_BACKEND = flow/bfp_top/backend.mk
-TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/bfp_top/pre_cts.tcl flow/common/sram_clock.tcl flow/bfp_top/post_cts.tcl
-
-top-cts: top-place lane-views
-	$(call stage,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place $(TOP_SHARED) $(TOP_BACKEND) $(TOP_CTS_HOOKS) \
-	  $(TOP_SDC_FILES) $(TOP_ROUTED_VIEW_FILES),,\
-	  $(TOP_RESULTS)/4_cts.odb,\
-	  $(call top_back_make,do-cts))
-
-# Global route, where we judge congestion and timing before the detailed router
-top-grt: top-cts
-	$(call stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts $(TOP_SHARED) $(TOP_BACKEND),,\
-	  $(TOP_RESULTS)/5_1_grt.odb,\
-	  $(call top_back_make,do-5_1_grt))
-
-top-route: top-grt
-	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt $(TOP_SHARED) $(TOP_BACKEND),,\
-	  $(TOP_RESULTS)/5_route.odb,\
-	  $(call top_back_make,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-
-top-final: top-route
-	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route $(TOP_SHARED) $(TOP_BACKEND) \
-	  flow/bfp_top/pre_final_report.tcl,,\
-	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef,\
-	  $(call top_back_make,do-finish))
-
-top-gds: top-final lane-gds
-	$(call stage,$(TOP_STAMPS)/gds,$(TOP_STAMPS)/final $(TOP_SHARED) $(TOP_BACKEND) \
-	  build/bfp_lane/results/asap7/bfp_lane/base/6_final.gds,,\
-	  $(TOP_RESULTS)/6_final.gds,\
-	  $(call top_back_make,do-gds))

@@ -1,9 +1,12 @@
 # SRAM clock pins on the register tree
 #
 # The tree builder puts macros on a tree of their own, which clocked the SRAMs well ahead of the
-# flops beside them. We take their clock pins off before the tree and hang each one afterwards on
-# the leaf net of the ungated tree that has a pin nearest to it. (Measured to the leaf's driver
-# alone, bank 0's SRAM went to a leaf 56.6 um away, with 80 ps of slew at its flops.)
+# flops beside them. We take their clock pins off before the tree and afterwards give each SRAM a
+# clock buffer of its own, at the SRAM's pin, driven from the net that drives the leaf of the
+# ungated tree with the pin nearest to the SRAM: a sibling of that leaf, at the same depth.
+# An SRAM clock pin is 25 fF, fifty flop clock pins; hung straight on a leaf, two SRAMs on one
+# leaf gave 90 ps of slew at the leaf's flops (SS, estimated at the clock tree), and a leaf
+# 56.6 um away gave 80 ps (TT, sign-off).
 
 proc bfp_sram_clock_pins {} {
   set pins {}
@@ -75,10 +78,20 @@ proc bfp_net_distance { net x y } {
   return $best
 }
 
+# Instance that drives a net, or NULL
+proc bfp_net_driver { net } {
+  foreach term [$net getITerms] {
+    if { [$term getIoType] == "OUTPUT" } {
+      return [$term getInst]
+    }
+  }
+  return "NULL"
+}
+
 proc bfp_attach_sram_clocks {} {
   set block [ord::get_db_block]
   set report [open $::env(REPORTS_DIR)/4_sram_clocks.txt w]
-  puts $report "sram leaf_net distance_um"
+  puts $report "sram net distance_um how"
   dict for {name root_name} $::bfp_sram_clock_roots {
     set inst [$block findInst $name]
     set pin [$inst findITerm clk]
@@ -98,9 +111,30 @@ proc bfp_attach_sram_clocks {} {
         set best_distance $distance
       }
     }
-    $pin connect $best
-    puts $report "$name [$best getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]"
+    set dbu [$block getDbUnitsPerMicron]
+    set driver [bfp_net_driver $best]
+    if { $driver != "NULL" && [string match BUF* [[$driver getMaster] getName]] } {
+      # A buffer of the leaf driver's size on the leaf driver's input net, at the SRAM's pin.
+      # The netlist is edited through the timer, so that its parasitics stay consistent.
+      set parent [[$driver findITerm A] getNet]
+      set buffer_name [string map {[ _ ] _ \\ {} . _} "${name}_clk_buffer"]
+      set master [$driver getMaster]
+      make_instance $buffer_name [lindex [get_lib_cells */[$master getName]] 0]
+      make_net ${buffer_name}_out
+      connect_pin [$parent getName] [sta::find_pin "$buffer_name/A"]
+      connect_pin ${buffer_name}_out [sta::find_pin "$buffer_name/Y"]
+      connect_pin ${buffer_name}_out [sta::find_pin "$name/clk"]
+      set buffer [$block findInst $buffer_name]
+      $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+      $buffer setPlacementStatus PLACED
+      puts $report "$name [$parent getName] [expr { $best_distance / double($dbu) }] own_buffer"
+    } else {
+      # no buffer drives the nearest leaf (the root itself): the pin goes on that net
+      connect_pin [$best getName] [sta::find_pin "$name/clk"]
+      puts $report "$name [$best getName] [expr { $best_distance / double($dbu) }] leaf"
+    }
   }
   close $report
+  global_connect
   utl::info FLW 922 "hung [dict size $::bfp_sram_clock_roots] SRAM clock pins on the register tree"
 }

@@ -1,0 +1,47 @@
+# Top level flow from the clock tree to GDS. Kept apart from top.mk, which the front stages
+# stamp as an input, so that a change here restarts the top from the clock tree only.
+
+.PHONY: top-cts top-grt top-route top-final top-gds
+
+# From the clock tree on, the top takes the lane's views from after the lane's clock tree
+# (make lane-views-cts), whose clock insertion delay the tree balances against, so that the
+# top's back end runs beside the lane's detailed route. The placed database keeps the abstract
+# it was placed with, which has the same outline and pins. The top's sign-off and the flat
+# timing read the routed lane (build/bfp_lane/views and the lane's final netlist and SPEF).
+TOP_ROUTED_VIEWS = build/bfp_lane/views_cts
+TOP_ROUTED_VIEW_FILES = $(TOP_ROUTED_VIEWS)/bfp_lane.lef $(TOP_ROUTED_VIEWS)/bfp_lane_ss.lib \
+	$(TOP_ROUTED_VIEWS)/bfp_lane_ff.lib
+top_back_make = $(call top_make,LANE_VIEW_DIR=$(BFP_ROOT)/$(TOP_ROUTED_VIEWS) $(1))
+
+# Clock tree, with the forwarded clock and timing repair against the built tree
+TOP_BACKEND = flow/bfp_top/backend.mk flow/bfp_top/back.mk
+TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/bfp_top/pre_cts.tcl flow/common/sram_clock.tcl flow/bfp_top/post_cts.tcl
+
+top-cts: top-place lane-views-cts
+	$(call stage,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place $(TOP_SHARED) $(TOP_BACKEND) $(TOP_CTS_HOOKS) \
+	  $(TOP_SDC_FILES) $(TOP_ROUTED_VIEW_FILES),,\
+	  $(TOP_RESULTS)/4_cts.odb,\
+	  $(call top_back_make,do-cts))
+
+# Global route, where we judge congestion and timing before the detailed router
+top-grt: top-cts
+	$(call stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts $(TOP_SHARED) $(TOP_BACKEND),,\
+	  $(TOP_RESULTS)/5_1_grt.odb,\
+	  $(call top_back_make,do-5_1_grt))
+
+top-route: top-grt
+	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt $(TOP_SHARED) $(TOP_BACKEND),,\
+	  $(TOP_RESULTS)/5_route.odb,\
+	  $(call top_back_make,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+
+top-final: top-route
+	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route $(TOP_SHARED) $(TOP_BACKEND) \
+	  flow/bfp_top/pre_final_report.tcl,,\
+	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef,\
+	  $(call top_back_make,do-finish))
+
+top-gds: top-final lane-gds
+	$(call stage,$(TOP_STAMPS)/gds,$(TOP_STAMPS)/final $(TOP_SHARED) $(TOP_BACKEND) \
+	  build/bfp_lane/results/asap7/bfp_lane/base/6_final.gds,,\
+	  $(TOP_RESULTS)/6_final.gds,\
+	  $(call top_back_make,do-gds))
