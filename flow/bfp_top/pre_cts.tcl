@@ -6,8 +6,22 @@ source $::env(COMMON_FLOW_DIR)/pre_cts.tcl
 # Renaming the tree's net instead confuses the tree builder.
 set block [ord::get_db_block]
 set port [$block findBTerm core_clk_out]
-set port_net [odb::dbNet_create $block core_clk_forward]
+
+# the port buffer that placement put in is dropped
+set old_net [$port getNet]
 $port disconnect
+if { $old_net != "NULL" } {
+  foreach iterm [$old_net getITerms] {
+    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  if { [llength [$old_net getITerms]] == 0 } {
+    odb::dbNet_destroy $old_net
+  }
+}
+
+set port_net [odb::dbNet_create $block core_clk_forward]
 $port connect $port_net
 
 set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
