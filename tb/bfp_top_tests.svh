@@ -1062,12 +1062,31 @@
     return key;
   endfunction
 
+  // rows whose probes all go to bank 4: ordinary rows fail slot 2 alone, sampled rows pass all
+  localparam int EXIT_CYCLES = 3300;
+  localparam real EXIT_SHARE = 0.97;
+
+  function automatic logic [BEAT_BITS-1:0] early_exit_beat();
+    logic [BEAT_BITS-1:0] beat;
+    logic [SLOTS-1:0] want;
+    logic [63:0] key;
+    beat = row_beat(2);
+    for (int row = 0; row < 2; row++) begin
+      want = '1;
+      if ((planner.row_number + row) % SAMPLE_INTERVAL != 0) want[2] = 1'b0;
+      do key = key_in_bank(4); while (filter_results(key, 64'd0) != want);
+      beat[128*row +: 64] = key;
+    end
+    return beat;
+  endfunction
+
   task automatic test_slots();
     longint rows_start;
     longint cycles_start;
     longint window_number;
     real rate;
     real port_limit;
+    real bank_limit;
     logic [BEAT_BITS-1:0] beat;
 
     power_up();
@@ -1123,6 +1142,31 @@
              rate, 100.0 * rate / port_limit, port_limit);
     if (rate < 0.95 * port_limit) begin
       fail($sformatf("%0.4f rows a core cycle with three banks busy, below 95%% of the port limit", rate));
+    end
+    drain();
+
+    // Every probe now goes to bank 4, whose word 0 has a few zeros, and ordinary rows fail slot 2
+    // and pass the rest. Under the slot order they need three probes and sampled rows seven. Each
+    // lane's bank 4 reads one word a cycle, so a context that probed on after a failure lowers the rate.
+    set_window(16'hffff);
+    send(config_beat(OP_WRITE_WORD, 4'd0, 3'd4, 8'd0, random_word(243)));
+    push(0);
+    wait_sent();
+    for (int cycle = 0; cycle < EXIT_CYCLES; cycle++) begin
+      while (beat_queue.size() < 8) send(early_exit_beat());
+      if (cycle == 300) begin
+        rows_start = rows_accepted;
+        cycles_start = core_cycles;
+      end
+      @(negedge core_clk_out);
+    end
+    rate = real'(rows_accepted - rows_start) / real'(core_cycles - cycles_start);
+    bank_limit = real'(LANES) / (3.0 + real'(SLOTS - 3) / real'(SAMPLE_INTERVAL));
+    $display("bench: %0.4f rows a core cycle with bank 4 alone busy, %0.1f%% of the bank limit of %0.4f",
+             rate, 100.0 * rate / bank_limit, bank_limit);
+    if (rate < EXIT_SHARE * bank_limit) begin
+      fail($sformatf("%0.4f rows a core cycle with bank 4 alone busy, below %0.1f%% of the bank limit",
+                     rate, 100.0 * EXIT_SHARE));
     end
     drain();
   endtask

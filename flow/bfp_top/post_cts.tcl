@@ -43,6 +43,8 @@ set ::clock_tree_built 1
 source $::env(BFP_FLOW_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# The scan chains hop between the gated and the ungated trees, which share only the root buffer,
+# and their hold needs more buffers than the resizer's default share of 20%.
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
