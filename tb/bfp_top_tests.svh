@@ -1062,7 +1062,7 @@
     return key;
   endfunction
 
-  // rows whose probes all go to bank 4: ordinary rows fail slot 2 alone, sampled rows pass all
+  // rows whose probes all go to bank 4: ordinary rows fail slot 1 alone, sampled rows pass all
   localparam int EXIT_CYCLES = 3300;
   localparam real EXIT_SHARE = 0.97;
 
@@ -1073,7 +1073,7 @@
     beat = row_beat(2);
     for (int row = 0; row < 2; row++) begin
       want = '1;
-      if ((planner.row_number + row) % SAMPLE_INTERVAL != 0) want[2] = 1'b0;
+      if ((planner.row_number + row) % SAMPLE_INTERVAL != 0) want[1] = 1'b0;
       do key = key_in_bank(4); while (filter_results(key, 64'd0) != want);
       beat[128*row +: 64] = key;
     end
@@ -1086,7 +1086,11 @@
     longint window_number;
     real rate;
     real port_limit;
-    real bank_limit;
+    longint first_row;
+    longint first_verdict;
+    longint rows_end;
+    longint sampled_rows;
+    longint probes;
     logic [BEAT_BITS-1:0] beat;
 
     power_up();
@@ -1145,28 +1149,36 @@
     end
     drain();
 
-    // Every probe now goes to bank 4, whose word 0 has a few zeros, and ordinary rows fail slot 2
-    // and pass the rest. Under the slot order they need three probes and sampled rows seven. Each
-    // lane's bank 4 reads one word a cycle, so a context that probed on after a failure lowers the rate.
+    // Every probe now goes to bank 4, whose word 0 has a few zeros. Ordinary rows fail slot 1 and
+    // pass the rest, so under the slot order they need two probes, and sampled rows need seven. The
+    // rows ask for a little more than bank 4 of each lane can read at one word a cycle, so a context
+    // that kept probing after a failure would show as a rate below the bar.
     set_window(16'hffff);
     send(config_beat(OP_WRITE_WORD, 4'd0, 3'd4, 8'd0, random_word(243)));
     push(0);
     wait_sent();
+
+    // Rows are counted as their verdicts leave, because the queues ahead of the lanes fill slowly.
+    first_row = model.row_number;
+    first_verdict = verdicts_taken;
     for (int cycle = 0; cycle < EXIT_CYCLES; cycle++) begin
       while (beat_queue.size() < 8) send(early_exit_beat());
       if (cycle == 300) begin
-        rows_start = rows_accepted;
+        rows_start = first_row + 2 * (verdicts_taken - first_verdict);
         cycles_start = core_cycles;
       end
       @(negedge core_clk_out);
     end
-    rate = real'(rows_accepted - rows_start) / real'(core_cycles - cycles_start);
-    bank_limit = real'(LANES) / (3.0 + real'(SLOTS - 3) / real'(SAMPLE_INTERVAL));
-    $display("bench: %0.4f rows a core cycle with bank 4 alone busy, %0.1f%% of the bank limit of %0.4f",
-             rate, 100.0 * rate / bank_limit, bank_limit);
-    if (rate < EXIT_SHARE * bank_limit) begin
-      fail($sformatf("%0.4f rows a core cycle with bank 4 alone busy, below %0.1f%% of the bank limit",
-                     rate, 100.0 * EXIT_SHARE));
+    rows_end = first_row + 2 * (verdicts_taken - first_verdict);
+    sampled_rows = (rows_end + SAMPLE_INTERVAL - 1) / SAMPLE_INTERVAL
+                 - (rows_start + SAMPLE_INTERVAL - 1) / SAMPLE_INTERVAL;
+    probes = 2 * (rows_end - rows_start - sampled_rows) + SLOTS * sampled_rows;
+    rate = real'(probes) / real'(core_cycles - cycles_start);
+    $display("bench: %0.4f probes a core cycle with bank 4 alone busy, %0.1f%% of the %0d reads a cycle of the lanes' bank 4",
+             rate, 100.0 * rate / real'(LANES), LANES);
+    if (rate < EXIT_SHARE * real'(LANES)) begin
+      fail($sformatf("%0.4f probes a core cycle with bank 4 alone busy, below %0.1f%% of %0d",
+                     rate, 100.0 * EXIT_SHARE, LANES));
     end
     drain();
   endtask
