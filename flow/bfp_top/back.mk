@@ -14,7 +14,7 @@ TOP_ROUTED_VIEW_FILES = $(TOP_ROUTED_VIEWS)/bfp_lane.lef $(TOP_ROUTED_VIEWS)/bfp
 top_back_make = $(call top_make,LANE_VIEW_DIR=$(BFP_ROOT)/$(TOP_ROUTED_VIEWS) $(1))
 
 # Clock tree, with the forwarded clock and timing repair against the built tree
-TOP_BACKEND = flow/bfp_top/backend.mk flow/bfp_top/back.mk
+TOP_BACKEND = flow/bfp_top/backend.mk
 TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/bfp_top/pre_cts.tcl flow/common/sram_clock.tcl flow/bfp_top/post_cts.tcl
 
 top-cts: top-place lane-views-cts

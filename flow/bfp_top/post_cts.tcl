@@ -1,47 +1,75 @@
 # Forwarded clock onto the tree, port budgets against the built tree, then repair
 
-# core_clk_out's buffer hung on the PLL output before the tree, an edge far ahead of the port
-# registers. Its input now goes on the net that drives the leaf of the core clock tree with a
-# pin nearest the core_clk_out port: the buffer becomes a sibling of that leaf's driver, at the
-# same depth, so its edge comes with the registers' (window of constraints/bfp_top_forward.tcl).
+set ::clock_tree_built 1
+source $::env(BFP_FLOW_SDC)
+estimate_parasitics -placement
+
+# core_clk_out's buffer hangs on the PLL output before the tree, an edge far ahead of the port
+# registers. Its input moves to the net of the ungated core tree whose driver's edge, plus the
+# buffer's own delay, comes nearest the mean register arrival, with the wire to the port counted
+# at 0.5 ps a micron (window of constraints/bfp_top_forward.tcl).
 proc bfp_forward_clock_on_tree {} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set buffer [$block findInst core_clk_out_buffer]
   if { $buffer == "NULL" } {
     utl::error FLW 933 "core_clk_out_buffer is missing after the clock tree"
   }
-  set input [$buffer findITerm A]
-  set root [$input getNet]
-  set port [$block findBTerm core_clk_out]
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set pll_net [[[$block findInst u_pll] findITerm clk_out] getNet]
+  set box [[lindex [[$block findBTerm core_clk_out] getBPins] 0] getBBox]
+  set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set mean [bfp_latest_mean_arrival core_clk]
+  set own_delay 25.0
+
   set best "NULL"
-  set best_distance -1
-  foreach leaf [bfp_tree_leaves $root] {
-    set driver [bfp_net_driver $leaf]
-    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
-      continue
-    }
-    set distance [bfp_net_distance $leaf $x $y]
-    if { $distance >= 0 && ($best_distance < 0 || $distance < $best_distance) } {
-      set best $leaf
-      set best_distance $distance
+  set best_score -1
+  set queue [list $pll_net]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if { [$term getIoType] != "INPUT" || $inst == $buffer } {
+        continue
+      }
+      if { ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set out [$inst findITerm Y]
+      set out_net [$out getNet]
+      if { $out_net == "NULL" } {
+        continue
+      }
+      lappend queue $out_net
+      set arrival [get_property [sta::find_pin "[$inst getName]/Y"] arrival_max_rise]
+      if { $arrival == "" } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr { (abs($x - $port_x) + abs($y - $port_y)) / double($dbu) }]
+      set score [expr { abs($arrival + $own_delay - $mean) + 0.5 * $distance }]
+      if { $best_score < 0 || $score < $best_score } {
+        set best $out_net
+        set best_score $score
+        set best_arrival $arrival
+        set best_distance $distance
+      }
     }
   }
   if { $best == "NULL" } {
-    utl::error FLW 934 "no buffered leaf below [$root getName] for core_clk_out"
+    utl::error FLW 934 "no buffered net of the core tree for core_clk_out"
   }
-  set parent [[[bfp_net_driver $best] findITerm A] getNet]
-  disconnect_pin [$root getName] [sta::find_pin core_clk_out_buffer/A]
-  connect_pin [$parent getName] [sta::find_pin core_clk_out_buffer/A]
-  utl::info FLW 935 "core_clk_out_buffer on [$parent getName], beside leaf [$best getName], [expr { $best_distance / double([$block getDbUnitsPerMicron]) }] um from the port"
+  set current [[$buffer findITerm A] getNet]
+  disconnect_pin [$current getName] [sta::find_pin core_clk_out_buffer/A]
+  connect_pin [$best getName] [sta::find_pin core_clk_out_buffer/A]
+  utl::info FLW 935 [format "core_clk_out_buffer on %s, driven at %.1f ps against a mean register arrival of %.1f ps, %.1f um from the port" \
+    [$best getName] $best_arrival $mean $best_distance]
 }
 bfp_forward_clock_on_tree
-
-set ::clock_tree_built 1
-source $::env(BFP_FLOW_SDC)
 estimate_parasitics -placement
+set forwarded [get_property [sta::find_pin core_clk_out_buffer/Y] arrival_max_rise]
+utl::info FLW 936 [format "core_clk_out edge at %.1f ps, mean register arrival %.1f ps" $forwarded [bfp_latest_mean_arrival core_clk]]
 
 # The scan chains hop between the gated and the ungated trees, which share only the root buffer,
 # and their hold needs more buffers than the resizer's default share of 20%.
