@@ -5,9 +5,10 @@ source $::env(BFP_FLOW_SDC)
 estimate_parasitics -placement
 
 # core_clk_out's buffer hangs on the PLL output before the tree, an edge far ahead of the port
-# registers. Its input moves to the net of the ungated core tree whose driver's edge, plus the
-# buffer's own delay, comes nearest the mean register arrival, with the wire to the port counted
-# at 0.5 ps a micron (window of constraints/bfp_top_forward.tcl).
+# registers. It moves next to a driver of the ungated core tree whose edge, plus the buffer's own
+# delay, comes within 10 ps of the mean register arrival, the one nearest the port, and drives
+# the wire to the port from there (window of constraints/bfp_top_forward.tcl). The port
+# registers sit on a gated tree, so the ungated tree's nearest leaves are over 100 um away.
 proc bfp_forward_clock_on_tree {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -20,10 +21,9 @@ proc bfp_forward_clock_on_tree {} {
   set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set mean [bfp_latest_mean_arrival core_clk]
-  set own_delay 25.0
+  set own_delay 30.0
 
-  set best "NULL"
-  set best_score -1
+  set candidates {}
   set queue [list $pll_net]
   while { [llength $queue] > 0 } {
     set net [lindex $queue 0]
@@ -36,8 +36,7 @@ proc bfp_forward_clock_on_tree {} {
       if { ![string match BUF* [[$inst getMaster] getName]] } {
         continue
       }
-      set out [$inst findITerm Y]
-      set out_net [$out getNet]
+      set out_net [[$inst findITerm Y] getNet]
       if { $out_net == "NULL" } {
         continue
       }
@@ -48,18 +47,27 @@ proc bfp_forward_clock_on_tree {} {
       }
       lassign [$inst getLocation] x y
       set distance [expr { (abs($x - $port_x) + abs($y - $port_y)) / double($dbu) }]
-      set score [expr { abs($arrival + $own_delay - $mean) + 0.5 * $distance }]
-      if { $best_score < 0 || $score < $best_score } {
-        set best $out_net
-        set best_score $score
-        set best_arrival $arrival
-        set best_distance $distance
-      }
+      lappend candidates [list [expr { abs($arrival + $own_delay - $mean) }] $distance $out_net $arrival $x $y]
     }
   }
-  if { $best == "NULL" } {
+  if { [llength $candidates] == 0 } {
     utl::error FLW 934 "no buffered net of the core tree for core_clk_out"
   }
+
+  # nearest of those within 10 ps, else the closest in time
+  set close {}
+  foreach candidate $candidates {
+    if { [lindex $candidate 0] <= 10.0 } {
+      lappend close $candidate
+    }
+  }
+  if { [llength $close] > 0 } {
+    set chosen [lindex [lsort -real -index 1 $close] 0]
+  } else {
+    set chosen [lindex [lsort -real -index 0 $candidates] 0]
+  }
+  lassign $chosen offset best_distance best best_arrival x y
+  $buffer setLocation $x $y
   set current [[$buffer findITerm A] getNet]
   disconnect_pin [$current getName] [sta::find_pin core_clk_out_buffer/A]
   connect_pin [$best getName] [sta::find_pin core_clk_out_buffer/A]
