@@ -1064,7 +1064,7 @@
 
   // rows whose probes all go to bank 4: ordinary rows fail slot 1 alone, sampled rows pass all
   localparam int EXIT_CYCLES = 3300;
-  localparam real EXIT_SHARE = 0.97;
+  localparam real EXIT_SHARE = 0.995;
 
   function automatic logic [BEAT_BITS-1:0] early_exit_beat();
     logic [BEAT_BITS-1:0] beat;
@@ -1074,7 +1074,9 @@
     for (int row = 0; row < 2; row++) begin
       want = '1;
       if ((planner.row_number + row) % SAMPLE_INTERVAL != 0) want[1] = 1'b0;
-      do key = key_in_bank(4); while (filter_results(key, 64'd0) != want);
+      key = key_in_bank(4);
+      for (int attempt = 0; attempt < 100000 && filter_results(key, 64'd0) != want; attempt++) key = key_in_bank(4);
+      if (filter_results(key, 64'd0) != want) fail($sformatf("no key in bank 4 found for filter results %b", want));
       beat[128*row +: 64] = key;
     end
     return beat;
@@ -1086,6 +1088,7 @@
     longint window_number;
     real rate;
     real port_limit;
+    logic [63:0] exit_word;
     longint first_row;
     longint first_verdict;
     longint rows_end;
@@ -1154,7 +1157,8 @@
     // rows ask for a little more than bank 4 of each lane can read at one word a cycle, so a context
     // that kept probing after a failure would show as a rate below the bar.
     set_window(16'hffff);
-    send(config_beat(OP_WRITE_WORD, 4'd0, 3'd4, 8'd0, random_word(243)));
+    do exit_word = random_word(243); while ($countones(exit_word) > 60);
+    send(config_beat(OP_WRITE_WORD, 4'd0, 3'd4, 8'd0, exit_word));
     push(0);
     wait_sent();
 
