@@ -34,11 +34,12 @@ top-route: top-grt
 	  $(TOP_RESULTS)/5_route.odb,\
 	  $(call top_back_make,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
+# Finishing, with the lane's setup ECO on the filled database before the final reports
 top-final: top-route
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route $(TOP_SHARED) $(TOP_BACKEND) \
-	  flow/bfp_top/pre_final_report.tcl,,\
+	  flow/bfp_top/pre_final_report.tcl flow/bfp_top/final_eco.tcl flow/bfp_lane/eco.tcl,,\
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef,\
-	  $(call top_back_make,do-finish))
+	  $(call top_back_make,do-finish PRE_FINAL_REPORT_TCL=$(BFP_ROOT)/flow/bfp_top/final_eco.tcl))
 
 top-gds: top-final lane-gds
 	$(call stage,$(TOP_STAMPS)/gds,$(TOP_STAMPS)/final $(TOP_SHARED) $(TOP_BACKEND) \
