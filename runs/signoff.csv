@@ -12,3 +12,4 @@ bfp_lane,setup_slack_ns,0.002687
 bfp_lane,synth_cells,22804
 bfp_lane,timed_endpoints,19486
 bfp_lane,wire_length_um,168756
+bfp_top,bench_rows_per_cycle,2
