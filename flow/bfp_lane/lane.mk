@@ -23,7 +23,7 @@ LANE_SHARED = $(LANE_CONFIG)
 LANE_BACKEND = flow/bfp_lane/backend.mk
 
 .PHONY: lane-synth lane-plan lane-floorplan lane-place lane-timing lane-checks \
-	lane-check-floorplan lane-check-floorplan-self-test lane-counts lane-image ci-lane \
+	lane-check-floorplan lane-check-floorplan-self-test lane-counts lane-image lane-image-final ci-lane \
 	lane-cts lane-grt lane-route lane-final lane-views lane-views-cts lane-gds
 
 lane-synth:
@@ -149,6 +149,12 @@ lane-image: lane-place
 	  -rd lefs='$(LANE_LEFS)' -rd png=$(LANE_WORK)/bfp_lane_placed.png -rd width=900 \
 	  > $(LANE_LOGS)/3_image.log 2>&1
 	test -s $(LANE_WORK)/bfp_lane_placed.png
+
+lane-image-final: lane-final
+	klayout -zz -r flow/common/layout_image.py -rd layout=$(LANE_RESULTS)/6_final.def \
+	  -rd lefs='$(LANE_LEFS)' -rd png=$(LANE_WORK)/bfp_lane_final.png -rd width=900 \
+	  > $(LANE_LOGS)/6_image.log 2>&1
+	test -s $(LANE_WORK)/bfp_lane_final.png
 
 ci-lane: lane-place
 	$(MAKE) --no-print-directory lane-checks

@@ -1,7 +1,7 @@
 # Top level flow from the clock tree to GDS. Kept apart from top.mk, which the front stages
 # stamp as an input, so that a change here restarts the top from the clock tree only.
 
-.PHONY: top-cts top-grt top-route top-final top-gds
+.PHONY: top-cts top-grt top-route top-final top-gds top-image-final
 
 # From the clock tree on, the top takes the lane's views from after the lane's clock tree
 # (make lane-views-cts), whose clock insertion delay the tree balances against, so that the
@@ -46,3 +46,9 @@ top-gds: top-final lane-gds
 	  build/bfp_lane/results/asap7/bfp_lane/base/6_final.gds,,\
 	  $(TOP_RESULTS)/6_final.gds,\
 	  $(call top_back_make,do-gds))
+
+top-image-final: top-final
+	klayout -zz -r flow/common/layout_image.py -rd layout=$(TOP_RESULTS)/6_final.def \
+	  -rd lefs='$(TOP_LEFS)' -rd png=$(TOP_WORK)/bfp_top_final.png -rd width=800 \
+	  > $(TOP_LOGS)/6_image.log 2>&1
+	test -s $(TOP_WORK)/bfp_top_final.png
