@@ -115,26 +115,43 @@ proc bfp_attach_sram_clocks {} {
     set driver [bfp_net_driver $best]
     if { $driver != "NULL" && [string match BUF* [[$driver getMaster] getName]] } {
       # A buffer of the leaf driver's size on the leaf driver's input net, at the SRAM's pin.
-      # The netlist is edited through the timer, so that its parasitics stay consistent.
+      # The edit goes straight to the database: made through the timer's make_net and
+      # connect_pin, the buffer output and the SRAM pin were left unconnected in the database.
       set parent [[$driver findITerm A] getNet]
       set buffer_name [string map {[ _ ] _ \\ {} . _} "${name}_clk_buffer"]
       set master [$driver getMaster]
-      make_instance $buffer_name [lindex [get_lib_cells */[$master getName]] 0]
-      make_net ${buffer_name}_out
-      connect_pin [$parent getName] [sta::find_pin "$buffer_name/A"]
-      connect_pin ${buffer_name}_out [sta::find_pin "$buffer_name/Y"]
-      connect_pin ${buffer_name}_out [sta::find_pin "$name/clk"]
-      set buffer [$block findInst $buffer_name]
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set out [odb::dbNet_create $block "${buffer_name}_out"]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $out
+      $pin connect $out
       $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
       $buffer setPlacementStatus PLACED
       puts $report "$name [$parent getName] [expr { $best_distance / double($dbu) }] own_buffer"
     } else {
       # no buffer drives the nearest leaf (the root itself): the pin goes on that net
-      connect_pin [$best getName] [sta::find_pin "$name/clk"]
+      $pin connect $best
       puts $report "$name [$best getName] [expr { $best_distance / double($dbu) }] leaf"
     }
   }
   close $report
   global_connect
+
+  # every SRAM clock pin on a driven net
+  foreach pin [bfp_sram_clock_pins] {
+    set net [$pin getNet]
+    set driven 0
+    if { $net != "NULL" } {
+      foreach term [$net getITerms] {
+        if { [$term getIoType] == "OUTPUT" } {
+          set driven 1
+        }
+      }
+    }
+    if { !$driven } {
+      utl::error FLW 923 "SRAM [[$pin getInst] getName] clock pin is not on a driven net"
+    }
+  }
   utl::info FLW 922 "hung [dict size $::bfp_sram_clock_roots] SRAM clock pins on the register tree"
 }
