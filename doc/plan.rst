@@ -434,9 +434,9 @@ Each SRAM counts at 2.5 mW and the PLL at 3 mW. The SRAMs alone put 20 mW in eac
 Clock trees
 -----------
 
-``core_clk`` leaves ``u_pll/clk_out`` on a trunk up the spine centre to a tap at mid-height, in the middle of the mid channel. From the tap, equal branches go to the four lane ``clk`` pins at the middle of each pin edge, and to the spine's registers. With the planned outline each branch is 38 um across and 94 um up or down. The top's registers are balanced against each lane's own insertion delay, and flat timing is the judge. ``core_clk_out`` leaves from the tap through the west channel.
+``core_clk`` leaves ``u_pll/clk_out`` on a trunk up the spine centre to a tap at mid-height, in the middle of the mid channel. From the tap, equal branches go to the four lane ``clk`` pins at the middle of each pin edge, and to the spine's registers. With the planned outline each branch is 38 um across and 94 um up or down. The top's registers are balanced against each lane's own insertion delay, and flat timing is the judge. ``core_clk_out`` leaves from the tap through the west channel. As built, the tree balances the lanes by the insertion delay of their timing views, the row and verdict registers hang on gated trees, and the ``core_clk_out`` buffer sits beside the ungated tree's driver whose edge comes nearest the mean register arrival, then drives the wire to the west pin (run ``bfp_top_route_1``).
 
-``fab_clk`` runs from its north pin to both stations, and ``ref_clk`` stays in the PLL corner. Inside each lane the SRAM clock pins hang on the register tree rather than on a separate macro tree, so that the SRAMs and the flops around them are clocked together.
+``fab_clk`` runs from its north pin to both stations, and ``ref_clk`` stays in the PLL corner. Inside each lane the SRAM clock pins hang on the register tree rather than on a separate macro tree, so that the SRAMs and the flops around them are clocked together. An SRAM clock pin is 25 fF, the load of about fifty flop clock pins, so each SRAM gets a buffer of its own at its pin, driven from the net that drives the nearest leaf, at the depth of that leaf.
 
 Scan and clock gating
 ---------------------

@@ -2,9 +2,9 @@
 
 Ditchling-BFP is the partitioned-hash Bloom filter prober of a storage scan offload chip. It takes up to two rows a cycle from the scan decoders on a 288-bit valid/ready stream, probes each row's 64-bit keys against up to `FILTER_SLOTS` pushed Bloom filters, and returns one keep bit a row, in row order, to the selection-vector writer. Four hardened probe lanes (`bfp_lane`), each holding a full replica of the filters in eight 256x64 SRAMs, do the probing. The top (`bfp_top`) deals the rows, reorders the verdicts, keeps the statistics that reorder and disable filters, carries the fabric's 544-bit bus through two stations, and holds the PLL that makes the 1.125 GHz core clock. The target is ASAP7 with OpenROAD-flow-scripts.
 
-![Placed top level: four lanes around the spine, PLL at the south end (run bfp_top_place_1)](runs/bfp_top_place_1.png)
+![Routed top level: four lanes around the spine, PLL at the south end (run bfp_top_route_1)](runs/bfp_top_route_1.png)
 
-The lane is routed to GDS with its hand-off views and has had a whole sign-off run; the top is placed and stops at its clock tree (see the open items). The design is not signed off.
+Both levels are routed to GDS and have had a whole sign-off run, and the flat timing across both levels has run (see the table and the open items). The design is not signed off.
 
 The RTL is frozen from commit 9584e7b on (the RTL last changed in 3780338). From here an RTL change needs a reason from a report, a review or a failing test.
 
