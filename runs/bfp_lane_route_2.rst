@@ -56,3 +56,26 @@ The flow's own figures (``6_report.json`` and the stage logs); sign-off's are in
 Compared with the first run: DRC markers 6 to 0, setup +2.7 to +3.4 ps, hold +3.3 to +8.6 ps (flow's own corner).
 
 What was not checked here: the flow's final report times one extracted corner with the flow's SDC; the slow and fast corners of both modes come from sign-off. The ECO looks at setup only and adds no buffer, so a hold miss it could cause shows only in sign-off.
+
+Run 3
+-----
+
+Lane sign-off on run 2 found its final netlist failing the workload (verdict beat 10 wrong) and its equivalence check (8 of 600 macro inputs differ, the SRAM clock pins). The SRAM clock buffers had been made through the timer's ``make_net`` and ``connect_pin``, which left the buffer outputs and the SRAM clock pins unconnected in the database, so every figure of run 2 above is void. The buffers are now made in the database, with a check that every SRAM clock pin is driven (commit 38ac3f4), and the lane ran again from its clock tree (run 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold (ps)
+     - Other
+   * - clock tree and repair
+     - -1.6 (one endpoint)
+     - 15 ps margin met, 4,459 hold buffers
+     - every SRAM on a buffer of its own
+   * - final, with the ECO
+     - +5.8 (28 cells to SLVT)
+     - -5.3
+     - 30,881 standard cells, 9,641 um2, 0 DRC markers after detailed routing
+
+Sign-off has not run on run 3: the session ended first. The hold figure is the flow's single corner, after the ECO, and is a miss until sign-off judges it.

@@ -3,9 +3,6 @@ Top run 4 to GDS
 
 The first pass of ``bfp_top`` from synthesis to GDS, at commit d191359 for the flow up to global routing and dcff455 for the final stage (``make top-final``, eight threads, beside the lane's runs). The front stages take the placed lane's views, the clock tree and routing the views written from the lane after its clock tree (``make lane-views-cts``), and sign-off and the flat timing the routed lane's.
 
-.. image:: bfp_top_route_1.png
-   :width: 400
-
 What changed since the clock tree trials
 ----------------------------------------
 
@@ -44,10 +41,17 @@ Results
      - +15.9, 190 more hold buffers
      - overflow 0, usage 14.3%, 548,041 um, 41,368 standard cells
    * - detailed route
-     - ROUTE_WNS
-     - ROUTE_HOLD
-     - ROUTE_DRC
-   * - final, with the ECO
-     - FINAL_WNS
-     - FINAL_HOLD
-     - FINAL_OTHER
+     - see final
+     - see final
+     - 10,497, 2,069, 1,730, 124, ... 2 violations, then 0 at the end of the router's iterations (``5_2_route.log``)
+   * - final report, without the ECO
+     - -59.0, TNS -1,240.2
+     - -11.7
+     - 41,368 standard cells, 73,519 um2 of instances
+
+The final stage ran with the recipe that was in force when ``make top-final`` started, so without the setup ECO and without the supply-via rule of ``flow/bfp_top/final_eco.tcl``, which were added while the router ran. Setup fell from +1.7 ps at global route to -59.0 ps on the extracted parasitics, and hold from +15.9 to -11.7 ps. These paths were not read in this session.
+
+What was not run
+----------------
+
+The final stage with the ECO, the top's GDS (``make top-gds``), the top's sign-off run, the flat timing across both levels (``make check-flat``), the IR at the PLL pins and the top's own checks on the final netlist: the session ended first. The top's clock tree and routing used the lane views written after lane run 2's clock tree (``build/bfp_lane/views_cts``), in which the SRAM clock pins were left unconnected; lane run 3 fixed the connection, so the top must be rebuilt from its clock tree against run 3's views (``make top-gds`` does so, since the views are an input of the clock tree stage).

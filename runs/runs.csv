@@ -6,4 +6,6 @@ bfp_top_place_1,bfp_top,7,place,-256.5,-256.5,84.1,not run,not run,72402,runs/bf
 bfp_top_place_2,bfp_top,7,place,-118.2,-71811.3,-0.2,not run,not run,72431,runs/bfp_top_place_2.rst
 bfp_top_place_3,bfp_top,7,place,84.1,0.0,-0.3,not run,not run,72824,runs/bfp_top_cts_1.rst
 bfp_lane_route_1,bfp_lane,7,final,2.7,0.0,3.3,0 (global route),6,9685,runs/bfp_lane_route_1.rst
-bfp_lane_route_2,bfp_lane,7,final,3.4,0.0,8.6,0 (global route),0,9635,runs/bfp_lane_route_2.rst
+bfp_lane_route_2,bfp_lane,7,final,3.4,0.0,8.6,0 (global route),0,9635,runs/bfp_lane_route_2.rst (void: SRAM clocks unconnected)
+bfp_lane_route_3,bfp_lane,7,final,5.8,0.0,-5.3,0 (global route),0,9641,runs/bfp_lane_route_2.rst
+bfp_top_route_1,bfp_top,7,final (no ECO),-59.0,-1240.2,-11.7,0 (global route),0,73519,runs/bfp_top_route_1.rst

@@ -2,9 +2,9 @@
 
 Ditchling-BFP is the partitioned-hash Bloom filter prober of a storage scan offload chip. It takes up to two rows a cycle from the scan decoders on a 288-bit valid/ready stream, probes each row's 64-bit keys against up to `FILTER_SLOTS` pushed Bloom filters, and returns one keep bit a row, in row order, to the selection-vector writer. Four hardened probe lanes (`bfp_lane`), each holding a full replica of the filters in eight 256x64 SRAMs, do the probing. The top (`bfp_top`) deals the rows, reorders the verdicts, keeps the statistics that reorder and disable filters, carries the fabric's 544-bit bus through two stations, and holds the PLL that makes the 1.125 GHz core clock. The target is ASAP7 with OpenROAD-flow-scripts.
 
-![Routed top level: four lanes around the spine, PLL at the south end (run bfp_top_route_1)](runs/bfp_top_route_1.png)
+![Placed top level: four lanes around the spine, PLL at the south end (run bfp_top_place_1)](runs/bfp_top_place_1.png)
 
-Both levels are routed to GDS and have had a whole sign-off run, and the flat timing across both levels has run (see the table and the open items). The design is not signed off.
+The lane is routed to GDS with its hand-off views (run 3, not yet judged by sign-off). The top is routed, but its final stage ran without its ECO, and it has no GDS, no sign-off run and no flat timing yet (see the open items). The design is not signed off.
 
 The RTL is frozen from commit 9584e7b on (the RTL last changed in 3780338). From here an RTL change needs a reason from a report, a review or a failing test.
 
@@ -20,21 +20,22 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | lane cells | 44,000 at most (locked) | 20,825 logic, 22,474 in all after synthesis; 28,518 standard cells routed | a56c8e1, `runs/bfp_lane_place_2.rst`; 8f51ed7, `runs/bfp_lane_route_1.rst` |
 | top cells | 32,000 at most (locked) | 18,629 logic, 20,235 in all | a796e24, `runs/bfp_top_place_1.rst` |
 | lane starting utilization | 52% | 51.9% | c038d98, `runs/bfp_lane_place_3.rst`; held by `make lane-check-floorplan` at 8f51ed7 |
-| lane outline | from 52% | 100.386 x 169.290 um die | c038d98, `runs/bfp_lane_place_3.rst` |
-| die outline and aspect | 1.3 to 1.4 | 290.898 x 378.810 um, 110,196 um2, aspect 1.302 | a796e24, `runs/bfp_top_place_1.rst`; held by `make check-top-floorplan` on the trial placement |
-| plain channel between lanes | at most 12 um | 11.958 um | a796e24, `runs/bfp_top_place_1.rst` |
-| placed setup WNS at SS, top | at least -44 ps | +84.1 ps `core_clk`, +147.8 ps `fab_clk`, +1295.6 ps `ref_clk`, TNS 0 | f12cf7d, `make top-timing`, `runs/bfp_top_cts_1.rst` |
+| lane outline | from 52% | 100.116 x 170.370 um die (17,057 um2), one-row gap between the SRAMs of a column | 33a54b3, `runs/bfp_lane_route_2.rst` |
+| die outline and aspect | 1.3 to 1.4 | 290.358 x 378.000 um, 109,755 um2, aspect 1.302 | 4479daf, `runs/bfp_top_route_1.rst`; `make check-top-floorplan` on the placed top passes |
+| plain channel between lanes | at most 12 um | 11.838 um | 4479daf, `runs/bfp_top_route_1.rst` |
+| placed setup WNS at SS | at least -44 ps | top +63.6 ps, lane +25.2 ps, TNS 0 at both | 4479daf and 33a54b3, flow reports, `runs/bfp_top_route_1.rst` |
+| routed setup and hold, flow's final report | no negative slack | lane run 3 setup +5.8 ps, hold -5.3 ps; top setup -59.0 ps (TNS -1,240.2), hold -11.7 ps, without its ECO | 38ac3f4 and 89fa246, `runs/bfp_lane_route_2.rst`, `runs/bfp_top_route_1.rst` |
 | lane setup and hold, SS and FF, `func` and `scan`, extracted | no negative slack | setup +2.7 ps at SS, hold +6.3 ps at FF; all 36 slack items pass | 9584e7b, lane sign-off run 2 (`runs/bfp_lane_signoff_1.rst`) |
-| lane routing | no DRC marker | 6 M4 spacing markers where the SRAMs of a column abut | 8f51ed7, `runs/bfp_lane_route_1.rst`; lane sign-off run 2 |
+| lane routing | no DRC marker | 0 markers after detailed routing (run 3); top 0 at the router's end | 38ac3f4, flow route logs; not judged by sign-off yet |
 | lane clock | slew 60 ps at TT, port skew 44.4 ps | slew 80.4 ps at 4 pins, port skew 57.1 ps at 6 of 985 port registers | 9584e7b, lane sign-off run 2 |
 | SLVT share | at most 35% of cells | lane 12.6% routed; top 7.5% placed | 8f51ed7, `make check-vt-lane`; `runs/own_checks.rst` |
 | scan shift, every chain (DR-5) | every chain shifts | lane: 4 chains, 4,529 flops, routed netlist; top: 22 chains on a placed netlist | 8f51ed7, `make check-scan-lane`; `runs/own_checks.rst` |
 | four-state reset simulation | no unknown control output after reset | pass on the synthesized netlists | `runs/own_checks.rst` |
-| mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | 9584e7b, `make ci` |
-| mutants, lane | 26 of 30 and 14 of 20 | 26 of 30, 15 of 20 | 9584e7b, `make ci` |
+| mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 436523c, `signoff run --only ... --record` |
+| mutants, lane | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | 436523c, `signoff run --only ... --record` |
 | coverage | 90% of lines and branches | top 765 of 765 lines, 254 of 254 branches; lane 328 of 328 and 97 of 97 | 9584e7b, `make ci` |
 | static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | lane 0.65% (4.6 mV); top and PLL pins not run | 9584e7b, lane sign-off run 2 |
-| flat timing across both levels | clean in both orientations | not run: the top is not routed | |
+| flat timing across both levels | clean in both orientations | not run: the top's final stage and GDS are not finished | |
 | lane power on the workload | (SRAMs at 2.5 mW each) | 51.7 mW, of which 45.0 mW the SRAMs | 9584e7b, lane sign-off run 2 |
 | DRC and LVS, lane | clean | pass (DRC on 38 of 187 windows, stock-block rules not judged; LVS by tracing metal to cell pins) | 9584e7b, lane sign-off run 2 |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF OPEN, 24 checks pass, open: `routing`, `clocks`, `electrical`; top not run | 9584e7b, lane sign-off run 2 (`runs/bfp_lane_signoff_1.rst`) |
@@ -76,7 +77,7 @@ It runs the model's unit tests and the case regeneration check, the PLL view che
 |---|---|
 | `make place` | both levels to placement from a clean checkout |
 | `make lane-gds lane-views` | the lane to GDS, and its LEF abstract and Liberty at SS, TT and FF, each corner in a session of its own |
-| `make top-gds` | the top from the routed lane's views to GDS (stops today, see below) |
+| `make top-gds` | the top to GDS: clock tree and routing against the lane views written after the lane's clock tree (`make lane-views-cts`), the lane's GDS merged in |
 | `make signoff` | both levels to GDS, `signoff run` on each, the own checks and the hand-off views in `build/handoff` |
 | `make check-scan-lane`, `check-scan-top` | scan shift simulation through every chain of a level's final netlist |
 | `make check-reset` | four-state reset simulation in Icarus |
@@ -91,11 +92,10 @@ Every stage restarts only when the content of its inputs changed. The `build/` f
 
 The items that fail or have not run stand in `signoff/pending` and in the table above.
 
-- The top stops at its clock tree. The tree builder skips the PLL's `clk_out` net (CTS-0122) because the PLL LEF marks that pin `USE CLOCK`, and the detailed router finds no access point on any PLL pin (DRT-0073): in trial sessions it reached no pin on the PLL's north edge on M3, M4 or M5, where the requirements put them, but did reach M4 pins on its west edge. Both need a change to `views/bfp_pll.lef` and a new top run from synthesis (`runs/bfp_top_cts_1.rst`). So the top has no GDS, no flat timing, no IR and no sign-off run, and `make signoff` does not finish today.
-- The top tree is built without the lanes' insertion delay, since the tree builder's latency balancer crashed with it in; the lanes' skew against the top is not balanced yet.
-- The forwarded clock `core_clk_out` hangs on the PLL output and is not balanced to the port registers; its window is measured, not constrained, because the timer takes no path constraint on a clock pin.
-- The lane's routing leaves 6 M4 spacing markers where the SRAMs of a column abut; the floorplan needs a gap between them (`runs/bfp_lane_route_1.rst`).
-- The lane's `scan_out[0..2]` ports are driven straight from the chains' last flops with no port buffer (sign-off `electrical`), because the chains are stitched after the port buffers go in.
+- Lane run 3 (SRAM clocks each on a buffer of their own, one-row gap between column SRAMs, `scan_out` port buffers, setup ECO) has no sign-off run yet. Lane run 2 was void: its SRAM clock pins were left unconnected, and sign-off caught it in the workload and equivalence checks (`runs/bfp_lane_route_2.rst`).
+- The top's clock tree and routing used the lane views written after lane run 2's clock tree; the top must be rebuilt from its clock tree (`make top-gds`) against lane run 3. Its final stage ran without the setup ECO and the supply-via rule of `flow/bfp_top/final_eco.tcl`, and reads setup -59.0 ps and hold -11.7 ps. The top has no GDS, no sign-off run, no flat timing and no IR at the PLL pins (`runs/bfp_top_route_1.rst`).
+- The PLL pin access and the core clock tree of the top are solved (`doc/pll_integration.rst`); the top needs 8,920 hold buffers, mostly on scan-in paths between gated and ungated trees, since the chains are stitched before the tree.
+- `make signoff` has not been run end to end from a clean checkout.
 - The NE and NW lane port registers are placed up to 164 um from their lane pins, where the plan has them beside the pins (`runs/bfp_top_place_2.rst`).
 - Icarus cannot read the RTL's H3 table package, so the four-state reset simulation runs on the synthesized netlists, not on the RTL.
 - The sign-off power figure counts the PLL twice, once from its Liberty and once as the locked 3 mW macro figure.
