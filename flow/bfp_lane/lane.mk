@@ -73,10 +73,10 @@ lane-route: lane-grt
 	  $(LANE_RESULTS)/5_route.odb,\
 	  $(call lane_make,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
-# Finishing, with a setup ECO on the filled database before the final reports
+# Finishing, with a timing ECO (Vt swaps) on the filled database before the final reports
 lane-final: lane-route
 	$(call stage,$(LANE_STAMPS)/final,$(LANE_STAMPS)/route $(LANE_SHARED) $(LANE_BACKEND) \
-	  flow/bfp_lane/eco.tcl,,\
+	  flow/bfp_lane/eco.tcl flow/common/extract_spef.tcl,,\
 	  $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef,\
 	  $(call lane_make,do-finish PRE_FINAL_REPORT_TCL=$(BFP_ROOT)/flow/bfp_lane/eco.tcl))
 
