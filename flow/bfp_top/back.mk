@@ -3,12 +3,13 @@
 
 .PHONY: top-cts top-grt top-route top-final top-gds top-image-final
 
-# From the clock tree on, the top takes the lane's views from after the lane's clock tree
-# (make lane-views-cts), whose clock insertion delay the tree balances against, so that the
-# top's back end runs beside the lane's detailed route. The placed database keeps the abstract
+# From the clock tree on, the top takes the routed lane's views (make lane-views), whose clock
+# insertion delay the tree balances against. Views written after the lane's clock tree, with
+# parasitics estimated from placement, carry a clock latency that differs from the routed lane's,
+# and a tree balanced to them misses hold on the routed views. The placed database keeps the abstract
 # it was placed with, which has the same outline and pins. The top's sign-off and the flat
-# timing read the routed lane (build/bfp_lane/views and the lane's final netlist and SPEF).
-TOP_ROUTED_VIEWS = build/bfp_lane/views_cts
+# timing read the same routed lane (its final netlist and SPEF).
+TOP_ROUTED_VIEWS = build/bfp_lane/views
 TOP_ROUTED_VIEW_FILES = $(TOP_ROUTED_VIEWS)/bfp_lane.lef $(TOP_ROUTED_VIEWS)/bfp_lane_ss.lib \
 	$(TOP_ROUTED_VIEWS)/bfp_lane_ff.lib
 top_back_make = $(call top_make,LANE_VIEW_DIR=$(BFP_ROOT)/$(TOP_ROUTED_VIEWS) $(1))
@@ -17,7 +18,7 @@ top_back_make = $(call top_make,LANE_VIEW_DIR=$(BFP_ROOT)/$(TOP_ROUTED_VIEWS) $(
 TOP_BACKEND = flow/bfp_top/backend.mk
 TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/bfp_top/pre_cts.tcl flow/common/sram_clock.tcl flow/bfp_top/post_cts.tcl
 
-top-cts: top-place lane-views-cts
+top-cts: top-place lane-views
 	$(call stage,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place $(TOP_SHARED) $(TOP_BACKEND) $(TOP_CTS_HOOKS) \
 	  $(TOP_SDC_FILES) $(TOP_ROUTED_VIEW_FILES),,\
 	  $(TOP_RESULTS)/4_cts.odb,\
@@ -37,7 +38,8 @@ top-route: top-grt
 # Finishing, with the lane's setup ECO on the filled database before the final reports
 top-final: top-route
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route $(TOP_SHARED) $(TOP_BACKEND) \
-	  flow/bfp_top/pre_final_report.tcl flow/bfp_top/final_eco.tcl flow/bfp_lane/eco.tcl,,\
+	  flow/bfp_top/pre_final_report.tcl flow/bfp_top/final_eco.tcl flow/bfp_lane/eco.tcl \
+	  flow/common/extract_spef.tcl,,\
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef,\
 	  $(call top_back_make,do-finish PRE_FINAL_REPORT_TCL=$(BFP_ROOT)/flow/bfp_top/final_eco.tcl))
 

@@ -36,3 +36,11 @@ $buffer setLocation $x $y
 $buffer setPlacementStatus PLACED
 global_connect
 utl::info FLW 932 "core_clk_out has its own buffer at ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }]) um"
+
+# Clock wires at the top: the resistance of M4, where the router put most of the first routed
+# top's clock tree, and the capacitance that its extraction gave. A fit over the 160 clock nets
+# longer than 5 um in that run's SPEF read 0.118 fF/um, against the 0.172 fF/um of the M5
+# estimate (the tree's nets are routed with double spacing); with the M5 estimate the tree
+# builder balanced the east lanes' port-register gates some 75 ps early on the routed top
+# (runs/bfp_top_route_2.rst).
+set_wire_rc -clock -resistance 2.1e-02 -capacitance 1.18e-01
