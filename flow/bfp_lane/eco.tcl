@@ -103,6 +103,20 @@ proc eco_data_instances { path_end } {
   return $insts
 }
 
+# The data-path instances, by name, of every path within the margin, taken before any swap: a
+# swap updates the timing, which frees the paths that find_timing_paths returned (signal 11 on
+# the top when they were read after a swap)
+proc eco_candidates { min_max margin } {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max [sta::time_ui_sta $margin]] {
+    foreach inst [eco_data_instances $path_end] {
+      dict set found [get_full_name $inst] $inst
+    }
+  }
+  return $found
+}
+
 proc eco_output_slack { inst min_max } {
   set worst 1e30
   foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
@@ -135,27 +149,24 @@ set swaps 0
 set undone 0
 for { set round 1 } { $round <= 5 } { incr round } {
   set changed 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                      -slack_max [sta::time_ui_sta $setup_margin]] {
-    foreach inst [eco_data_instances $path_end] {
-      if { [dict exists $clock_insts [get_full_name $inst]] } {
-        continue
-      }
-      set twin [eco_twin $inst 1]
-      if { $twin == "" } {
-        continue
-      }
-      set before [get_lib_cells -of_objects $inst]
-      set hold_before [eco_output_slack $inst min]
-      replace_cell $inst $twin
-      set hold_after [eco_output_slack $inst min]
-      if { [eco_ps $hold_after] < $hold_margin && $hold_after < $hold_before } {
-        replace_cell $inst $before
-        incr undone
-        continue
-      }
-      incr changed
+  dict for {name inst} [eco_candidates max $setup_margin] {
+    if { [dict exists $clock_insts $name] } {
+      continue
     }
+    set twin [eco_twin $inst 1]
+    if { $twin == "" } {
+      continue
+    }
+    set before [get_lib_cells -of_objects $inst]
+    set hold_before [eco_output_slack $inst min]
+    replace_cell $inst $twin
+    set hold_after [eco_output_slack $inst min]
+    if { [eco_ps $hold_after] < $hold_margin && $hold_after < $hold_before } {
+      replace_cell $inst $before
+      incr undone
+      continue
+    }
+    incr changed
   }
   incr swaps $changed
   puts "eco: setup round $round, $changed cells to a faster Vt, setup WNS [format %.2f [eco_wns]] ps, hold WNS [format %.2f [eco_whs]] ps"
@@ -169,27 +180,24 @@ puts "eco: $swaps cells to a faster Vt for setup, $undone swaps undone for hold"
 set slowed 0
 for { set round 1 } { $round <= 5 } { incr round } {
   set changed 0
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-                      -slack_max [sta::time_ui_sta $hold_margin]] {
-    foreach inst [eco_data_instances $path_end] {
-      if { [dict exists $clock_insts [get_full_name $inst]] } {
-        continue
-      }
-      set twin [eco_twin $inst 0]
-      if { $twin == "" } {
-        continue
-      }
-      if { [eco_ps [eco_output_slack $inst max]] < 3 * $setup_margin + 20.0 } {
-        continue
-      }
-      set before [get_lib_cells -of_objects $inst]
-      replace_cell $inst $twin
-      if { [eco_ps [eco_output_slack $inst max]] < $setup_margin } {
-        replace_cell $inst $before
-        continue
-      }
-      incr changed
+  dict for {name inst} [eco_candidates min $hold_margin] {
+    if { [dict exists $clock_insts $name] } {
+      continue
     }
+    set twin [eco_twin $inst 0]
+    if { $twin == "" } {
+      continue
+    }
+    if { [eco_ps [eco_output_slack $inst max]] < 3 * $setup_margin + 20.0 } {
+      continue
+    }
+    set before [get_lib_cells -of_objects $inst]
+    replace_cell $inst $twin
+    if { [eco_ps [eco_output_slack $inst max]] < $setup_margin } {
+      replace_cell $inst $before
+      continue
+    }
+    incr changed
   }
   incr slowed $changed
   puts "eco: hold round $round, $changed cells to a slower Vt, setup WNS [format %.2f [eco_wns]] ps, hold WNS [format %.2f [eco_whs]] ps"

@@ -35,19 +35,20 @@ top-route: top-grt
 	  $(TOP_RESULTS)/5_route.odb,\
 	  $(call top_back_make,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
-# Finishing, with the lane's setup ECO on the filled database before the final reports
+# Finishing, with the supply-via rule of flow/bfp_top/final_eco.tcl before the final reports
 top-final: top-route
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route $(TOP_SHARED) $(TOP_BACKEND) \
-	  flow/bfp_top/pre_final_report.tcl flow/bfp_top/final_eco.tcl flow/bfp_lane/eco.tcl \
-	  flow/common/extract_spef.tcl,,\
+	  flow/bfp_top/pre_final_report.tcl flow/bfp_top/final_eco.tcl,,\
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef,\
 	  $(call top_back_make,do-finish PRE_FINAL_REPORT_TCL=$(BFP_ROOT)/flow/bfp_top/final_eco.tcl))
 
+# The SRAMs inside the lanes are abstracts with no layout in the kit, as the PLL here, so the
+# merge allows both cells empty (the lane's own merge allows the SRAM).
 top-gds: top-final lane-gds
 	$(call stage,$(TOP_STAMPS)/gds,$(TOP_STAMPS)/final $(TOP_SHARED) $(TOP_BACKEND) \
 	  build/bfp_lane/results/asap7/bfp_lane/base/6_final.gds,,\
 	  $(TOP_RESULTS)/6_final.gds,\
-	  $(call top_back_make,do-gds))
+	  $(call top_back_make,do-gds GDS_ALLOW_EMPTY='bfp_pll|fakeram_256x64'))
 
 top-image-final: top-final
 	klayout -zz -r flow/common/layout_image.py -rd layout=$(TOP_RESULTS)/6_final.def \
