@@ -93,3 +93,39 @@ IR at the PLL pins
 ``scripts/pll_ir.py`` (``make check-pll-ir``) reads ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` from the top's sign-off run, places the supply pin shapes of ``u_pll`` from the final database (or a DEF with the PLL's LEF), and takes every point that is a pin of the instance or lies within 0.5 um of its pin shapes. It fails on a missing or unreadable file, on no point at a pin, and on a drop over 1% of the supply at either pin. The supply is the highest voltage on VDD unless ``--supply`` is given.
 
 No sign-off run with the ir item existed at either level, so the script was developed on OpenROAD's own voltage files (``analyze_power_grid -voltage_file``) for the placed lane, with an SRAM (``g_bank[0].u_bank.u_ram.u_ram``) standing in for the PLL. The column layout of sign-off's files is not documented beyond their content, so the script finds its columns by name and fails when x, y or voltage is missing. On those files it found one point a pin, the pin's own row, and its self-test caught all four planted faults (a drop of 2% at the pins, the pins' points removed, the VSS file missing, an unparsed line). The drop itself means nothing there, because OpenROAD gave the SRAM no power.
+
+Run on the final databases of both levels
+-----------------------------------------
+
+``make check-flat`` at commit 8d7c070, on the top of run 5 (``runs/bfp_top_route_2.rst``) and the
+lane of run 3 with its final stage redone (``runs/bfp_lane_signoff_2.rst``), each level's
+``6_final.v`` and extracted ``6_final.spef``. Every session ran, every driver of both levels had
+parasitics, and the check ended ``FLAT TIMING MISSED (every session ran)`` (exit 2):
+
+::
+
+    session    setup WNS    setup TNS   viol  hold WNS    hold TNS   viol
+    ss_func        -49.3       -212.5     24      -1.1        -1.1      1
+    ss_scan       1650.8          0.0      0      -9.7       -11.8      2
+    ff_func        234.9          0.0      0      -6.8      -109.0     38
+    ff_scan       1670.4          0.0      0      -6.8      -109.0     38
+
+* Setup at SS: the same paths as in the top's own report, from ``u_distributor.read_select[0]``
+  into the NE lane's port registers (-49.3 ps, against -48.96 ps in the top's final report and
+  -49.0 ps in the top's sign-off run).
+* Hold at FF: 38 endpoints inside the NE lane, at its input registers ``row_key1_q``, fed from
+  the top's NE port registers (worst -6.8 ps). The NE lane's registers see the clock latest of
+  the four lanes (mean 340.5 ps at FF against 290.9 ps for NW), and the top's hold repair sees
+  the lane only through its timing view.
+* Hold at SS: ``scan_in[18]`` to ``u_rob.keep[179]/SI``, -1.1 ps in ``func`` and -9.7 ps in
+  ``scan``.
+* Core clock latency at SS: top registers 458.6 to 540.5 ps (mean 497.1), lane registers 357.0 to
+  536.0 ps (mean 480.6), lanes' mean 16.5 ps before the top's; at FF the lanes' mean is 6.9 ps
+  after the top's. ``report_clock_skew`` with uncertainty: 267.8 ps setup and -213.2 ps hold at
+  SS in ``func``.
+* ``core_clk_out`` at SS leaves 42.8 ps before the top registers' mean (late edge 481.9 ps), where
+  the specification allows 30 ps; at FF 28.5 ps before it.
+
+The first development run with final files, on the first routed top's netlist and SPEF and this
+lane (``build/checks/flat_dev_oldtop``), read -60.4 ps of setup and -22.2 ps of hold at FF on the
+same NE lane inputs; its top had no delay buffers ahead of the east row gates.

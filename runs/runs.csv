@@ -10,3 +10,4 @@ bfp_lane_route_2,bfp_lane,7,final,3.4,0.0,8.6,0 (global route),0,9635,runs/bfp_l
 bfp_lane_route_3,bfp_lane,7,final,5.8,0.0,-5.3,0 (global route),0,9641,runs/bfp_lane_route_2.rst
 bfp_top_route_1,bfp_top,7,final (no ECO),-59.0,-1240.2,-11.7,0 (global route),0,73519,runs/bfp_top_route_1.rst
 bfp_lane_route_3_final_2,bfp_lane,7,final,-19.8,-34.8,3.1,0 (global route),0 (sign-off drc pass),9641,runs/bfp_lane_signoff_2.rst
+bfp_top_route_2,bfp_top,7,final,-49.0,-178.8,2.4,0 (global route),0 (router),73496,runs/bfp_top_route_2.rst

@@ -42,6 +42,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow; the RTL has the scan ports with scan_out tied low"
 
+# Ditchling-BFP interface, section Row beat format, reserves row_data[287:264]: they must be
+# 0 and the design ignores them.
+[[allow]]
+what = "unread_input"
+names = ["row_data[264]", "row_data[265]", "row_data[266]", "row_data[267]", "row_data[268]", "row_data[269]", "row_data[270]", "row_data[271]", "row_data[272]", "row_data[273]", "row_data[274]", "row_data[275]", "row_data[276]", "row_data[277]", "row_data[278]", "row_data[279]", "row_data[280]", "row_data[281]", "row_data[282]", "row_data[283]", "row_data[284]", "row_data[285]", "row_data[286]", "row_data[287]"]
+reason = "reserved bits of the row stream, which must be 0 and which the design ignores"
+
 # asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
@@ -49,11 +56,8 @@ from = ["rst_n", "ref_rst_n", "fab_rst_n", "u_pll/lock"]
 modes = ["func"]
 reason = "outside resets and the PLL lock, each into the first stage of a two-flop bfp_sync in the domain that uses it"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ref_rst_n", "fab_rst_n", "u_pll/lock"]
-modes = ["scan"]
-reason = "in shift the synchronizer flops are chain links and the tester holds the resets; the PLL is bypassed, so lock does not move"
+# Mode scan has no entry of its own: sign-off searches no crossing in a mode that only shifts
+# the chains, and an entry for it matched nothing (top sign-off run 1, runs/bfp_top_signoff_1.rst).
 
 [[crossing]]
 scheme = "static"
