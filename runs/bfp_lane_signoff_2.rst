@@ -97,3 +97,23 @@ Run with make at 545f0d4, logs under ``build/checks``: ``check-scan-lane`` SCAN 
 PASSED (core 100.116 x 169.290 um, start utilization 51.9%); ``check-reset`` RESET PASS on the
 synthesized netlists; ``check-loop`` LOOP PASS, at most 13, 11 and 12 cycles in the three
 scenarios of its log, in every lane (limit 14).
+
+Lane sign-off run 3
+-------------------
+
+The lane's final stage ran once more at 8d7c070's ECO (candidates taken before any swap; the same
+single swap and the same figures), which wrote its GDS again, so the top's sign-off found that no
+lane run had judged the GDS it merges (``levels``). The whole lane sign-off was run again on it,
+``signoff run signoff/bfp_lane.toml --record -j 12``, with the two pending rows of the earlier
+run removed:
+
+::
+
+    OPEN  slack        ...
+    OPEN  clocks       ...
+    figures: bench_rows_per_cycle=2 synth_cells=22804 die_area_um2=17057 core_area_um2=16949 cell_area_um2=3940.4 wire_length_um=1.6723e+05 power_mw=51.732 period_ns=0.8888 setup_slack_ns=-0.013068 hold_slack_ns=0.006769 timed_endpoints=19486 exceptions=4 excepted_endpoints=0
+    SIGNOFF OPEN bfp_lane (not signed off): 25 passed; open: slack, clocks
+
+The figures equal run 2's. With it, the top's ``levels`` check
+(``signoff run signoff/bfp_top.toml --only levels``, own ``--out``) reads ``OPEN levels ... fail
+bfp_lane: build/signoff/bfp_lane/report.json says OPEN [open: listed at the block's level]``.

@@ -27,6 +27,13 @@ Result
     FAIL  gatesim      0 of 24 items passed, 724 s
             fail synth/test=workload: fails from seed3, ones: %Error: bfp_lane_bank.sv:117: Assertion failed in bfp_top_tb.dut.u_u_lane_sw.g_bank[2].u_bank: 'assert' failed.; ...
     PASS  mutants      2 of 2 items passed, 2270 s
+    PASS  drc          3 of 3 items passed, 3514 s
+            note: the deck ran on 228 of the die's 1140 windows; --seed draws others
+            note: 117107 markers lie in 17 rules that stock blocks break too, and are not judged
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail bfp_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    figures: bench_rows_per_cycle=2 synth_cells=20313 die_area_um2=1.0976e+05 core_area_um2=1.0976e+05 cell_area_um2=4314.3 wire_length_um=4.953e+05 power_mw=29.603 period_ns=8 setup_slack_ns=-0.048957 hold_slack_ns=0.000831 timed_endpoints=23016 exceptions=14 excepted_endpoints=20 max_delays_ns=72.527
+    SIGNOFF FAIL bfp_top (not signed off): 23 passed; failed: gatesim, structure, crossings, slack, electrical, levels
 
 What each miss is
 -----------------
@@ -55,7 +62,16 @@ What each miss is
   values, so for the first core cycles a lane can run released from reset with its flops at
   ones or at random.
 
-Figures recorded in ``runs/signoff.csv`` by this run: see the ``bfp_top`` rows.
+* ``levels``: the lane's GDS was written again when the lane's final stage ran a second time
+  (the ECO's candidate fix, with the same single swap), after lane sign-off run 2 had judged the
+  GDS before it. The lane's sign-off was run again on the GDS that the top merges (lane sign-off
+  run 3, ``runs/bfp_lane_signoff_2.rst``, SIGNOFF OPEN), and ``--only levels`` then reads OPEN.
+
+Hold at SS and FF in both modes, with the lanes as timing views, passes with +0.8 ps at worst.
+Static IR drop 0.97% (6.8 mV) against 1.5%; power on the workload 29.6 mW, of which 6.0 mW is the
+macros' stated figures (the lanes' power is only what their views and the locked figures give).
+DRC ran on 228 of the die's 1,140 windows. Figures recorded in ``runs/signoff.csv`` by this run:
+see the ``bfp_top`` rows.
 
 The project's own checks on this top
 ------------------------------------

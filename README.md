@@ -29,7 +29,7 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | top setup and hold, views of the lanes | no negative slack | setup -49.0 ps at SS (17 of 10,936 endpoints, distributor to the NE and SE lane port registers); 29 of 30 slack items pass | 8d7c070, top sign-off run 1 (`runs/bfp_top_signoff_1.rst`) |
 | flat timing across both levels, SS and FF, `func` and `scan` | clean in both orientations | setup -49.3 ps (SS `func`, 24 endpoints); hold -9.7 ps (SS `scan`), -6.8 ps (FF, 38 endpoints at the NE lane's inputs) | 8d7c070, `make check-flat` (`runs/flat_timing.rst`) |
 | forwarded clock `core_clk_out` | edge within 30 ps of the mean register arrival | 497.4 vs 493.0 ps after the clock tree (estimate); flat timing on the routed top: 42.8 ps early at SS, 28.5 ps at FF | 81ab75e, `runs/bfp_top_route_2.rst`; 8d7c070, `runs/flat_timing.rst` |
-| routing and DRC | clean | lane and top: routing pass, 0 router violations; lane DRC pass; top DRC: see `runs/bfp_top_signoff_1.rst` | 545f0d4 and 8d7c070, lane sign-off run 2, top sign-off run 1 |
+| routing and DRC | clean | lane and top: routing pass, 0 router violations; DRC pass at both (lane on its sampled windows, top on 228 of 1,140 windows; markers of rules that stock blocks break too are not judged) | 545f0d4 and 8d7c070, lane sign-off run 2, top sign-off run 1 |
 | LVS | clean | lane and top pass (traced metal to cell pins; the kit has no LVS deck) | lane sign-off run 2, top sign-off run 1 |
 | lane clock | slew 60 ps at TT, port skew 44.4 ps | slew passes; port skew 49.4 ps at 1 of 985 port registers | 545f0d4, lane sign-off run 2 |
 | top clocks | as locked | all 22 items pass | 8d7c070, top sign-off run 1 |
@@ -40,9 +40,9 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 436523c, `signoff run --only ... --record` |
 | mutants, lane | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | 436523c, `signoff run --only ... --record`; lane sign-off run 2 passes |
 | coverage | 90% of lines and branches | top 765 of 765 lines, 254 of 254 branches; lane 328 of 328 and 97 of 97 | 9584e7b, `make ci`; sign-off runs pass |
-| static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | lane and top pass in sign-off; PLL pins VDD 0.28%, VSS 0.66% | lane sign-off run 2, top sign-off run 1; 8d7c070, `make check-pll-ir` |
-| lane power on the workload | (SRAMs at 2.5 mW each) | 51.7 mW | 545f0d4, lane sign-off run 2 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (23 groups pass; slack, and the two groups whose pending rows had nothing left to fail); top SIGNOFF FAIL, see `runs/bfp_top_signoff_1.rst` | 545f0d4, lane sign-off run 2; 8d7c070, top sign-off run 1 |
+| static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | lane 0.80% (5.6 mV), top 0.97% (6.8 mV); PLL pins VDD 0.28%, VSS 0.66% | 545f0d4, lane sign-off run 2; 8d7c070, top sign-off run 1 and `make check-pll-ir` |
+| power on the workload | (SRAMs at 2.5 mW each) | lane 51.7 mW; top 29.6 mW, with the lanes and the PLL only as their views and locked figures give (6.0 mW) | 545f0d4, lane sign-off run 2; 8d7c070, top sign-off run 1 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF OPEN (25 groups pass; open: slack, clocks); top SIGNOFF FAIL (23 groups pass; gatesim, structure, crossings, slack, electrical, levels; structure and crossings pass on the configuration as changed after it) | 8d7c070, lane sign-off run 3 (`runs/bfp_lane_signoff_2.rst`), top sign-off run 1 (`runs/bfp_top_signoff_1.rst`); `levels` is open once the lane run 3 stands |
 Figures from placement rest on ideal clocks and placement parasitics, and the top's on a lane abstract from the placed lane, so they are estimates. The top's sign-off times the lanes through their Liberty views; flat timing reads both levels' netlists and extracted parasitics. The SRAMs have a typical view only.
 
 ## Layout of the repository
