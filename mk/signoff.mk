@@ -3,7 +3,7 @@
 SIGNOFF_OUT = build/signoff
 HANDOFF = build/handoff
 
-.PHONY: signoff signoff-lane signoff-top top-full own-checks check-loop handoff
+.PHONY: signoff signoff-lane signoff-top top-full own-checks layout-checks check-loop handoff
 
 # Sign-off prints its verdict and exits 1 on a fail; a fail is a result to record, so the
 # next level still runs and `make signoff` ends with the verdicts of both.
@@ -19,12 +19,24 @@ signoff-top: top-full
 	-signoff run signoff/bfp_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfp_top \
 	  > $(SIGNOFF_OUT)_bfp_top.log 2>&1; tail -1 $(SIGNOFF_OUT)_bfp_top.log
 
+# Two jobs at a time: the top's synthesis and placement need only the placed lane, so they run
+# beside the lane's back end, and the lane's sign-off beside the top's back end; then the top's
+# sign-off beside the checks that read only the layouts (serial among themselves, since the
+# scan checks share a work folder), then the PLL IR check, which reads the top's sign-off run.
+# Every step runs; the recipe fails at the end if a check or a build step failed.
+LAYOUT_CHECKS = $(filter-out check-pll-ir,$(OWN_CHECKS))
+
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory signoff-lane
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory -k own-checks handoff
-	@grep -h '^SIGNOFF' $(SIGNOFF_OUT)_bfp_lane.log $(SIGNOFF_OUT)_bfp_top.log
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 signoff-lane top-full || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-top layout-checks || status=1; \
+	$(MAKE) --no-print-directory -k check-pll-ir handoff || status=1; \
+	grep -h '^SIGNOFF' $(SIGNOFF_OUT)_bfp_lane.log $(SIGNOFF_OUT)_bfp_top.log || status=1; \
+	exit $$status
+
+layout-checks:
+	$(MAKE) --no-print-directory -j1 -k $(LAYOUT_CHECKS)
 
 # The project's own checks, each into build/checks; -k in `make signoff` runs every one and
 # make ends with a failure if any failed. check-pll-ir reads the top's sign-off run.

@@ -1,6 +1,8 @@
 # Scan flop swap and placement-ordered chain stitching on the odb database
 
-# The port net itself, or the output of the buffer that buffer_ports put behind it
+# The output of the buffer that buffer_ports put behind the port. A scan input that the RTL
+# leaves unread has no net and no buffer before stitching: it gets a port buffer here, as
+# every other input has one.
 proc scan_port_net { port } {
   set bterm [[ord::get_db_block] findBTerm $port]
   if { $bterm == "NULL" } {
@@ -12,6 +14,9 @@ proc scan_port_net { port } {
     $bterm connect $net
   }
   set loads [$net getITerms]
+  if { [llength $loads] == 0 } {
+    return [scan_input_port_buffer $bterm $net]
+  }
   if { [llength $loads] == 1 } {
     set inst [[lindex $loads 0] getInst]
     if { [string match BUF* [[$inst getMaster] getName]] } {
@@ -19,6 +24,29 @@ proc scan_port_net { port } {
     }
   }
   return $net
+}
+
+# A buffer behind an unread scan input, placed at the port like the output's in
+# scan_port_buffer; returns the net that it drives.
+proc scan_input_port_buffer { bterm net } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if { $master == "NULL" } {
+    utl::error FLW 906 "scan: no buffer cell $::env(SCAN_PORT_BUFFER)"
+  }
+  set name [string map {[ _ ] _} "[$bterm getName]_port_buffer"]
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block "${name}_out"]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  utl::info FLW 907 "scan: [$bterm getName] gets port buffer $name"
+  return $out
 }
 
 # Rising-edge flops become SDFH and falling-edge flops SDFL, of the same drive and threshold.
