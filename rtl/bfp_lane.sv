@@ -428,12 +428,21 @@ module bfp_lane
     .result_filter_pass(result_filter_pass)
   );
 
+  // The checks hold from the first reset on: before it the registers keep their power-up
+  // values, and the reset reaches this block some cycles after the chip reset.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credit and ordering checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(row_valid_q && row_full));
-  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid_q && cfg_full));
-  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid_q && (row_valid_q || row_waiting || |busy)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(row_valid_q && cfg_pending));
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && |port_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(result_hit_valid[0] && result_hit_valid[1] && result_hit_context[0] == result_hit_context[1]));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(row_valid_q && row_full));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(cfg_valid_q && cfg_full));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(cfg_valid_q && (row_valid_q || row_waiting || |busy)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(row_valid_q && cfg_pending));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_valid && |port_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(result_hit_valid[0] && result_hit_valid[1] && result_hit_context[0] == result_hit_context[1]));
 
 endmodule

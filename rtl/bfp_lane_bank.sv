@@ -114,7 +114,16 @@ module bfp_lane_bank
   // bit test
   assign test = data[data_bits[0]] & data[data_bits[1]] & data[data_bits[2]];
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(port_load[0] && port_load[1]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_load && |port_load));
+  // The checks hold from the first reset on: before it the registers keep their power-up
+  // values, and the reset reaches this block some cycles after the chip reset.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(port_load[0] && port_load[1]));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_load && |port_load));
 
 endmodule

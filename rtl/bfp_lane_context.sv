@@ -197,9 +197,18 @@ module bfp_lane_context
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(choosing && !found));
-  assert property (@(posedge clk) disable iff (!rst_n) !(allocate && busy));
-  assert property (@(posedge clk) disable iff (!rst_n) !(result_hit && (!busy || choosing || done)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(dropped && (!busy || choosing || done || sampled || result_hit)));
+  // The checks hold from the first reset on: before it the registers keep their power-up
+  // values, and the reset reaches this block some cycles after the chip reset.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(choosing && !found));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(allocate && busy));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(result_hit && (!busy || choosing || done)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(dropped && (!busy || choosing || done || sampled || result_hit)));
 
 endmodule

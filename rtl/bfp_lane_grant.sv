@@ -232,11 +232,20 @@ module bfp_lane_grant
     port_bank[1] <= bank1;
   end
 
+  // The checks hold from the first reset on: before it the registers keep their power-up
+  // values, and the reset reaches this block some cycles after the chip reset.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // grant checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(port_valid[0] && port_valid[1] && |(port_bank[0] & port_bank[1])));
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(request & slot_full)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(urgent_valid && !(|(urgent_context & slot_full))));
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(granted & dropped)));
-  assert property (@(posedge clk) disable iff (!rst_n) !($past(order_fresh) && |(slot_full & ~sampled & ~$past(request))));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(port_valid[0] && port_valid[1] && |(port_bank[0] & port_bank[1])));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|(request & slot_full)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(urgent_valid && !(|(urgent_context & slot_full))));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|(granted & dropped)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !($past(order_fresh) && |(slot_full & ~sampled & ~$past(request))));
 
 endmodule

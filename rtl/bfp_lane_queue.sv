@@ -64,6 +64,15 @@ module bfp_lane_queue #(
     assign entry[i] = stored;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  // The checks hold from the first reset on: before it the registers keep their power-up
+  // values, and the reset reaches this block some cycles after the chip reset.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && !head_valid));
 
 endmodule

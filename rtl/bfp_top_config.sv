@@ -141,7 +141,16 @@ module bfp_top_config
     end
   end
 
+  // The checks hold from the first reset on: before it the registers keep their power-up
+  // values, and the reset reaches this block some cycles after the chip reset.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  assert property (@(posedge clk) disable iff (core_reset) !(cfg_send && !credits_ready));
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen) !(cfg_send && !credits_ready));
 
 endmodule

@@ -312,11 +312,20 @@ module bfp_top_distributor
     end
   end
 
+  // The checks hold from the first reset on: before it the registers keep their power-up
+  // values, and the reset reaches this block some cycles after the chip reset.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   for (genvar l = 0; l < LANES; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (core_reset) !(deal[l] && credits[l] == '0));
+    assert property (@(posedge clk) disable iff (core_reset || !reset_seen) !(deal[l] && credits[l] == '0));
   end
-  assert property (@(posedge clk) disable iff (core_reset) !(dealing && free_rows < ROWS_BITS'(dealt_rows)));
-  assert property (@(posedge clk) disable iff (core_reset) !(vector_valid && (!scheduled || vector_ready)));
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen) !(dealing && free_rows < ROWS_BITS'(dealt_rows)));
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen) !(vector_valid && (!scheduled || vector_ready)));
 
 endmodule

@@ -207,9 +207,18 @@ module bfp_top_rob
     return |group;
   endfunction
 
+  // The checks hold from the first reset on: before it the registers keep their power-up
+  // values, and the reset reaches this block some cycles after the chip reset.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   for (genvar p = 0; p < LANES; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (core_reset) !(write_valid[p] && done[write_tag[p]]));
+    assert property (@(posedge clk) disable iff (core_reset || !reset_seen) !(write_valid[p] && done[write_tag[p]]));
   end
 
 endmodule

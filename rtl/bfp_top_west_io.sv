@@ -146,7 +146,16 @@ module bfp_top_west_io
     core_rst_n_out <= !west_reset;
   end
 
+  // The checks hold from the first reset on: before it the registers keep their power-up
+  // values, and the reset reaches this block some cycles after the chip reset.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (west_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the reorder buffer sends only on credits
-  assert property (@(posedge clk) disable iff (west_reset) !(verdict_push && kept[VERDICT_DEPTH-1]));
+  assert property (@(posedge clk) disable iff (west_reset || !reset_seen) !(verdict_push && kept[VERDICT_DEPTH-1]));
 
 endmodule

@@ -78,7 +78,13 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Repair
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# Setup and slew on the routed top read worse than the global-route estimate: the east lane
+# port paths went from +0.11 ps at global route to -48.96 ps on the extracted parasitics, and 11
+# long nets reached 420 ps of slew against 320 (runs/bfp_top_route_2.rst, runs/bfp_top_signoff_1.rst).
+# Repair aims past the limits by those margins.
+export SETUP_SLACK_MARGIN = 50
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree to GDS
 export TOP_FLOW_DIR = $(TOP_FLOW)
