@@ -40,10 +40,13 @@ lane-plan: lane-synth
 	  $(LANE_WORK)/plan/plan.json,\
 	  $(call lane_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_lane/floorplan.py RUN_LOG_NAME_STEM=2_0_plan))
 
+# The plan's scripts (plan/*.tcl) follow from the plan stage's inputs, which its stamp holds; they
+# are not listed here, since a list read from build/ at parse time differs between a clean build
+# and a later one.
 lane-floorplan: lane-plan
 	$(call stage,$(LANE_STAMPS)/floorplan,$(LANE_STAMPS)/plan $(LANE_SHARED) \
 	  flow/bfp_lane/pre_floorplan.tcl flow/bfp_lane/post_floorplan.tcl flow/bfp_lane/pdn.tcl \
-	  flow/common/scan.tcl $(wildcard $(LANE_WORK)/plan/*.tcl),,\
+	  flow/common/scan.tcl,,\
 	  $(LANE_RESULTS)/2_floorplan.odb,\
 	  $(call lane_make,do-floorplan))
 

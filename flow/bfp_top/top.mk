@@ -12,14 +12,15 @@ TOP_SDC_FILES = $(TOP_SDC) constraints/bfp_common.tcl constraints/bfp_top_forwar
 	constraints/bfp_top_async.tcl
 TOP_RTL = rtl/bfp_pkg.sv rtl/bfp_sync.sv rtl/bfp_clock_gate.sv $(sort $(wildcard rtl/bfp_top*.sv))
 
-# Lane views come from the routed lane (build/bfp_lane/views, make lane-views) for the full
-# flow, and from the lane's placed database for the early runs. Until the placed database exists,
-# and until the PLL views are committed, the flow falls back to scratch abstracts of the same size.
+# Synthesis and placement take the views of the placed lane (make top-lane-views); the clock
+# tree and everything after it take the routed lane's (build/bfp_lane/views, make lane-views,
+# flow/bfp_top/back.mk). The PLL's views are committed under views/. The choice does not look at
+# what build/ holds, so a clean checkout builds the same way as an incremental one.
 LANE_PLACED = build/bfp_lane/results/asap7/bfp_lane/base/3_place.odb
 LANE_PLACED_VIEWS = build/bfp_lane/views_placed
 LANE_VIEW_SDC ?= constraints/bfp_lane_func.sdc
-TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_PLACED)),$(LANE_PLACED_VIEWS),$(TOP_WORK)/scratch)
-TOP_PLL_VIEWS ?= $(if $(wildcard views/bfp_pll.lef),views,$(TOP_WORK)/scratch)
+TOP_LANE_VIEWS ?= $(LANE_PLACED_VIEWS)
+TOP_PLL_VIEWS ?= views
 TOP_VIEWS = $(TOP_LANE_VIEWS)/bfp_lane.lef $(TOP_LANE_VIEWS)/bfp_lane_ss.lib \
 	$(TOP_LANE_VIEWS)/bfp_lane_ff.lib $(TOP_PLL_VIEWS)/bfp_pll.lef $(TOP_PLL_VIEWS)/bfp_pll_ss.lib \
 	$(TOP_PLL_VIEWS)/bfp_pll_ff.lib
@@ -27,7 +28,7 @@ TOP_VIEWS = $(TOP_LANE_VIEWS)/bfp_lane.lef $(TOP_LANE_VIEWS)/bfp_lane_ss.lib \
 # DFFLQx4 has no scan twin either, and the top has falling-edge flops.
 TOP_DONT_USE = $(ORFS_DONT_USE) DFFLQx4_ASAP7_75t_*
 
-top_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+top_make = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(BFP_ROOT)/$(TOP_CONFIG) WORK_HOME=$(BFP_ROOT)/$(TOP_WORK) \
 	NUM_CORES=$(ORFS_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_SDC=$(BFP_ROOT)/$(TOP_SDC) \
 	LANE_VIEW_DIR=$(BFP_ROOT)/$(TOP_LANE_VIEWS) PLL_VIEW_DIR=$(BFP_ROOT)/$(TOP_PLL_VIEWS) $(1)
@@ -77,11 +78,11 @@ top-plan: top-synth
 	  $(call top_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_top/floorplan.py RUN_LOG_NAME_STEM=2_0_plan) && \
 	  test -s $(TOP_WORK)/plan/plan.json)
 
+# plan/*.tcl follow from the plan stage's stamp (see lane-floorplan in flow/bfp_lane/lane.mk).
 top-floorplan: top-plan
 	$(call stage,$(TOP_STAMPS)/floorplan,$(TOP_STAMPS)/plan $(TOP_SHARED) \
 	  flow/bfp_top/pre_floorplan.tcl flow/bfp_top/post_floorplan.tcl flow/bfp_top/post_macro_place.tcl \
-	  flow/bfp_top/pdn.tcl flow/bfp_top/post_pdn.tcl flow/common/scan.tcl \
-	  $(wildcard $(TOP_WORK)/plan/*.tcl),,\
+	  flow/bfp_top/pdn.tcl flow/bfp_top/post_pdn.tcl flow/common/scan.tcl,,\
 	  $(TOP_RESULTS)/2_floorplan.odb,\
 	  $(call top_make,do-floorplan))
 

@@ -11,8 +11,9 @@ ORFS_CORES = 8
 # scan twin, so flops map to DFFHQN and are swapped for SDFH after the floorplan.
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# orfs_make(config, work home, targets)
-orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# orfs_make(config, work home, targets). One job: the flow's targets on one command line must run
+# in order, also when make signoff runs two of the project's targets at a time.
+orfs_make = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(BFP_ROOT)/$(1) WORK_HOME=$(BFP_ROOT)/$(2) \
 	NUM_CORES=$(ORFS_CORES) DONT_USE_CELLS='$(ORFS_DONT_USE)' $(3)
 
