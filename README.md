@@ -6,7 +6,7 @@ Ditchling-BFP is the partitioned-hash Bloom filter prober of a storage scan offl
 
 Both levels are routed to GDS and have had a full sign-off run in both modes, and flat timing has run across both levels at SS and FF in both modes. Neither level is signed off: the lane misses setup by 13.1 ps on two paths and the top by 49.0 ps on 17, the top's gate-level simulations fail, and the rest of what is open is listed below and in `signoff/pending`. `make handoff` has built the hand-off views of both levels from these results (`build/handoff`, not committed).
 
-The RTL is frozen from commit 9584e7b on (the RTL last changed in 3780338). From here an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen from commit 9584e7b on (the RTL last changed in 3780338). From here an RTL change needs a reason from a report, a review or a failing test. Since the freeze the RTL changed once, in e5f39cd: every assertion holds from the first reset on, since from a random start the checks fired on the state before the reset reached their blocks (reason: the top's gate-level simulation, 0 of 24 in top sign-off run 1; record `runs/rtl_random_start.rst`). No design logic changed.
 
 ## Targets and measured results
 
