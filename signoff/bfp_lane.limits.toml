@@ -31,3 +31,8 @@ name = ["*"]
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at 52% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 17110

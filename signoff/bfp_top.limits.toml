@@ -77,3 +77,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_rows_per_cycle"
 min = 2.0
+
+# outline at 52% lane starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 110200
