@@ -91,7 +91,7 @@ lane-gds: lane-final
 # Hand-off views from the routed lane, one corner a session
 lane-views: lane-final
 	$(call stage,$(LANE_STAMPS)/views,$(LANE_STAMPS)/final $(LANE_SDC) $(LANE_SDC_SHARED) \
-	  flow/bfp_lane/views.tcl,,\
+	  flow/bfp_lane/views.tcl flow/common/lane_abstract.tcl,,\
 	  $(LANE_WORK)/views/bfp_lane.lef $(LANE_WORK)/views/bfp_lane_ss.lib \
 	  $(LANE_WORK)/views/bfp_lane_tt.lib $(LANE_WORK)/views/bfp_lane_ff.lib,\
 	  rm -f $(LANE_WORK)/views/bfp_lane* && \
@@ -109,7 +109,7 @@ lane-views: lane-final
 # lane's detailed route; the top's sign-off and the flat timing read the routed lane.
 lane-views-cts: lane-cts
 	$(call stage,$(LANE_STAMPS)/views_cts,$(LANE_STAMPS)/cts $(LANE_SDC) $(LANE_SDC_SHARED) \
-	  flow/bfp_lane/views.tcl,,\
+	  flow/bfp_lane/views.tcl flow/common/lane_abstract.tcl,,\
 	  $(LANE_WORK)/views_cts/bfp_lane.lef $(LANE_WORK)/views_cts/bfp_lane_ss.lib \
 	  $(LANE_WORK)/views_cts/bfp_lane_tt.lib $(LANE_WORK)/views_cts/bfp_lane_ff.lib,\
 	  rm -f $(LANE_WORK)/views_cts/bfp_lane* && \

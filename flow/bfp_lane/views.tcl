@@ -38,5 +38,7 @@ file mkdir $::env(LANE_VIEW_DIR)
 write_timing_model -library_name bfp_lane_$name $::env(LANE_VIEW_DIR)/bfp_lane_$name.lib
 if { $corner == "SS" } {
   write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEW_DIR)/bfp_lane.lef
+  source $::env(COMMON_FLOW_DIR)/lane_abstract.tcl
+  bfp_fill_abstract_obstructions $::env(LANE_VIEW_DIR)/bfp_lane.lef
 }
 exit

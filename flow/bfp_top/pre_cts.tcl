@@ -1,6 +1,10 @@
 # Clock wires on M5, and core_clk_out off the tree
 source $::env(COMMON_FLOW_DIR)/pre_cts.tcl
 
+# The routed lane's abstract replaces the placed lane's before anything is routed.
+source $::env(TOP_FLOW_DIR)/lane_master.tcl
+bfp_take_lane_master $::env(BFP_LANE_LEF)
+
 # The forwarded clock's port sits on the core clock net, and the tree builder stops on a port
 # among its sinks. We give the port a buffer and a net of its own, driven from the PLL output.
 # Renaming the tree's net instead confuses the tree builder.
