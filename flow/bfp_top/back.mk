@@ -16,7 +16,8 @@ top_back_make = $(call top_make,LANE_VIEW_DIR=$(BFP_ROOT)/$(TOP_ROUTED_VIEWS) $(
 
 # Clock tree, with the forwarded clock and timing repair against the built tree
 TOP_BACKEND = flow/bfp_top/backend.mk
-TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/bfp_top/pre_cts.tcl flow/common/sram_clock.tcl flow/bfp_top/post_cts.tcl
+TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/bfp_top/pre_cts.tcl flow/common/sram_clock.tcl flow/bfp_top/post_cts.tcl \
+	flow/bfp_top/lane_master.tcl flow/bfp_top/scan_order.tcl
 
 top-cts: top-place lane-views
 	$(call stage,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place $(TOP_SHARED) $(TOP_BACKEND) $(TOP_CTS_HOOKS) \
@@ -26,12 +27,14 @@ top-cts: top-place lane-views
 
 # Global route, where we judge congestion and timing before the detailed router
 top-grt: top-cts
-	$(call stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts $(TOP_SHARED) $(TOP_BACKEND),,\
+	$(call stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts $(TOP_SHARED) $(TOP_BACKEND) \
+	  flow/bfp_top/lane_master.tcl flow/bfp_top/check_lane_master.tcl,,\
 	  $(TOP_RESULTS)/5_1_grt.odb,\
 	  $(call top_back_make,do-5_1_grt))
 
 top-route: top-grt
-	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt $(TOP_SHARED) $(TOP_BACKEND),,\
+	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt $(TOP_SHARED) $(TOP_BACKEND) \
+	  flow/bfp_top/lane_master.tcl flow/bfp_top/check_lane_master.tcl,,\
 	  $(TOP_RESULTS)/5_route.odb,\
 	  $(call top_back_make,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 

@@ -1,5 +1,12 @@
 # Top settings from the clock tree on
 
+# Hold repair margin
+# On clean build 1, hold at FF moved from the clock tree stage's estimate to the extracted
+# parasitics by at most 6.7 ps on paths near the margin between flops of one leaf clock net, and
+# 6.9 ps on functional paths outside the lane ports (runs/bfp_top_hold_1.rst). The classes with
+# larger moves get their own margin in flow/bfp_top/post_cts.tcl.
+export HOLD_SLACK_MARGIN = 10
+
 # Clock tree
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again.
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
@@ -11,6 +18,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # PLL's clk_out marked USE CLOCK the builder skipped the core clock net, and its latency
 # balancer crashed; clk_out is USE SIGNAL now.)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
+
+# Routing, with the lane master checked against the routed lane's abstract first
+export BFP_LANE_LEF = $(LANE_VIEW_DIR)/bfp_lane.lef
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/check_lane_master.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/check_lane_master.tcl
 
 # Finishing
 # The platform gives M8 and M9 no resistance, which stops the final report's grid analysis.

@@ -77,7 +77,6 @@ export SCAN_SYNC_FIRST_STAGE = *first_stage*
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Repair
-export HOLD_SLACK_MARGIN = 20
 # Setup and slew on the routed top read worse than the global-route estimate: the east lane
 # port paths went from +0.11 ps at global route to -48.96 ps on the extracted parasitics, and 11
 # long nets reached 420 ps of slew against 320 (runs/bfp_top_route_2.rst, runs/bfp_top_signoff_1.rst).

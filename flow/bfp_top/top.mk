@@ -43,7 +43,7 @@ TOP_SHARED = flow/common/orfs.mk flow/bfp_top/top.mk $(TOP_CONFIG)
 # Placed lane views, one corner a session
 top-lane-views:
 	$(call stage,$(TOP_STAMPS)/lane_views,$(LANE_PLACED) $(LANE_VIEW_SDC) constraints/bfp_common.tcl \
-	  flow/bfp_top/lane_views.tcl flow/common/orfs.mk flow/bfp_top/top.mk,,\
+	  flow/bfp_top/lane_views.tcl flow/common/lane_abstract.tcl flow/common/orfs.mk flow/bfp_top/top.mk,,\
 	  $(LANE_PLACED_VIEWS)/bfp_lane.lef $(LANE_PLACED_VIEWS)/bfp_lane_ss.lib \
 	  $(LANE_PLACED_VIEWS)/bfp_lane_tt.lib $(LANE_PLACED_VIEWS)/bfp_lane_ff.lib,\
 	  rm -f $(LANE_PLACED_VIEWS)/bfp_lane* && \
