@@ -18,3 +18,11 @@ check-top-floorplan:
 # planted faults in copies of the same database and settings
 check-top-floorplan-self-test:
 	@$(call top_floorplan_run,--self-test,$(TOP_FLOORPLAN_OUT)/self_test.log)
+
+# distance from each lane copy's port registers to its lane pins, with a list of every register
+.PHONY: report-lane-ports
+
+report-lane-ports:
+	@mkdir -p $(TOP_FLOORPLAN_OUT) && { $(PYTHON) scripts/lane_port_distance.py --odb $(TOP_FLOORPLAN_ODB) \
+		--list $(TOP_FLOORPLAN_OUT)/lane_port_distance.txt > $(TOP_FLOORPLAN_OUT)/lane_port_distance.log 2>&1; \
+		status=$$?; cat $(TOP_FLOORPLAN_OUT)/lane_port_distance.log; exit $$status; }

@@ -14,6 +14,9 @@ try:
 except ImportError:
     odb = None
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import lane_port_distance  # noqa: E402
+
 LANES = {"u_lane_nw": "R0", "u_lane_sw": "R0", "u_lane_ne": "MY", "u_lane_se": "MY"}
 LANE_MASTER = "bfp_lane"
 PLL = "u_pll"
@@ -635,6 +638,53 @@ def check_utilization(block, density, findings, figures):
     findings.rule("top standard-cell utilization", before)
 
 
+def plural(count, noun):
+    return f"{count} {noun}" + ("" if count == 1 else "s")
+
+
+def check_lane_ports(block, findings, figures):
+    """Each lane copy's top-side port registers beside the lane pins they drive or read."""
+    before = len(findings.misses)
+    limit = lane_port_distance.DISTANCE_LIMIT_UM
+    levels = lane_port_distance.LOGIC_LEVELS
+    for copy in lane_port_distance.measure(block).values():
+        figure = (f"{len(copy.registers)} registers, {len(copy.measured)} measured through buffers and "
+                  f"inverters, {len(copy.without_pin)} without a lane pin that way")
+        if copy.measured:
+            largest = max(copy.measured)
+            figure += (f", largest {largest[0]:.1f} um ({largest[1]} to {largest[2]}), "
+                       f"mean {lane_port_distance.mean(copy.measured):.1f} um")
+        if copy.through_logic:
+            largest = max(copy.through_logic)
+            figure += (f"; {len(copy.through_logic)} through logic, largest {largest[0]:.1f} um "
+                       f"({largest[1]} to {largest[2]})")
+        figure += f"; {len(copy.unlinked)} without a lane pin within {levels} levels of logic"
+        figures[f"{copy.port} to {copy.lane} pins"] = figure
+
+        name = copy.port
+        if len(copy.registers) != lane_port_distance.PORT_REGISTERS:
+            findings.miss(f"lane ports: {name} has {len(copy.registers)} registers, the netlist has "
+                          f"{lane_port_distance.PORT_REGISTERS}")
+        if not copy.measured:
+            findings.miss(f"lane ports: no register of {name} reaches a pin of {copy.lane} "
+                          "through buffers and inverters")
+        for route, rows in (("", copy.measured), (" through logic", copy.through_logic)):
+            far = [row for row in rows if row[0] > limit]
+            if far:
+                largest = max(far)
+                findings.miss(f"lane ports: {name} largest distance{route} {largest[0]:.1f} um ({largest[1]} "
+                              f"to {largest[2]}), {plural(len(far), 'register')} above {limit:.0f} um")
+        if copy.unlinked:
+            findings.miss(f"lane ports: {plural(len(copy.unlinked), 'register')} of {name} without a lane pin "
+                          f"within {levels} levels of logic, such as {copy.unlinked[0]}")
+        if copy.unplaced:
+            findings.miss(f"lane ports: {plural(len(copy.unplaced), 'register')} of {name} not placed, "
+                          f"such as {copy.unplaced[0]}")
+        for register, pin in copy.other_lane:
+            findings.miss(f"lane ports: {register} reaches {pin}, a pin of another lane")
+    findings.rule("lane port registers beside their lane", before)
+
+
 def run_checks(odb_path, config):
     findings = Findings()
     figures = {}
@@ -654,6 +704,7 @@ def run_checks(odb_path, config):
     check_layers(block, pll, findings, figures)
     check_grid(block, lanes, pll, findings, figures)
     check_utilization(block, density, findings, figures)
+    check_lane_ports(block, findings, figures)
     return findings, figures
 
 
@@ -779,6 +830,45 @@ def wire_over_pll(block):
     return "signal wires cross u_pll"
 
 
+def register_pins(block, port):
+    """The port's registers that have a lane pin, each with that pin, those through buffers first."""
+    copy = next(copy for copy in lane_port_distance.measure(block).values() if copy.port == port)
+    return [(block.findInst(register), pin) for _, register, pin in copy.measured + copy.through_logic]
+
+
+def set_on_pin(block, inst, pin, offset=0):
+    lane, term = pin.split("/")
+    x, y = lane_port_distance.centre(block.findInst(lane).findITerm(term).getBBox())
+    box = inst.getBBox()
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(round(x + offset - box.getDX() / 2), round(y - box.getDY() / 2))
+
+
+def ports_on_pins(block):
+    for port in lane_port_distance.LANE_PORTS.values():
+        for inst, pin in register_pins(block, port):
+            set_on_pin(block, inst, pin)
+    return "lane port registers beside their lane"
+
+
+def port_register_far(block):
+    """One SW port register 60 um east of its pin, into the spine.
+
+    The copy's other registers are set on their pins first, so that the planted register is the
+    copy's largest distance whatever the database's own placement."""
+    pairs = register_pins(block, "u_lane_port_sw")
+    for inst, pin in pairs:
+        set_on_pin(block, inst, pin)
+    inst, pin = pairs[0]
+    set_on_pin(block, inst, pin, 60 * block.getDbUnitsPerMicron())
+    return f"u_lane_port_sw largest distance 60.0 um ({inst.getName()} to {pin})"
+
+
+def port_register_unlinked(block):
+    block.findInst("u_lane_sw").findITerm("result_tag[0]").disconnect()
+    return "of u_lane_port_sw without a lane pin within"
+
+
 def self_test(odb_path, config):
     """Plants faults in temporary copies of the settings and the database; each must fail for its reason."""
     with tempfile.TemporaryDirectory() as folder:
@@ -800,15 +890,16 @@ def self_test(odb_path, config):
                              ("blockage", open_blockage), ("blockage-open", open_pll),
                              ("pin-edge", move_west_pin),
                              ("lane-track", shift_lane), ("wire-m8", wire_on_m8),
-                             ("wire-over-pll", wire_over_pll)):
+                             ("wire-over-pll", wire_over_pll), ("port-register-far", port_register_far),
+                             ("port-register-unlinked", port_register_unlinked)):
             path, expected = plant_database(odb_path, folder, name, change)
             cases.append((name, ["--odb", str(path), "--config", config], expected))
         missing = pathlib.Path(folder) / "missing.odb"
         cases.append(("missing", ["--odb", str(missing), "--config", config], f"cannot read {missing}"))
 
+        command = [shutil.which("python3") or "python3", __file__]
         failed_to_fail = []
         for name, extra, expected in cases:
-            command = [shutil.which("python3") or "python3", __file__]
             result = subprocess.run(command + extra, capture_output=True, text=True)
             seen = [line for line in result.stdout.splitlines() if line.startswith("MISS") and expected in line]
             seen += [line for line in result.stderr.splitlines() if line.startswith("check_top_floorplan: ")
@@ -816,10 +907,21 @@ def self_test(odb_path, config):
             print(f"self-test {name}: exit {result.returncode}, {seen[0] if seen else 'expected miss not seen'}")
             if result.returncode == 0 or not seen:
                 failed_to_fail.append(name)
+
+        # The distance rule must also pass once every port register sits on its pin, so that a
+        # failing database still shows the rule can pass.
+        path, rule = plant_database(odb_path, folder, "ports-on-pins", ports_on_pins)
+        result = subprocess.run(command + ["--odb", str(path), "--config", config], capture_output=True, text=True)
+        passed = f"PASS {rule}" in result.stdout.splitlines()
+        print(f"self-test ports-on-pins: {'PASS' if passed else 'no PASS line for'} {rule}")
     if failed_to_fail:
         print(f"SELF-TEST FAILED: no failure for {', '.join(failed_to_fail)}")
         return 1
-    print("SELF-TEST PASSED: every planted fault failed the check")
+    if not passed:
+        print("SELF-TEST FAILED: the lane port rule does not pass with every register on its pin")
+        return 1
+    print("SELF-TEST PASSED: every planted fault failed the check, and the lane port rule passes "
+          "with every register on its pin")
     return 0
 
 
