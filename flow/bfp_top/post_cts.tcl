@@ -126,7 +126,7 @@ bfp_balance_gated_trees u_pll BUFx12_ASAP7_75t_L 25.0
 
 # core_clk_out's buffer hangs on the PLL output before the tree, an edge far ahead of the port
 # registers. It moves next to a driver of the ungated core tree whose edge, plus the buffer's own
-# delay, comes within 10 ps of the mean register arrival, the one nearest the port, and drives
+# delay, comes within 10 ps of the aimed edge (set below), the one nearest the port, and drives
 # the wire to the port from there (window of constraints/bfp_top_forward.tcl). The port
 # registers sit on a gated tree, so the ungated tree's nearest leaves are over 100 um away.
 proc bfp_forward_clock_on_tree { own_delay } {
@@ -166,7 +166,7 @@ proc bfp_forward_clock_on_tree { own_delay } {
       }
       lassign [$inst getLocation] x y
       set distance [expr { (abs($x - $port_x) + abs($y - $port_y)) / double($dbu) }]
-      lappend candidates [list [expr { abs($arrival + $own_delay - $mean) }] $distance $out_net $arrival $x $y]
+      lappend candidates [list [expr { abs($arrival + $own_delay - $mean - $::bfp_forward_lead) }] $distance $out_net $arrival $x $y]
     }
   }
   if { [llength $candidates] == 0 } {
@@ -202,13 +202,18 @@ proc bfp_forward_edge {} {
   set driver [get_property [sta::find_pin core_clk_out_buffer/A] arrival_max_rise]
   return [list $edge [expr { $edge - $driver }]]
 }
+# The estimate puts the edge late against the routed top: clean build 1 chose an edge 9.7 ps
+# before the mean register arrival here, and flat timing on its extracted parasitics read it
+# 57.6 ps before the mean at SS and 42.4 ps at FF (runs/signoff_clean_1.rst). The edge is aimed
+# that much later, so that both corners land inside the 30 ps window.
+set ::bfp_forward_lead 40.0
 set own_delay 30.0
 set best_offset -1
 for { set try 1 } { $try <= 3 } { incr try } {
   bfp_forward_clock_on_tree $own_delay
   lassign [bfp_forward_edge] forwarded own_delay
   set mean [bfp_latest_mean_arrival core_clk]
-  set offset [expr { abs($forwarded - $mean) }]
+  set offset [expr { abs($forwarded - $mean - $::bfp_forward_lead) }]
   utl::info FLW 936 [format "try %d: core_clk_out edge at %.1f ps, mean register arrival %.1f ps, buffer and wire %.1f ps" \
     $try $forwarded $mean $own_delay]
   if { $best_offset < 0 || $offset < $best_offset } {
@@ -231,8 +236,57 @@ if { [$current getName] != [$best_net getName] } {
 lassign [bfp_forward_edge] forwarded own_delay
 utl::info FLW 937 [format "core_clk_out edge at %.1f ps, mean register arrival %.1f ps" $forwarded [bfp_latest_mean_arrival core_clk]]
 
-# The scan chains hop between the gated and the ungated trees, which share only the root buffer,
-# and their hold needs more buffers than the resizer's default share of 20%.
+# Scan chains along the tree, then the long hops and port wires that the new order makes
+source $::env(TOP_FLOW_DIR)/scan_order.tcl
+set pll_net [[[[ord::get_db_block] findInst u_pll] findITerm clk_out] getNet]
+scan_order_chains [dict create [$pll_net getName] {16 4} fab_clk {20 1} ref_clk {21 1}] \
+  $::env(SCAN_SYNC_FIRST_STAGE)
+estimate_parasitics -placement
+repair_design
+
+# Hold margins by class. On clean build 1, hold at FF moved from this stage's estimate to the
+# extracted parasitics by at most 6.7 ps on endpoints near the margin whose launch and capture
+# flops share a leaf clock net, and by 6.9 ps on functional paths between top registers, which
+# HOLD_SLACK_MARGIN covers. On scan hops between two leaf nets it moved by up to 33.7 ps, and on
+# paths from the lanes' outputs into the lane port registers by up to 24.0 ps, since the
+# estimate misjudges the skew between branches (runs/bfp_top_hold_1.rst). While the flow
+# repairs, the capture flops of those hops get 26 ps more hold uncertainty, and the lanes' early
+# clock-to-output (about 200 ps at FF) is derated by 10% more, which takes 20 ps off those paths.
+proc bfp_cross_leaf_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set si_net [[$inst findITerm SI] getNet]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if { $si_net == "NULL" } {
+      continue
+    }
+    foreach iterm [$si_net getITerms] {
+      set driver [$iterm getInst]
+      if { [$iterm isOutputSignal] && [string match SDF* [[$driver getMaster] getName]] &&
+           [[$driver findITerm CLK] getNet] != $clock_net } {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+set cross_leaf_pins [bfp_cross_leaf_pins]
+foreach name $cross_leaf_pins {
+  set_clock_uncertainty -hold [expr { 8.0 + 26.0 }] [get_pins $name]
+}
+set lanes [get_cells {u_lane_nw u_lane_ne u_lane_sw u_lane_se}]
+set_timing_derate -early -cell_delay 0.85 $lanes
+utl::info FLW 938 "[llength $cross_leaf_pins] scan hops between leaf nets get more hold margin while the flow repairs"
+
+estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
+
+foreach name $cross_leaf_pins {
+  unset_clock_uncertainty -hold [get_pins $name]
+}
+set_timing_derate -early -cell_delay 0.95 $lanes
