@@ -194,20 +194,21 @@ proc bfp_forward_clock_on_tree { own_delay } {
     [$best getName] $best_arrival $mean $best_distance]
 }
 # The buffer's own delay, with the wire to the port, is known only once it is placed: a first
-# choice assumes 30 ps, and the next two take the delay measured on the one before. The choice
-# whose edge comes nearest the mean register arrival stands.
+# choice assumes 120 ps, and the next two take the delay measured on the one before. The choice
+# whose edge comes nearest the aimed edge stands.
 proc bfp_forward_edge {} {
   estimate_parasitics -placement
-  set edge [get_property [sta::find_pin core_clk_out_buffer/Y] arrival_max_rise]
+  set edge [get_property [sta::find_pin core_clk_out] arrival_max_rise]
   set driver [get_property [sta::find_pin core_clk_out_buffer/A] arrival_max_rise]
   return [list $edge [expr { $edge - $driver }]]
 }
-# The estimate puts the edge late against the routed top: clean build 1 chose an edge 9.7 ps
-# before the mean register arrival here, and flat timing on its extracted parasitics read it
-# 57.6 ps before the mean at SS and 42.4 ps at FF (runs/signoff_clean_1.rst). The edge is aimed
-# that much later, so that both corners land inside the 30 ps window.
+# The edge is taken where it leaves the pin, wire included. The estimate puts it late against
+# the routed top: against the mean register arrival, clean build 1's edge at the buffer moved by
+# -48 ps at SS and -33 ps at FF from this estimate to the extracted parasitics, while the wire to
+# the pin (about 95 ps at SS) read alike in both (runs/bfp_top_clock_1.rst). The edge is aimed
+# 40 ps after the mean here, so that both corners land inside the 30 ps window.
 set ::bfp_forward_lead 40.0
-set own_delay 30.0
+set own_delay 120.0
 set best_offset -1
 for { set try 1 } { $try <= 3 } { incr try } {
   bfp_forward_clock_on_tree $own_delay

@@ -152,11 +152,25 @@ proc bfp_lane_port_regions { side depth_um bands } {
     utl::error FLW 954 "floorplan: no register of $port reaches a pin of u_lane_$side"
   }
 
-  # one region a band, and one over the whole span for registers without a pin
+  # one region a band, and one over the whole span for registers without a pin; an empty
+  # region makes the global placer diverge, so only bands with registers get one
   set margin [ord::microns_to_dbu 2.0]
   set step [expr { ($y_high - $y_low) / double($bands) }]
-  set groups {}
+  set members [dict create]
+  foreach inst $registers {
+    if { [dict exists $pin_of [$inst getName]] } {
+      set band [expr { min($bands - 1, int(([dict get $pin_of [$inst getName]] - $y_low) / max(1.0, $step))) }]
+    } else {
+      set band $bands
+    }
+    dict lappend members $band $inst
+  }
+  set counts {}
   for { set band 0 } { $band <= $bands } { incr band } {
+    if { ![dict exists $members $band] } {
+      lappend counts 0
+      continue
+    }
     if { $band < $bands } {
       set y0 [expr { int($y_low + $band * $step) - $margin }]
       set y1 [expr { int($y_low + ($band + 1) * $step) + $margin }]
@@ -168,17 +182,11 @@ proc bfp_lane_port_regions { side depth_um bands } {
     }
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region $x0 $y0 $x1 $y1
-    lappend groups [odb::dbGroup_create $region $name]
-  }
-  set counts [lrepeat [expr { $bands + 1 }] 0]
-  foreach inst $registers {
-    if { [dict exists $pin_of [$inst getName]] } {
-      set band [expr { min($bands - 1, int(([dict get $pin_of [$inst getName]] - $y_low) / max(1.0, $step))) }]
-    } else {
-      set band $bands
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [dict get $members $band] {
+      $group addInst $inst
     }
-    [lindex $groups $band] addInst $inst
-    lset counts $band [expr { [lindex $counts $band] + 1 }]
+    lappend counts [llength [dict get $members $band]]
   }
   utl::info FLW 955 [format "floorplan: %s registers in x %.3f to %.3f um, bands of %.1f um from y %.3f um: %s, %d without a lane pin" \
     $port [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [expr { $step / double([$block getDbUnitsPerMicron]) }] \
