@@ -1,7 +1,5 @@
-# Before the top's final report: M8 and M9 resistance, and supply vias off the west pins.
-# The lane's Vt-swap ECO (flow/bfp_lane/eco.tcl) is not run here: on the second routed top it
-# swapped 94 cells in its first setup round and the setup WNS went from -48.96 ps to -1388.73 ps,
-# a cause not yet found (runs/bfp_top_route_2.rst).
+# Before the top's final report: M8 and M9 resistance, supply vias off the west pins, and the
+# timing ECO
 source $::env(BFP_ROOT)/flow/bfp_top/pre_final_report.tcl
 
 # The M2-to-M5 supply vias of the M5 straps at the west edge leave M4 pads in the path of the
@@ -53,3 +51,5 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 970 "removed $removed supply vias with an M4 pad beside an M4 signal pin"
 
+# Timing ECO, after the via removal so that its extraction sees the wiring of 6_final.odb
+source $::env(BFP_ROOT)/flow/bfp_top/eco.tcl

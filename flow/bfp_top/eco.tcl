@@ -1,0 +1,241 @@
+# Timing ECO on the routed, filled top, before the final report
+
+set setup_margin 2.0
+set hold_margin 2.0
+set corners $::env(CORNERS)
+set eco_start [clock seconds]
+
+# Extraction in a session of its own, on a copy of this database, since OpenRCX rewrites the
+# wires of the database it extracts (runs/bfp_lane_route_3.rst)
+set eco_odb $::env(RESULTS_DIR)/6_eco_in.odb
+set eco_spef $::env(RESULTS_DIR)/6_eco.spef
+file delete -force $eco_spef
+write_db $eco_odb
+set ::env(BFP_EXTRACT_ODB) $eco_odb
+set ::env(BFP_EXTRACT_SPEF) $eco_spef
+set extract_script $::env(BFP_ROOT)/flow/common/extract_spef.tcl
+if { [catch { exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+                $extract_script >@ stdout 2>@ stderr } message] } {
+  utl::error FLW 975 "top eco: extraction session failed: $message"
+}
+if { ![file exists $eco_spef] || [file size $eco_spef] == 0 } {
+  utl::error FLW 976 "top eco: extraction wrote no SPEF"
+}
+file delete -force $eco_odb
+
+# Parasitics for each corner, then the constraints, then the parasitics again, as sign-off reads
+# them. Read once without a corner, the fast corner's nets kept the slow corner's pin loads
+# (u_pll/clk_out 7.86 fF against 8.40), and FF hold read -6.00 ps where sign-off read -6.3 ps.
+# The port budgets ask for clock arrivals, and after that the timer does not see the SDC's
+# set_load until the parasitics are read again.
+proc eco_read_parasitics { spef } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+eco_read_parasitics $eco_spef
+set ::clock_tree_built 1
+source $::env(BFP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+eco_read_parasitics $eco_spef
+
+# Worst slack, total negative slack and failing endpoints of each corner, after a full update.
+# The timer's incremental worst slack is never used. After replace_cell and a slack query at the
+# swapped cell's pins it read -1,265 ps on a scan enable pin whose path had 8,680 ps to spare,
+# where a full update of the same netlist read +6.5 ps. The same fault gave the -1,388.73 ps of
+# the second routed top (runs/bfp_top_route_2.rst).
+proc eco_figures {} {
+  sta::delays_invalid
+  set figures [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach min_max {max min} {
+      set wns [sta::worst_slack -corner $corner -$min_max]
+      set tns [sta::total_negative_slack -corner $corner -$min_max]
+      set failing [dict create]
+      foreach path_end [find_timing_paths -corner $corner -path_delay $min_max -slack_max 0 \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        if { [$path_end slack] < 0 } {
+          dict set failing [get_full_name [[$path_end vertex] pin]] 1
+        }
+      }
+      dict set figures $corner $min_max [list $wns $tns [dict size $failing]]
+    }
+  }
+  return $figures
+}
+
+proc eco_print { label figures } {
+  dict for {corner checks} $figures {
+    lassign [dict get $checks max] setup_wns setup_tns setup_count
+    lassign [dict get $checks min] hold_wns hold_tns hold_count
+    puts [format "top eco: %s, %s: setup WNS %.2f ps, TNS %.2f ps, %d endpoints; hold WNS %.2f ps, TNS %.2f ps, %d endpoints" \
+            $label $corner $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count]
+  }
+}
+
+# Cells with an output in a clock network, as the timer traces it (tree buffers, clock gates and
+# the buffer that drives core_clk_out), are never swapped.
+proc eco_clock_instance { inst } {
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    if { [sta::is_clock $pin] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Data-path instances of a path: the timer lists its pins from the endpoint back, so from the
+# capture register (left out) back to the launch register or the input port
+proc eco_data_instances { path_end } {
+  set insts {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if { [$pin is_top_level_port] } {
+      break
+    }
+    set inst [$pin instance]
+    if { [lsearch -exact $insts $inst] < 0 } {
+      lappend insts $inst
+    }
+    if { [get_property $pin is_register_clock] } {
+      break
+    }
+  }
+  return $insts
+}
+
+# Candidates by name, taken before any swap of the round: a swap frees the paths that
+# find_timing_paths returned. Its -slack_max is in ps, like the margins.
+proc eco_candidates { min_max margin } {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    foreach inst [eco_data_instances $path_end] {
+      dict set found [get_full_name $inst] $inst
+    }
+  }
+  return $found
+}
+
+# Worst slack at the instance's outputs, in ps (pin properties are in the user's time unit)
+proc eco_output_slack { inst min_max } {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin [expr { $min_max == "max" ? "slack_max" : "slack_min" }]]
+    if { $slack != "" && $slack != "INF" } {
+      set worst [expr { min($worst, $slack) }]
+    }
+  }
+  return $worst
+}
+
+# The twin of the next Vt keeps footprint and pins, so the routing stands. It is taken from the
+# library of the instance's own corner, since every corner's libraries hold a cell of that name.
+proc eco_twin { inst faster } {
+  set cell [get_lib_cells -of_objects $inst]
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [get_name $cell] -> stem vt] } {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr { [lsearch -exact $order $vt] + ($faster ? 1 : -1) }]
+  if { $index < 0 || $index >= [llength $order] } {
+    return ""
+  }
+  regexp {_(SS|TT|FF)_} [get_name [get_property $cell library]] -> process
+  foreach twin [get_lib_cells -quiet */${stem}[lindex $order $index]] {
+    if { [string match *_${process}_* [get_name [get_property $twin library]]] } {
+      return $twin
+    }
+  }
+  return ""
+}
+
+set before [eco_figures]
+eco_print before $before
+
+# Setup: a faster Vt, undone where the hold slack at the cell drops below the margin
+set clock_skipped [dict create]
+set setup_swaps 0
+set setup_undone 0
+for { set round 1 } { $round <= 5 } { incr round } {
+  set changed 0
+  dict for {name inst} [eco_candidates max $setup_margin] {
+    if { [eco_clock_instance $inst] } {
+      dict set clock_skipped $name 1
+      continue
+    }
+    set twin [eco_twin $inst 1]
+    if { $twin == "" } {
+      continue
+    }
+    set cell [get_lib_cells -of_objects $inst]
+    set hold_before [eco_output_slack $inst min]
+    replace_cell $inst $twin
+    set hold_after [eco_output_slack $inst min]
+    if { $hold_after < $hold_margin && $hold_after < $hold_before } {
+      replace_cell $inst $cell
+      incr setup_undone
+      continue
+    }
+    puts "top eco: setup round $round, $name [get_name $cell] to [get_name $twin]"
+    incr changed
+  }
+  incr setup_swaps $changed
+  if { $changed == 0 } {
+    break
+  }
+}
+
+# Hold: a slower Vt, where the setup slack at the cell stays above the margin
+set hold_swaps 0
+set hold_undone 0
+for { set round 1 } { $round <= 5 } { incr round } {
+  set changed 0
+  dict for {name inst} [eco_candidates min $hold_margin] {
+    if { [eco_clock_instance $inst] } {
+      dict set clock_skipped $name 1
+      continue
+    }
+    set twin [eco_twin $inst 0]
+    if { $twin == "" } {
+      continue
+    }
+    set cell [get_lib_cells -of_objects $inst]
+    replace_cell $inst $twin
+    if { [eco_output_slack $inst max] < $setup_margin } {
+      replace_cell $inst $cell
+      incr hold_undone
+      continue
+    }
+    puts "top eco: hold round $round, $name [get_name $cell] to [get_name $twin]"
+    incr changed
+  }
+  incr hold_swaps $changed
+  if { $changed == 0 } {
+    break
+  }
+}
+
+set after [eco_figures]
+eco_print before $before
+eco_print after $after
+puts "top eco: $setup_swaps cells to a faster Vt ($setup_undone undone for hold),\
+  $hold_swaps to a slower Vt ($hold_undone undone for setup),\
+  [dict size $clock_skipped] clock-network cells on failing paths left alone,\
+  [expr { [clock seconds] - $eco_start }] s"
+
+# The stage stops where the ECO made any corner worse: a worst slack that fell below its margin
+# or a total negative slack that grew
+set worse {}
+foreach corner $corners {
+  foreach min_max {max min} margin [list $setup_margin $hold_margin] check {setup hold} {
+    lassign [dict get $before $corner $min_max] wns_before tns_before
+    lassign [dict get $after $corner $min_max] wns_after tns_after
+    if { ($wns_after < $wns_before - 0.01 && $wns_after < $margin) || $tns_after < $tns_before - 0.01 } {
+      lappend worse [format "%s %s WNS %.2f to %.2f ps, TNS %.2f to %.2f ps" \
+                       $corner $check $wns_before $wns_after $tns_before $tns_after]
+    }
+  }
+}
+if { [llength $worse] > 0 } {
+  utl::error FLW 977 "top eco: result worse than its input: [join $worse {; }]"
+}
