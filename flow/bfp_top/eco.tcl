@@ -42,8 +42,9 @@ eco_read_parasitics $eco_spef
 # Worst slack, total negative slack and failing endpoints of each corner, after a full update.
 # The timer's incremental worst slack is never used. After replace_cell and a slack query at the
 # swapped cell's pins it read -1,265 ps on a scan enable pin whose path had 8,680 ps to spare,
-# where a full update of the same netlist read +6.5 ps. The same fault gave the -1,388.73 ps of
-# the second routed top (runs/bfp_top_route_2.rst).
+# where a full update of the same netlist read +6.5 ps. The -1,388.73 ps of the second routed
+# top (runs/bfp_top_route_2.rst) came from the same kind of reading, whose run left no log to
+# confirm it.
 proc eco_figures {} {
   sta::delays_invalid
   set figures [dict create]
