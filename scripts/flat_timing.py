@@ -14,13 +14,26 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
-TOP_RESULTS = Path("build/bfp_top/results/asap7/bfp_top/base")
-LANE_RESULTS = Path("build/bfp_lane/results/asap7/bfp_lane/base")
+TOP_RESULTS = Path("bfp_top/results/asap7/bfp_top/base")
+LANE_RESULTS = Path("bfp_lane/results/asap7/bfp_lane/base")
 LANES = ["u_lane_nw", "u_lane_ne", "u_lane_sw", "u_lane_se"]
+# the plan's mirrored pairs, as DEF orientations
+ORIENTATIONS = {"u_lane_nw": "R0", "u_lane_ne": "MY", "u_lane_sw": "R0", "u_lane_se": "MY"}
+DEF_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270",
+                    "FW": "MX90", "FE": "MY90"}
 SESSIONS = ["ss_func", "ss_scan", "ff_func", "ff_scan"]
 
 # exit codes
 PASS, FAIL, TIMING_MISS, DEVELOPMENT = 0, 1, 2, 3
+
+
+# the forwarded clock's edge leaves the pin within this many ps of the top registers' mean
+FORWARD_WINDOW = 30.0
+
+
+def forwarded_offset(figures):
+    early, late = figures["forwarded"]
+    return (early + late) / 2 - figures["latency"]["top"][2]
 
 
 class CheckError(Exception):
@@ -49,7 +62,7 @@ def platform_libraries(corner):
     return files
 
 
-def run_session(session, inputs, out, timeout):
+def run_session(session, inputs, out, timeout, threads):
     corner, mode = session.split("_")
     folder = out / session
     shutil.rmtree(folder, ignore_errors=True)
@@ -65,7 +78,8 @@ def run_session(session, inputs, out, timeout):
         FLAT_LANE_SPEF=str(inputs["lane_spef"] or ""),
         FLAT_SDC=str(inputs["sdc"][mode]),
     )
-    command = ["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", str(ROOT / "scripts/flat_timing.tcl")]
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit",
+               str(ROOT / "scripts/flat_timing.tcl")]
     log = folder / "sta.log"
     try:
         with open(log, "w") as stream:
@@ -84,7 +98,7 @@ def run_session(session, inputs, out, timeout):
 
 
 def read_figures(folder, log_text):
-    figures = {"paths": {"setup": [], "hold": []}, "latency": {}, "drivers": {}, "cells": {}}
+    figures = {"paths": {"setup": [], "hold": []}, "latency": {}, "drivers": {}, "cells": {}, "ports": {}}
     lines = (folder / "figures.txt").read_text().splitlines()
     if not lines or lines[-1] != "complete":
         raise CheckError(f"{folder / 'figures.txt'} is incomplete")
@@ -100,6 +114,16 @@ def read_figures(folder, log_text):
                 figures["drivers"][words[1]] = (int(words[2]), int(words[3]), int(words[4]), words[5] == "1")
             elif key == "cells":
                 figures["cells"][words[1]] = int(words[2])
+            elif key == "port_slack":
+                lane, check, direction = words[1:4]
+                if lane not in LANES or check not in ("setup", "hold") or direction not in ("input", "output"):
+                    raise ValueError
+                if words[4:] == ["none"]:
+                    figures["ports"][lane, check, direction] = None
+                elif len(words) == 7:
+                    figures["ports"][lane, check, direction] = (float(words[4]), words[5], words[6])
+                else:
+                    raise ValueError
             elif key == "core_clock":
                 figures[key] = words[1]
             elif key == "forwarded":
@@ -115,6 +139,7 @@ def read_figures(folder, log_text):
     missing = [key for key in needed if key not in figures]
     missing += [f"latency {level}" for level in ["top", "lanes", *LANES] if level not in figures["latency"]]
     missing += [f"drivers {level}" for level in ["top", *LANES] if level not in figures["drivers"]]
+    missing += [f"port_slack {' '.join(key)}" for key in port_keys() if key not in figures["ports"]]
     if missing:
         raise CheckError(f"{folder / 'figures.txt'} lacks {', '.join(missing)}")
     figures["spef_warnings"] = len(re.findall(r"^Warning \d+: .*\.spef", log_text, re.M))
@@ -123,9 +148,17 @@ def read_figures(folder, log_text):
     return figures
 
 
+def port_keys():
+    return [(lane, check, direction) for lane in LANES for check in ("setup", "hold")
+            for direction in ("input", "output")]
+
+
 def judge(figures, share):
     """Reasons why a session's figures can't be trusted, beyond a timing miss."""
     reasons = []
+    for lane, check, direction in port_keys():
+        if figures["ports"][lane, check, direction] is None:
+            reasons.append(f"no {check} path through the {direction} pins of {lane}")
     if figures["black_boxes"]:
         reasons.append(f"{figures['black_boxes']} black boxes at link")
     if figures["unclocked_registers"]:
@@ -138,12 +171,74 @@ def judge(figures, share):
     return reasons
 
 
+def lane_orientations(top_def):
+    """Orientation of each lane copy in the top's placement, read from its DEF COMPONENTS."""
+    found = {}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+(\S+)")
+    section = False
+    with open(top_def) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                section = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif section and "bfp_lane" in line:
+                match = pattern.match(line)
+                if not match or match.group(2) != "bfp_lane":
+                    raise CheckError(f"unparsed lane placement in {top_def}: {line.strip()}")
+                if match.group(3) not in DEF_ORIENTATIONS:
+                    raise CheckError(f"unknown orientation {match.group(3)} of {match.group(1)} in {top_def}")
+                found[match.group(1)] = DEF_ORIENTATIONS[match.group(3)]
+    problems = [f"no placement of {lane}" for lane in LANES if lane not in found]
+    problems += [f"{lane} is placed {found[lane]}, not {ORIENTATIONS[lane]}" for lane in LANES
+                 if lane in found and found[lane] != ORIENTATIONS[lane]]
+    problems += [f"{lane} is a lane copy that the check does not know" for lane in found if lane not in LANES]
+    if problems:
+        raise CheckError(f"{top_def}: " + ", ".join(problems))
+    return found
+
+
+def port_table(results, orientations):
+    lines = ["Lane copies at their pins: worst slack in ps of the paths through each copy's pins "
+             "(in: into the lane, out: out of it)"]
+    header = (f"{'session':9} {'lane':10} {'orient':6} {'setup in':>9} {'setup out':>9} "
+              f"{'hold in':>9} {'hold out':>9}")
+    lines += [header, "-" * len(header)]
+    for session, figures in results.items():
+        for lane in LANES:
+            cells = [figures["ports"][lane, check, direction][0]
+                     for check in ("setup", "hold") for direction in ("input", "output")]
+            lines.append(f"{session:9} {lane:10} {orientations[lane]:6} "
+                         + " ".join(f"{value:9.1f}" for value in cells))
+    lines.append("")
+    lines.append("By orientation, worst over both copies (ps)")
+    header = f"{'session':9} {'orient':6} {'setup':>9} {'hold':>9}"
+    lines += [header, "-" * len(header)]
+    for session, figures in results.items():
+        for orientation in sorted(set(orientations.values())):
+            copies = [lane for lane in LANES if orientations[lane] == orientation]
+            worst = {check: min(figures["ports"][lane, check, direction][0] for lane in copies
+                                for direction in ("input", "output")) for check in ("setup", "hold")}
+            lines.append(f"{session:9} {orientation:6} {worst['setup']:9.1f} {worst['hold']:9.1f}")
+    lines.append("")
+    lines.append("Worst path through each copy's pins (slack in ps, startpoint, endpoint)")
+    for session, figures in results.items():
+        for key in port_keys():
+            slack, start, end = figures["ports"][key]
+            lane, check, direction = key
+            lines.append(f"  {session:8} {lane:10} {check:5} {'in' if direction == 'input' else 'out':3} "
+                         f"{slack:9.1f}  {start} -> {end}")
+    return lines
+
+
 def summary_text(results, inputs, share):
     lines = ["Flat timing of bfp_top with four lane netlists", ""]
     lines.append(f"top netlist   {inputs['top_netlist']}")
     lines.append(f"lane netlist  {inputs['lane_netlist']}")
     lines.append(f"top SPEF      {inputs['top_spef'] or 'none (development run)'}")
     lines.append(f"lane SPEF     {inputs['lane_spef'] or 'none (development run)'}, once for each of {', '.join(LANES)}")
+    lines.append(f"top DEF       {inputs['top_def']}, lane copies placed "
+                 + ", ".join(f"{lane} {inputs['orientations'][lane]}" for lane in LANES))
     lines.append("")
     header = f"{'session':9} {'setup WNS':>10} {'setup TNS':>12} {'viol':>6} {'hold WNS':>9} {'hold TNS':>11} {'viol':>6}"
     lines += ["Slack in ps", header, "-" * len(header)]
@@ -157,6 +252,13 @@ def summary_text(results, inputs, share):
         for check in ("setup", "hold"):
             for slack, start, end in figures["paths"][check]:
                 lines.append(f"  {session:8} {check:5} {slack:9.1f}  {start} -> {end}")
+    lines.append("")
+    ports_complete = all(all(figures["ports"].get(key) for key in port_keys()) for figures in results.values())
+    if ports_complete:
+        lines += port_table(results, inputs["orientations"])
+    else:
+        lines.append("Lane copies at their pins: not tabled, since a session found no path through some pins "
+                     "(see FAILED below)")
     lines.append("")
     lines.append("Core clock latency in ps at the registers, midway between early and late")
     header = f"{'session':9} {'clock':9} {'level':10} {'registers':>9} {'min':>7} {'mean':>7} {'max':>7}"
@@ -173,7 +275,8 @@ def summary_text(results, inputs, share):
         if "forwarded" in figures:
             early, late = figures["forwarded"]
             lines.append(f"{'':9} {'':9} core_clk_out pin at {early:.1f} early, {late:.1f} late, "
-                         f"{(early + late) / 2 - top_mean:.1f} ps from the top registers' mean")
+                         f"{(early + late) / 2 - top_mean:.1f} ps from the top registers' mean "
+                         f"(window {FORWARD_WINDOW:.0f} ps)")
     lines.append("")
     lines.append(f"Parasitics: drivers (one a net) with none, or with loads outside the network, by level "
                  f"(limit {share:.1%} where a SPEF was read)")
@@ -195,11 +298,14 @@ def inputs_from(arguments):
     skip = set()
     if arguments.no_spef:
         skip = {"top", "lane"} if arguments.no_spef == "all" else {arguments.no_spef}
+    top_results = Path(arguments.top_results or Path(arguments.build) / TOP_RESULTS)
+    lane_results = Path(arguments.lane_results or Path(arguments.build) / LANE_RESULTS)
     inputs = {
-        "top_netlist": Path(arguments.top_netlist),
-        "lane_netlist": Path(arguments.lane_netlist),
-        "top_spef": None if "top" in skip else Path(arguments.top_spef),
-        "lane_spef": None if "lane" in skip else Path(arguments.lane_spef),
+        "top_netlist": Path(arguments.top_netlist or top_results / "6_final.v"),
+        "lane_netlist": Path(arguments.lane_netlist or lane_results / "6_final.v"),
+        "top_spef": None if "top" in skip else Path(arguments.top_spef or top_results / "6_final.spef"),
+        "lane_spef": None if "lane" in skip else Path(arguments.lane_spef or lane_results / "6_final.spef"),
+        "top_def": Path(arguments.top_def or top_results / "6_final.def"),
         "sdc": {"func": Path(arguments.func_sdc), "scan": Path(arguments.scan_sdc)},
     }
     return inputs, skip
@@ -207,7 +313,7 @@ def inputs_from(arguments):
 
 def check_files(inputs, sessions):
     paths = [inputs["top_netlist"], inputs["lane_netlist"], inputs["top_spef"], inputs["lane_spef"],
-             *inputs["sdc"].values(), ROOT / "constraints/bfp_common.tcl"]
+             inputs["top_def"], *inputs["sdc"].values(), ROOT / "constraints/bfp_common.tcl"]
     for corner in {session.split("_")[0] for session in sessions}:
         paths += platform_libraries(corner)
     missing = [str(path) for path in paths if path is not None and not (ROOT / path).is_file()]
@@ -217,17 +323,22 @@ def check_files(inputs, sessions):
         raise CheckError("no sta on the PATH")
 
 
-def run_check(inputs, sessions, out, jobs, share, timeout):
+def run_check(inputs, sessions, out, jobs, share, timeout, threads):
     """Runs the sessions; returns the exit code and the printed lines."""
     check_files(inputs, sessions)
     out.mkdir(parents=True, exist_ok=True)
     inputs = {key: (ROOT / value if isinstance(value, Path) else value) for key, value in inputs.items()}
     inputs["sdc"] = {mode: ROOT / path for mode, path in inputs["sdc"].items()}
+    inputs["orientations"] = lane_orientations(inputs["top_def"])
     results, failures = {}, []
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = [pool.submit(run_session, session, inputs, out, timeout) for session in sessions]
+        futures = [pool.submit(run_session, session, inputs, out, timeout, threads) for session in sessions]
         for future in futures:
-            session, figures, failure = future.result()
+            try:
+                session, figures, failure = future.result()
+            except CheckError as error:
+                failures.append(str(error))
+                continue
             if failure:
                 failures.append(f"{session}: {failure}")
                 continue
@@ -242,6 +353,8 @@ def run_check(inputs, sessions, out, jobs, share, timeout):
     if failures:
         return FAIL, text
     met = all(figures["setup_wns"] >= 0 and figures["hold_wns"] >= 0 for figures in ordered.values())
+    met = met and all(abs(forwarded_offset(figures)) <= FORWARD_WINDOW
+                      for figures in ordered.values() if "forwarded" in figures)
     return (PASS if met else TIMING_MISS), text
 
 
@@ -281,6 +394,32 @@ def self_test(arguments):
                     target.write(line)
         cases["unannotated lane"] = (dict(inputs, lane_spef=spef), "have no parasitics")
 
+    # no lane SPEF at all
+    if inputs["lane_spef"]:
+        cases["missing lane SPEF"] = (dict(inputs, lane_spef=scratch / "absent_6_final.spef"), "missing")
+
+    # the SE copy placed R0, so only one orientation would be timed
+    placement = scratch / "se_at_r0.def"
+    with open(ROOT / inputs["top_def"]) as source, open(placement, "w") as target:
+        for line in source:
+            if re.match(r"^\s*- u_lane_se bfp_lane ", line):
+                line = re.sub(r"\) FN ;", ") N ;", line)
+            target.write(line)
+            if line.startswith("END COMPONENTS"):
+                break
+    cases["lane orientation"] = (dict(inputs, top_def=placement), "u_lane_se is placed R0, not MY")
+
+    # the SW copy left with its clock alone, so no path crosses its pins
+    netlist = scratch / "sw_clock_only.v"
+    text = (ROOT / inputs["top_netlist"]).read_text()
+    start = text.find("bfp_lane u_lane_sw (")
+    end = text.find(");", start)
+    clock = re.search(r"\.clk\(([^)]*)\)", text[start:end])
+    if start < 0 or end < 0 or not clock:
+        raise CheckError(f"no instance u_lane_sw with a clock in {inputs['top_netlist']} to plant the fault in")
+    netlist.write_text(text[:start] + f"bfp_lane u_lane_sw (.clk({clock.group(1)})" + text[end:])
+    cases["lane pins without paths"] = (dict(inputs, top_netlist=netlist), "pins of u_lane_sw")
+
     outcomes = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {}
@@ -306,22 +445,28 @@ def self_test(arguments):
 
 def guarded(inputs, sessions, out, arguments):
     try:
-        return run_check(inputs, sessions, out, 1, arguments.unannotated_share, arguments.timeout)
+        return run_check(inputs, sessions, out, 1, arguments.unannotated_share, arguments.timeout,
+                         arguments.threads)
     except CheckError as error:
         return FAIL, f"FAILED {error}\n"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-netlist", default=str(TOP_RESULTS / "6_final.v"))
-    parser.add_argument("--lane-netlist", default=str(LANE_RESULTS / "6_final.v"))
-    parser.add_argument("--top-spef", default=str(TOP_RESULTS / "6_final.spef"))
-    parser.add_argument("--lane-spef", default=str(LANE_RESULTS / "6_final.spef"))
+    parser.add_argument("--build", default="build", help="build folder holding both levels' results")
+    parser.add_argument("--top-results", help=f"default BUILD/{TOP_RESULTS}")
+    parser.add_argument("--lane-results", help=f"default BUILD/{LANE_RESULTS}")
+    parser.add_argument("--top-netlist", help="default 6_final.v of the top's results")
+    parser.add_argument("--lane-netlist", help="default 6_final.v of the lane's results")
+    parser.add_argument("--top-spef", help="default 6_final.spef of the top's results")
+    parser.add_argument("--lane-spef", help="default 6_final.spef of the lane's results")
+    parser.add_argument("--top-def", help="default 6_final.def of the top's results, for the lane orientations")
     parser.add_argument("--func-sdc", default="constraints/bfp_top_func.sdc")
     parser.add_argument("--scan-sdc", default="constraints/bfp_top_scan.sdc")
     parser.add_argument("--sessions", default=",".join(SESSIONS))
     parser.add_argument("--out", default="build/checks/flat")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--threads", type=int, default=4, help="threads of each sta session")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
     parser.add_argument("--unannotated-share", type=float, default=0.01)
     parser.add_argument("--no-spef", nargs="?", const="all", choices=["all", "top", "lane"],
@@ -338,7 +483,7 @@ def main():
         parser.error(f"unknown session {unknown[0]}")
     try:
         code, text = run_check(inputs, sessions, ROOT / arguments.out, arguments.jobs,
-                               arguments.unannotated_share, arguments.timeout)
+                               arguments.unannotated_share, arguments.timeout, arguments.threads)
     except CheckError as error:
         code, text = FAIL, f"FAILED {error}\n"
         (ROOT / arguments.out).mkdir(parents=True, exist_ok=True)

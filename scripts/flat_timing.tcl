@@ -188,6 +188,31 @@ foreach {check side} {setup max hold min} {
         > $out/$check.rpt
 }
 
+# worst slack through each lane copy's pins, into the lane and out of it
+foreach lane $lanes {
+    foreach direction {input output} {
+        set pins {}
+        foreach pin [get_pins $lane/* -filter "direction == $direction"] {
+            if {[get_full_name $pin] ne "$lane/clk"} {
+                lappend pins $pin
+            }
+        }
+        if {![llength $pins]} {
+            flat_fail "$lane has no $direction pins"
+        }
+        foreach {check side} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack]
+            if {![llength $paths]} {
+                figure port_slack $lane $check $direction none
+                continue
+            }
+            set path [lindex $paths 0]
+            figure port_slack $lane $check $direction [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+        }
+    }
+}
+
 # core clock latency at each level's registers, midway between early and late
 set core_clock [expr {$mode eq "scan" ? "scan_clk" : "core_clk"}]
 figure core_clock $core_clock
@@ -225,9 +250,12 @@ dict for {level latencies} $groups {
 }
 report_clock_latency -include_internal_latency > $out/latency.rpt
 
-# forwarded clock, rising edge at the cell that drives its pin
+# forwarded clock, rising edge where it leaves the pin
 if {$mode eq "func"} {
-    set forwarded [get_pins -of_objects [get_nets core_clk_out] -filter "direction == output"]
+    set forwarded [sta::find_pin core_clk_out]
+    if {$forwarded eq "" || $forwarded eq "NULL"} {
+        flat_fail "no pin core_clk_out"
+    }
     figure forwarded [get_property $forwarded arrival_min_rise] [get_property $forwarded arrival_max_rise]
 }
 
