@@ -844,6 +844,7 @@
              slot_rate, learned_rate, planner.windows_closed);
     if (learned_rate < 2.0) fail($sformatf("%0.4f rows a core cycle under the learned order, below 2.0", learned_rate));
     drain();
+    order_change_waits();
   endtask
 
   // the shared cases, against the case files and the bench's own model
@@ -1037,7 +1038,7 @@
     return beat;
   endfunction
 
-  task automatic set_banked_filter(int slot);
+  task automatic set_banked_filter(int slot, int base = 0, bit column = 1'b0);
     logic [63:0] seed;
     logic [31:0] hash;
     do begin
@@ -1045,11 +1046,11 @@
       hash = fast_h3(seed);
     end while (hash[2:0] != 3'd0);
     filter_seed[slot] = seed;
-    filter_base[slot] = 8'd0;
+    filter_base[slot] = 8'(base);
     filter_size[slot] = 4'd0;
-    filter_column[slot] = 1'b0;
+    filter_column[slot] = column;
     send(config_beat(OP_SET_SEED, 4'(slot), 3'd0, 8'd0, seed));
-    send(config_beat(OP_SET_FILTER, 4'(slot)));
+    send(config_beat(OP_SET_FILTER, 4'(slot), 3'd0, 8'd0, {51'd0, column, 4'd0, 8'(base)}));
   endtask
 
   function automatic logic [63:0] key_in_bank(int bank);
@@ -1185,6 +1186,88 @@
                      rate, 100.0 * EXIT_SHARE, LANES));
     end
     drain();
+  endtask
+
+  // sampled rows whose probe waits across an order change
+  // Every probe goes to bank 4, so requests wait there. Even windows put filter 6, the only one on
+  // key column 1, first in the order, and odd windows restore the slot order. The first samples
+  // of an odd window are in the lanes when the even window before it closes, and their column 1
+  // keys fail filters 0 to 5, so a probe of those filters on the wrong column rejects the row.
+  localparam int ORDER_CHANGES = 6;
+
+  function automatic bit probe_key(int slot, logic [63:0] key);
+    logic [31:0] hash;
+    logic [7:0] mask;
+    logic [63:0] word;
+    hash = fast_h3(key) ^ planner.seed_hash[slot];
+    mask = (planner.size_code[slot] >= 8) ? 8'hff : 8'((9'd1 << planner.size_code[slot]) - 9'd1);
+    word = planner.words[hash[2:0]][8'(planner.base[slot] + (hash[10:3] & mask))];
+    return word[hash[16:11]] & word[hash[22:17]] & word[hash[28:23]];
+  endfunction
+
+  function automatic logic [63:0] column_key(bit column, logic [SLOTS-1:0] care, logic [SLOTS-1:0] want,
+                                             bit others_fail);
+    logic [63:0] key;
+    bit good;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      key = key_in_bank(4);
+      good = 1'b1;
+      for (int slot = 0; slot < SLOTS && good; slot++) begin
+        if (planner.column[slot] == column) good = !care[slot] || probe_key(slot, key) == want[slot];
+        else if (others_fail) good = !probe_key(slot, key);
+      end
+      if (good) return key;
+    end
+    fail($sformatf("no key in bank 4 found for results %b on key column %0d", want, column));
+    return key;
+  endfunction
+
+  // Ordinary rows pass slots 0 and 6 and fail slot 1, so they take two or three probes.
+  function automatic logic [127:0] order_change_keys(longint number, longint sample);
+    logic [SLOTS-1:0] care;
+    logic [SLOTS-1:0] want;
+    bit odd_sample;
+    care = '1;
+    want = '1;
+    odd_sample = 1'b0;
+    if (number % SAMPLE_INTERVAL == 0) begin
+      if ((sample / 8) % 2 == 0) want[SLOTS-1] = 1'b0;
+      else odd_sample = 1'b1;
+    end else begin
+      care = SLOTS'(3) | (SLOTS'(1) << (SLOTS - 1));
+      want[1] = 1'b0;
+    end
+    return {column_key(1'b1, care, want, odd_sample), column_key(1'b0, care, want, 1'b0)};
+  endfunction
+
+  task automatic order_change_waits();
+    logic [BEAT_BITS-1:0] beat;
+    longint closed;
+
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      send(config_beat(OP_WRITE_WORD, 4'd0, 3'd4, 8'(100 + slot), random_word(203)));
+      set_banked_filter(slot, 100 + slot, slot == SLOTS - 1);
+    end
+    set_window(8);
+    set_threshold(16'hffff);
+    for (int slot = 0; slot < SLOTS; slot++) push(slot);
+    wait_sent();
+
+    closed = planner.windows_closed;
+    while (planner.windows_closed < closed + 2 * ORDER_CHANGES) begin
+      longint number;
+      longint sample;
+      beat = row_beat(2);
+      number = planner.row_number;
+      sample = planner.sample_number;
+      beat[127:0] = order_change_keys(number, sample);
+      if (number % SAMPLE_INTERVAL == 0) sample++;
+      beat[255:128] = order_change_keys(number + 1, sample);
+      send_limited(beat, 8);
+    end
+    drain();
+    $display("bench: %0d windows closed, %0d of them moving filter 6 to the front of the order",
+             planner.windows_closed - closed, ORDER_CHANGES);
   endtask
 
   task automatic run_test();
