@@ -125,34 +125,29 @@ set ::bfp_gate_delay_count 0
 bfp_balance_gated_trees u_pll BUFx12_ASAP7_75t_L 25.0
 
 # core_clk_out's buffer hangs on the PLL output before the tree, an edge far ahead of the port
-# registers. It moves next to a driver of the ungated core tree whose edge, plus the buffer's own
-# delay, comes within 10 ps of the aimed edge (set below), the one nearest the port, and drives
-# the wire to the port from there (window of constraints/bfp_top_forward.tcl). The port
-# registers sit on a gated tree, so the ungated tree's nearest leaves are over 100 um away.
-proc bfp_forward_clock_on_tree { own_delay } {
+# registers. It moves next to a driver of the core tree and drives the long wire to the west pin
+# from there (window of constraints/bfp_top_forward.tcl). The edge is taken where it leaves the
+# pin: the buffer and the wire take 100 to 170 ps, and grow with the distance, so the nodes whose
+# edge a linear model puts nearest the aim are each tried in place and the best one stays.
+#
+# The estimate puts the edge late against the routed top: against the mean register arrival,
+# clean build 1's edge at the buffer moved by -48 ps at SS and -33 ps at FF from this estimate
+# to the extracted parasitics, while the wire to the pin (about 95 ps at SS) read alike in both
+# (runs/bfp_top_clock_1.rst). The edge is aimed 40 ps after the mean here, so that both corners
+# land inside the 30 ps window.
+proc bfp_forward_candidates { port_x port_y } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer [$block findInst core_clk_out_buffer]
-  if { $buffer == "NULL" } {
-    utl::error FLW 933 "core_clk_out_buffer is missing after the clock tree"
-  }
-  set pll_net [[[$block findInst u_pll] findITerm clk_out] getNet]
-  set box [[lindex [[$block findBTerm core_clk_out] getBPins] 0] getBBox]
-  set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set mean [bfp_latest_mean_arrival core_clk]
-
   set candidates {}
-  set queue [list $pll_net]
+  set queue [list [[[$block findInst u_pll] findITerm clk_out] getNet]]
   while { [llength $queue] > 0 } {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach term [$net getITerms] {
       set inst [$term getInst]
-      if { [$term getIoType] != "INPUT" || $inst == $buffer } {
-        continue
-      }
-      if { ![string match BUF* [[$inst getMaster] getName]] } {
+      if { [$term getIoType] != "INPUT" || $inst == $buffer ||
+           ![string match BUF* [[$inst getMaster] getName]] } {
         continue
       }
       set out_net [[$inst findITerm Y] getNet]
@@ -166,76 +161,58 @@ proc bfp_forward_clock_on_tree { own_delay } {
       }
       lassign [$inst getLocation] x y
       set distance [expr { (abs($x - $port_x) + abs($y - $port_y)) / double($dbu) }]
-      lappend candidates [list [expr { abs($arrival + $own_delay - $mean - $::bfp_forward_lead) }] $distance $out_net $arrival $x $y]
+      lappend candidates [list $out_net $arrival $distance $x $y]
     }
   }
-  if { [llength $candidates] == 0 } {
-    utl::error FLW 934 "no buffered net of the core tree for core_clk_out"
-  }
+  return $candidates
+}
 
-  # nearest of those within 10 ps, else the closest in time
-  set close {}
-  foreach candidate $candidates {
-    if { [lindex $candidate 0] <= 10.0 } {
-      lappend close $candidate
-    }
-  }
-  if { [llength $close] > 0 } {
-    set chosen [lindex [lsort -real -index 1 $close] 0]
-  } else {
-    set chosen [lindex [lsort -real -index 0 $candidates] 0]
-  }
-  lassign $chosen offset best_distance best best_arrival x y
+proc bfp_forward_try { net x y } {
+  set buffer [[ord::get_db_block] findInst core_clk_out_buffer]
   $buffer setLocation $x $y
   set current [[$buffer findITerm A] getNet]
-  disconnect_pin [$current getName] [sta::find_pin core_clk_out_buffer/A]
-  connect_pin [$best getName] [sta::find_pin core_clk_out_buffer/A]
-  utl::info FLW 935 [format "core_clk_out_buffer on %s, driven at %.1f ps against a mean register arrival of %.1f ps, %.1f um from the port" \
-    [$best getName] $best_arrival $mean $best_distance]
-}
-# The buffer's own delay, with the wire to the port, is known only once it is placed: a first
-# choice assumes 120 ps, and the next two take the delay measured on the one before. The choice
-# whose edge comes nearest the aimed edge stands.
-proc bfp_forward_edge {} {
+  if { [$current getName] != [$net getName] } {
+    disconnect_pin [$current getName] [sta::find_pin core_clk_out_buffer/A]
+    connect_pin [$net getName] [sta::find_pin core_clk_out_buffer/A]
+  }
   estimate_parasitics -placement
-  set edge [get_property [sta::find_pin core_clk_out] arrival_max_rise]
-  set driver [get_property [sta::find_pin core_clk_out_buffer/A] arrival_max_rise]
-  return [list $edge [expr { $edge - $driver }]]
+  return [get_property [sta::find_pin core_clk_out] arrival_max_rise]
 }
-# The edge is taken where it leaves the pin, wire included. The estimate puts it late against
-# the routed top: against the mean register arrival, clean build 1's edge at the buffer moved by
-# -48 ps at SS and -33 ps at FF from this estimate to the extracted parasitics, while the wire to
-# the pin (about 95 ps at SS) read alike in both (runs/bfp_top_clock_1.rst). The edge is aimed
-# 40 ps after the mean here, so that both corners land inside the 30 ps window.
-set ::bfp_forward_lead 40.0
-set own_delay 120.0
+
+set forward_lead 40.0
+set block [ord::get_db_block]
+set port_box [[lindex [[$block findBTerm core_clk_out] getBPins] 0] getBBox]
+set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
+set port_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]
+set candidates [bfp_forward_candidates $port_x $port_y]
+if { [llength $candidates] == 0 } {
+  utl::error FLW 934 "no buffered net of the core tree for core_clk_out"
+}
+set aim [expr { [bfp_latest_mean_arrival core_clk] + $forward_lead }]
+
+# buffer and wire: 40 ps and 0.63 ps/um, from the first tries on this top
+set ranked {}
+foreach candidate $candidates {
+  lassign $candidate net arrival distance
+  set model [expr { $arrival + 40.0 + 0.63 * $distance }]
+  lappend ranked [list [expr { abs($model - $aim) }] {*}$candidate]
+}
+set ranked [lsort -real -index 0 $ranked]
 set best_offset -1
-for { set try 1 } { $try <= 3 } { incr try } {
-  bfp_forward_clock_on_tree $own_delay
-  lassign [bfp_forward_edge] forwarded own_delay
-  set mean [bfp_latest_mean_arrival core_clk]
-  set offset [expr { abs($forwarded - $mean - $::bfp_forward_lead) }]
-  utl::info FLW 936 [format "try %d: core_clk_out edge at %.1f ps, mean register arrival %.1f ps, buffer and wire %.1f ps" \
-    $try $forwarded $mean $own_delay]
+foreach candidate [lrange $ranked 0 9] {
+  lassign $candidate model_offset net arrival distance x y
+  set edge [bfp_forward_try $net $x $y]
+  set offset [expr { abs($edge - $aim) }]
+  utl::info FLW 936 [format "core_clk_out from %s (%.1f ps, %.1f um from the pin): edge %.1f ps, aim %.1f ps" \
+    [$net getName] $arrival $distance $edge $aim]
   if { $best_offset < 0 || $offset < $best_offset } {
     set best_offset $offset
-    set best_net [[[[ord::get_db_block] findInst core_clk_out_buffer] findITerm A] getNet]
-    set best_location [[[ord::get_db_block] findInst core_clk_out_buffer] getLocation]
-  }
-  if { $offset <= 10.0 } {
-    break
+    set best [list $net $x $y]
   }
 }
-# back to the best choice
-set forward_buffer [[ord::get_db_block] findInst core_clk_out_buffer]
-$forward_buffer setLocation {*}$best_location
-set current [[$forward_buffer findITerm A] getNet]
-if { [$current getName] != [$best_net getName] } {
-  disconnect_pin [$current getName] [sta::find_pin core_clk_out_buffer/A]
-  connect_pin [$best_net getName] [sta::find_pin core_clk_out_buffer/A]
-}
-lassign [bfp_forward_edge] forwarded own_delay
-utl::info FLW 937 [format "core_clk_out edge at %.1f ps, mean register arrival %.1f ps" $forwarded [bfp_latest_mean_arrival core_clk]]
+set edge [bfp_forward_try {*}$best]
+utl::info FLW 937 [format "core_clk_out edge at %.1f ps from %s, mean register arrival %.1f ps, aimed %.1f ps after it" \
+  $edge [[lindex $best 0] getName] [bfp_latest_mean_arrival core_clk] $forward_lead]
 
 # Scan chains along the tree, then the long hops and port wires that the new order makes
 source $::env(TOP_FLOW_DIR)/scan_order.tcl
