@@ -132,9 +132,17 @@ proc scan_order_chains { plan sync_pattern } {
       $si disconnect
     }
   }
-  foreach port [$block getBTerms] {
-    if { ![string match "scan_out*" [$port getName]] } {
-      continue
+  # only the scan_out ports of the chains restitched here: the others carry the lanes' chains
+  set chain_ports {}
+  dict for {root chains} $plan {
+    lassign $chains first count
+    for { set chain $first } { $chain < $first + $count } { incr chain } {
+      lappend chain_ports [$block findBTerm "scan_out\[$chain\]"]
+    }
+  }
+  foreach port $chain_ports {
+    if { $port == "NULL" } {
+      utl::error FLW 979 "scan order: a chain of the plan has no scan_out port"
     }
     set net [$port getNet]
     foreach iterm [$net getITerms] {
