@@ -150,8 +150,130 @@ proc eco_twin { inst faster } {
   return ""
 }
 
+# Pins over the slew limit at any corner, from the timer's report, and the instance that drives
+# each one's net
+proc eco_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^\s*(\S+)\s+\S+\s+\S+\s+(-\S+)\s+\(VIOLATED\)} $line -> name slack] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $inst] $inst
+    }
+  }
+  return $drivers
+}
+
+# Offset in ps of core_clk_out's edge at the pin from the mean register arrival, at each corner,
+# both midway between early and late as the specification's window takes them. The pin carries
+# the generated clock, whose latency mixes the corners in this session, so the edge is read at
+# the buffer's output per corner and the wire to the pin is added: its late delay, which is the
+# slow corner's, and its early delay, which is the fast corner's, each without the derate.
+proc eco_forward_offsets {} {
+  sta::delays_invalid
+  set port [sta::find_pin core_clk_out]
+  set output [sta::find_pin core_clk_out_buffer/Y]
+  set wire [dict create \
+    slow [expr { ([get_property $port arrival_max_rise] - [get_property $output arrival_max_rise]) / 1.05 }] \
+    fast [expr { ([get_property $port arrival_min_rise] - [get_property $output arrival_min_rise]) / 0.95 }]]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set edges [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise]
+  if { ![dict exists $edges core_clk] } {
+    utl::error FLW 978 "top eco: no core_clk edge at core_clk_out_buffer/Y"
+  }
+  set offsets [dict create]
+  dict for {corner seconds} [dict get $edges core_clk] {
+    if { ![dict exists $wire $corner] } {
+      utl::error FLW 978 "top eco: corner $corner is neither slow nor fast"
+    }
+    dict set offsets $corner [expr { [sta::time_sta_ui $seconds] + [dict get $wire $corner] \
+                                     - [sta::time_sta_ui [dict get $means $corner]] }]
+  }
+  return $offsets
+}
+
+proc eco_forward_worst { offsets } {
+  set worst 0.0
+  dict for {corner offset} $offsets {
+    set worst [expr { max($worst, abs($offset)) }]
+  }
+  return $worst
+}
+
 set before [eco_figures]
 eco_print before $before
+
+# Forwarded clock. Its tap was chosen on the clock tree stage's estimate, which read the long
+# wire to the west pin some 70 ps slower than extraction (build 2: 36.4 ps early at SS, 6.5 ps
+# late at FF). Each Vt of the pin's buffer is tried, and the one whose worst corner lies nearest
+# the mean register arrival stays; the routing stands.
+set forward_buffer [get_cells core_clk_out_buffer]
+set forward_cells [list [get_lib_cells -of_objects $forward_buffer]]
+foreach faster {0 1} {
+  set twin [eco_twin $forward_buffer $faster]
+  if { $twin != "" } {
+    lappend forward_cells $twin
+  }
+}
+set forward_best ""
+foreach cell $forward_cells {
+  replace_cell $forward_buffer $cell
+  set offsets [eco_forward_offsets]
+  puts [format "top eco: core_clk_out_buffer as %s, edge minus mean %s ps" [get_name $cell] \
+          [join [lmap {corner offset} $offsets { format "%s %+.1f" $corner $offset }] ", "]]
+  if { $forward_best == "" || [eco_forward_worst $offsets] < [lindex $forward_best 1] } {
+    set forward_best [list $cell [eco_forward_worst $offsets]]
+  }
+}
+replace_cell $forward_buffer [lindex $forward_best 0]
+puts [format "top eco: core_clk_out_buffer stays %s, worst corner %.1f ps from the mean" \
+        [get_name [lindex $forward_best 0]] [lindex $forward_best 1]]
+if { [lindex $forward_best 1] > 30.0 } {
+  utl::warn FLW 978 "top eco: core_clk_out lies outside the 30 ps window at some corner"
+}
+
+# Slew: the driver of a net over its limit goes to a faster Vt, undone where the hold slack at
+# the cell drops below the margin
+set slew_swaps 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  set changed 0
+  dict for {name inst} [eco_slew_drivers] {
+    if { [eco_clock_instance $inst] } {
+      continue
+    }
+    set twin [eco_twin $inst 1]
+    if { $twin == "" } {
+      continue
+    }
+    set cell [get_lib_cells -of_objects $inst]
+    set hold_before [eco_output_slack $inst min]
+    replace_cell $inst $twin
+    set hold_after [eco_output_slack $inst min]
+    if { $hold_after < $hold_margin && $hold_after < $hold_before } {
+      replace_cell $inst $cell
+      continue
+    }
+    puts "top eco: slew round $round, $name [get_name $cell] to [get_name $twin]"
+    incr changed
+  }
+  incr slew_swaps $changed
+  if { $changed == 0 } {
+    break
+  }
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_left [sta::redirect_string_end]
+puts "top eco: $slew_swaps drivers to a faster Vt for slew; left over:\n$slew_left"
 
 # Setup: a faster Vt, undone where the hold slack at the cell drops below the margin
 set clock_skipped [dict create]
