@@ -2,7 +2,7 @@
 
 Ditchling-BFP is the partitioned-hash Bloom filter prober of a storage scan offload chip. It takes up to two rows a cycle from the scan decoders on a 288-bit valid/ready stream, probes each row's 64-bit keys against up to `FILTER_SLOTS` pushed Bloom filters, and returns one keep bit a row, in row order, to the selection-vector writer. Four hardened probe lanes (`bfp_lane`), each holding a full replica of the filters in eight 256x64 SRAMs, do the probing. The top (`bfp_top`) deals the rows, reorders the verdicts, keeps the statistics that reorder and disable filters, carries the fabric's 544-bit bus through two stations, and holds the PLL that makes the 1.125 GHz core clock. The target is ASAP7 with OpenROAD-flow-scripts.
 
-![Routed top level: four lanes around the spine, PLL at the south end (clean build 1 at 7e90bd5)](runs/signoff_clean_1.png)
+![Routed top level: four lanes around the spine, PLL at the south end (build 2)](runs/bfp_top_build_2.png)
 
 `make signoff` has built both levels from a clean checkout to GDS (commit 7e90bd5, clean build 1, `runs/signoff_clean_1.rst`). The top was then rebuilt from its synthesis with the changes of issue 10 (build 2, flow files of 94861be, `runs/bfp_top_clock_1.rst`, `runs/bfp_top_hold_1.rst`): lane abstracts that obstruct the whole outline, placement regions for the lane port registers, scan chains restitched along the built clock tree, hold margins by class and a scripted timing ECO. The lane signs off: SIGNOFF PASS (lane sign-off run 6). The top does not yet: top sign-off run 3 on build 2 is SIGNOFF FAIL. Setup (+12.5 ps), hold (+3.3 ps), macros, LVS, DRC and 21 more groups pass there; structure and constrained fail on 16 `scan_out` port buffers that build 2's chain restitching left undriven (fixed in 41265a9 for the next build), and electrical on seven pins over the slew limit at SS. The rest of what is open is listed below and in `signoff/pending`.
 
