@@ -157,4 +157,6 @@ net, also those of chains 0 to 15, which carry the lanes' own chains, and its cl
 removed the repair buffers in front of them. Top sign-off run 3 found the 16 port buffers
 undriven and ``make check-scan-top`` found the 16 chains broken. The script now touches only the
 chains it restitches (41265a9); a trial on clean build 1's clock tree database left no
-``scan_out`` buffer undriven.
+``scan_out`` buffer undriven, and so did a rerun of build 2's clock tree stage with the fix (all
+22 ``scan_out`` port buffers driven in its ``4_cts.odb``). That rerun was stopped at detailed
+routing, when the session ended, so no routed or signed-off top has the fix yet.
