@@ -79,7 +79,7 @@ lane-route: lane-grt
 # Finishing, with a timing ECO (Vt swaps) on the filled database before the final reports
 lane-final: lane-route
 	$(call stage,$(LANE_STAMPS)/final,$(LANE_STAMPS)/route $(LANE_SHARED) $(LANE_BACKEND) \
-	  flow/bfp_lane/eco.tcl flow/common/extract_spef.tcl,,\
+	  flow/bfp_lane/eco.tcl flow/common/eco.tcl flow/common/extract_spef.tcl,,\
 	  $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef,\
 	  $(call lane_make,do-finish PRE_FINAL_REPORT_TCL=$(BFP_ROOT)/flow/bfp_lane/eco.tcl))
 

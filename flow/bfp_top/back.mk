@@ -42,7 +42,7 @@ top-route: top-grt
 # final reports
 top-final: top-route
 	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route $(TOP_SHARED) $(TOP_BACKEND) \
-	  flow/bfp_top/pre_final_report.tcl flow/bfp_top/final_eco.tcl flow/bfp_top/eco.tcl \
+	  flow/bfp_top/pre_final_report.tcl flow/bfp_top/final_eco.tcl flow/common/eco.tcl \
 	  flow/common/extract_spef.tcl $(TOP_SDC_FILES),,\
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef,\
 	  $(call top_back_make,do-finish PRE_FINAL_REPORT_TCL=$(BFP_ROOT)/flow/bfp_top/final_eco.tcl))

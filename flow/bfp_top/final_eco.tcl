@@ -52,4 +52,7 @@ foreach net_name {VDD VSS} {
 utl::info FLW 970 "removed $removed supply vias with an M4 pad beside an M4 signal pin"
 
 # Timing ECO, after the via removal so that its extraction sees the wiring of 6_final.odb
-source $::env(BFP_ROOT)/flow/bfp_top/eco.tcl
+set ::bfp_eco_label "top eco"
+set ::bfp_eco_setup_margin 2.0
+set ::bfp_eco_hold_margin 2.0
+source $::env(BFP_ROOT)/flow/common/eco.tcl

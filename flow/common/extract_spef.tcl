@@ -1,4 +1,4 @@
-# Extraction in a session of its own, for the timing ECO (flow/bfp_lane/eco.tcl): OpenRCX
+# Extraction in a session of its own, for the timing ECO (flow/common/eco.tcl): OpenRCX
 # rewrites the wires of the database it extracts, so that database is never written again.
 read_db $::env(BFP_EXTRACT_ODB)
 define_process_corner -ext_model_index 0 X

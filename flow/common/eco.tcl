@@ -1,8 +1,31 @@
-# Timing ECO on the routed, filled top, before the final report
+# Timing ECO on a routed, filled database, before the final report, at both levels: the lane's
+# final stage sources it through flow/bfp_lane/eco.tcl and the top's through
+# flow/bfp_top/final_eco.tcl. Threshold-voltage swaps only: a cell moves to its twin of another Vt,
+# which keeps footprint and pins, so the routing stands. Cells of the clock network are never
+# swapped.
+#
+# The caller may set, before sourcing:
+#   ::bfp_eco_label         prefix of the log lines (default "eco")
+#   ::bfp_eco_setup_margin  setup slack in ps below which a path's cells go to a faster Vt (2.0)
+#   ::bfp_eco_hold_margin   hold slack in ps below which a path's cells go to a slower Vt (2.0)
+#   ::bfp_eco_setup_guard   setup slack in ps at a cell that a hold swap must leave (the setup
+#                           margin by default)
+# The forwarded clock's pin buffer (core_clk_out_buffer) is trimmed only where the design has one.
 
-set setup_margin 2.0
-set hold_margin 2.0
+proc bfp_eco_setting { name default } {
+  if { [info exists ::$name] } {
+    return [set ::$name]
+  }
+  return $default
+}
+set eco_label [bfp_eco_setting bfp_eco_label eco]
+set setup_margin [bfp_eco_setting bfp_eco_setup_margin 2.0]
+set hold_margin [bfp_eco_setting bfp_eco_hold_margin 2.0]
+set setup_guard [bfp_eco_setting bfp_eco_setup_guard $setup_margin]
+set path_count 1000
 set corners $::env(CORNERS)
+puts [format "%s: margins setup %.1f ps, hold %.1f ps, setup guard for hold swaps %.1f ps" \
+        $eco_label $setup_margin $hold_margin $setup_guard]
 set eco_start [clock seconds]
 
 # Extraction in a session of its own, on a copy of this database, since OpenRCX rewrites the
@@ -13,13 +36,13 @@ file delete -force $eco_spef
 write_db $eco_odb
 set ::env(BFP_EXTRACT_ODB) $eco_odb
 set ::env(BFP_EXTRACT_SPEF) $eco_spef
-set extract_script $::env(BFP_ROOT)/flow/common/extract_spef.tcl
+set extract_script $::env(COMMON_FLOW_DIR)/extract_spef.tcl
 if { [catch { exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
                 $extract_script >@ stdout 2>@ stderr } message] } {
-  utl::error FLW 975 "top eco: extraction session failed: $message"
+  utl::error FLW 975 "$eco_label: extraction session failed: $message"
 }
 if { ![file exists $eco_spef] || [file size $eco_spef] == 0 } {
-  utl::error FLW 976 "top eco: extraction wrote no SPEF"
+  utl::error FLW 976 "$eco_label: extraction wrote no SPEF"
 }
 file delete -force $eco_odb
 
@@ -65,12 +88,12 @@ proc eco_figures {} {
   return $figures
 }
 
-proc eco_print { label figures } {
+proc eco_print { prefix label figures } {
   dict for {corner checks} $figures {
     lassign [dict get $checks max] setup_wns setup_tns setup_count
     lassign [dict get $checks min] hold_wns hold_tns hold_count
-    puts [format "top eco: %s, %s: setup WNS %.2f ps, TNS %.2f ps, %d endpoints; hold WNS %.2f ps, TNS %.2f ps, %d endpoints" \
-            $label $corner $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count]
+    puts [format "%s: %s, %s: setup WNS %.2f ps, TNS %.2f ps, %d endpoints; hold WNS %.2f ps, TNS %.2f ps, %d endpoints" \
+            $prefix $label $corner $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count]
   }
 }
 
@@ -106,9 +129,9 @@ proc eco_data_instances { path_end } {
 
 # Candidates by name, taken before any swap of the round: a swap frees the paths that
 # find_timing_paths returned. Its -slack_max is in ps, like the margins.
-proc eco_candidates { min_max margin } {
+proc eco_candidates { min_max margin count } {
   set found [dict create]
-  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 200 \
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count $count \
                       -endpoint_path_count 1 -slack_max $margin] {
     foreach inst [eco_data_instances $path_end] {
       dict set found [get_full_name $inst] $inst
@@ -188,12 +211,12 @@ proc eco_forward_offsets {} {
   lassign [::clock_arrival::measure core_clk] name pins means
   set edges [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise]
   if { ![dict exists $edges core_clk] } {
-    utl::error FLW 978 "top eco: no core_clk edge at core_clk_out_buffer/Y"
+    utl::error FLW 978 "eco: no core_clk edge at core_clk_out_buffer/Y"
   }
   set offsets [dict create]
   dict for {corner seconds} [dict get $edges core_clk] {
     if { ![dict exists $wire $corner] } {
-      utl::error FLW 978 "top eco: corner $corner is neither slow nor fast"
+      utl::error FLW 978 "eco: corner $corner is neither slow nor fast"
     }
     dict set offsets $corner [expr { [sta::time_sta_ui $seconds] + [dict get $wire $corner] \
                                      - [sta::time_sta_ui [dict get $means $corner]] }]
@@ -210,35 +233,37 @@ proc eco_forward_worst { offsets } {
 }
 
 set before [eco_figures]
-eco_print before $before
+eco_print $eco_label before $before
 
 # Forwarded clock. Its tap was chosen on the clock tree stage's estimate, which read the long
 # wire to the west pin some 70 ps slower than extraction (build 2: 36.4 ps early at SS, 6.5 ps
 # late at FF). Each Vt of the pin's buffer is tried, and the one whose worst corner lies nearest
 # the mean register arrival stays; the routing stands.
-set forward_buffer [get_cells core_clk_out_buffer]
-set forward_cells [list [get_lib_cells -of_objects $forward_buffer]]
-foreach faster {0 1} {
-  set twin [eco_twin $forward_buffer $faster]
-  if { $twin != "" } {
-    lappend forward_cells $twin
+set forward_buffer [get_cells -quiet core_clk_out_buffer]
+if { $forward_buffer != "" } {
+  set forward_cells [list [get_lib_cells -of_objects $forward_buffer]]
+  foreach faster {0 1} {
+    set twin [eco_twin $forward_buffer $faster]
+    if { $twin != "" } {
+      lappend forward_cells $twin
+    }
   }
-}
-set forward_best ""
-foreach cell $forward_cells {
-  replace_cell $forward_buffer $cell
-  set offsets [eco_forward_offsets]
-  puts [format "top eco: core_clk_out_buffer as %s, edge minus mean %s ps" [get_name $cell] \
-          [join [lmap {corner offset} $offsets { format "%s %+.1f" $corner $offset }] ", "]]
-  if { $forward_best == "" || [eco_forward_worst $offsets] < [lindex $forward_best 1] } {
-    set forward_best [list $cell [eco_forward_worst $offsets]]
+  set forward_best ""
+  foreach cell $forward_cells {
+    replace_cell $forward_buffer $cell
+    set offsets [eco_forward_offsets]
+    puts [format "$eco_label: core_clk_out_buffer as %s, edge minus mean %s ps" [get_name $cell] \
+            [join [lmap {corner offset} $offsets { format "%s %+.1f" $corner $offset }] ", "]]
+    if { $forward_best == "" || [eco_forward_worst $offsets] < [lindex $forward_best 1] } {
+      set forward_best [list $cell [eco_forward_worst $offsets]]
+    }
   }
-}
-replace_cell $forward_buffer [lindex $forward_best 0]
-puts [format "top eco: core_clk_out_buffer stays %s, worst corner %.1f ps from the mean" \
-        [get_name [lindex $forward_best 0]] [lindex $forward_best 1]]
-if { [lindex $forward_best 1] > 30.0 } {
-  utl::warn FLW 978 "top eco: core_clk_out lies outside the 30 ps window at some corner"
+  replace_cell $forward_buffer [lindex $forward_best 0]
+  puts [format "$eco_label: core_clk_out_buffer stays %s, worst corner %.1f ps from the mean" \
+          [get_name [lindex $forward_best 0]] [lindex $forward_best 1]]
+  if { [lindex $forward_best 1] > 30.0 } {
+    utl::warn FLW 978 "$eco_label: core_clk_out lies outside the 30 ps window at some corner"
+  }
 }
 
 # Slew: the driver of a net over its limit goes to a faster Vt, undone where the hold slack at
@@ -262,7 +287,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
       replace_cell $inst $cell
       continue
     }
-    puts "top eco: slew round $round, $name [get_name $cell] to [get_name $twin]"
+    puts "$eco_label: slew round $round, $name [get_name $cell] to [get_name $twin]"
     incr changed
   }
   incr slew_swaps $changed
@@ -273,7 +298,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_left [sta::redirect_string_end]
-puts "top eco: $slew_swaps drivers to a faster Vt for slew; left over:\n$slew_left"
+puts "$eco_label: $slew_swaps drivers to a faster Vt for slew; left over:\n$slew_left"
 
 # Setup: a faster Vt, undone where the hold slack at the cell drops below the margin
 set clock_skipped [dict create]
@@ -281,7 +306,7 @@ set setup_swaps 0
 set setup_undone 0
 for { set round 1 } { $round <= 5 } { incr round } {
   set changed 0
-  dict for {name inst} [eco_candidates max $setup_margin] {
+  dict for {name inst} [eco_candidates max $setup_margin $path_count] {
     if { [eco_clock_instance $inst] } {
       dict set clock_skipped $name 1
       continue
@@ -299,7 +324,7 @@ for { set round 1 } { $round <= 5 } { incr round } {
       incr setup_undone
       continue
     }
-    puts "top eco: setup round $round, $name [get_name $cell] to [get_name $twin]"
+    puts "$eco_label: setup round $round, $name [get_name $cell] to [get_name $twin]"
     incr changed
   }
   incr setup_swaps $changed
@@ -313,7 +338,7 @@ set hold_swaps 0
 set hold_undone 0
 for { set round 1 } { $round <= 5 } { incr round } {
   set changed 0
-  dict for {name inst} [eco_candidates min $hold_margin] {
+  dict for {name inst} [eco_candidates min $hold_margin $path_count] {
     if { [eco_clock_instance $inst] } {
       dict set clock_skipped $name 1
       continue
@@ -324,12 +349,12 @@ for { set round 1 } { $round <= 5 } { incr round } {
     }
     set cell [get_lib_cells -of_objects $inst]
     replace_cell $inst $twin
-    if { [eco_output_slack $inst max] < $setup_margin } {
+    if { [eco_output_slack $inst max] < $setup_guard } {
       replace_cell $inst $cell
       incr hold_undone
       continue
     }
-    puts "top eco: hold round $round, $name [get_name $cell] to [get_name $twin]"
+    puts "$eco_label: hold round $round, $name [get_name $cell] to [get_name $twin]"
     incr changed
   }
   incr hold_swaps $changed
@@ -339,9 +364,9 @@ for { set round 1 } { $round <= 5 } { incr round } {
 }
 
 set after [eco_figures]
-eco_print before $before
-eco_print after $after
-puts "top eco: $setup_swaps cells to a faster Vt ($setup_undone undone for hold),\
+eco_print $eco_label before $before
+eco_print $eco_label after $after
+puts "$eco_label: $setup_swaps cells to a faster Vt ($setup_undone undone for hold),\
   $hold_swaps to a slower Vt ($hold_undone undone for setup),\
   [dict size $clock_skipped] clock-network cells on failing paths left alone,\
   [expr { [clock seconds] - $eco_start }] s"
@@ -360,5 +385,5 @@ foreach corner $corners {
   }
 }
 if { [llength $worse] > 0 } {
-  utl::error FLW 977 "top eco: result worse than its input: [join $worse {; }]"
+  utl::error FLW 977 "$eco_label: result worse than its input: [join $worse {; }]"
 }
