@@ -7,22 +7,22 @@ bfp_lane,excepted_endpoints,0
 bfp_lane,exceptions,4
 bfp_lane,hold_slack_ns,0.004716
 bfp_lane,period_ns,0.8888
-bfp_lane,power_mw,51.7804
+bfp_lane,power_mw,51.7798
 bfp_lane,setup_slack_ns,0.015511
 bfp_lane,synth_cells,22958
 bfp_lane,timed_endpoints,19486
 bfp_lane,wire_length_um,169678
 bfp_top,bench_rows_per_cycle,2
-bfp_top,cell_area_um2,4084.37
+bfp_top,cell_area_um2,4088.89
 bfp_top,core_area_um2,110195
 bfp_top,die_area_um2,110195
 bfp_top,excepted_endpoints,20
 bfp_top,exceptions,14
-bfp_top,hold_slack_ns,0.003304
-bfp_top,max_delays_ns,72.4564
+bfp_top,hold_slack_ns,0.001875
+bfp_top,max_delays_ns,72.4725
 bfp_top,period_ns,8
-bfp_top,power_mw,236.445
-bfp_top,setup_slack_ns,0.012476
+bfp_top,power_mw,236.472
+bfp_top,setup_slack_ns,0.005766
 bfp_top,synth_cells,20235
-bfp_top,timed_endpoints,22984
-bfp_top,wire_length_um,505885
+bfp_top,timed_endpoints,23016
+bfp_top,wire_length_um,508276
