@@ -15,6 +15,7 @@ include flow/bfp_lane/lane.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
+include mk/handoff.mk
 include mk/floorplan.mk
 include mk/flat.mk
 

@@ -208,20 +208,16 @@ paths. An outside tree that adds delay (L > 0) helps the input hold and the outp
 costs the other two by the same amount. The chip team closes these four lines in its own
 timing, and they belong in its integration note.
 
-The first rule is constrained in ``bfp_top_forward.tcl``. The generated clock on the port
-makes the port a clock source, and the timer ends no path there. The window is therefore a
-``set_max_delay`` of A + 30 ps and a ``set_min_delay`` of A - 30 ps on rising transitions
-at the output of the cell that drives the pin. The clock is timed there as data, from the
-PLL output. A is taken from the sign-off package at load time, so the window follows each
-corner. In a session with several corners (the flow) the window is the overlap of the
-corners' windows, which is stricter.
-
-Sign-off checks the rule at each corner in a whole run, on the routed top. In an early run
-on a synthesized netlist the PLL output drives the pin straight, the constraint is left out
-and nothing is checked. The project's flat timing across both levels repeats the check, and
-it is the only place where the port registers, the lanes' own trees and the forwarded clock
-are seen together. The four lines on L are checked by neither, because the outside logic is
-not ours.
+The first rule is measured, not constrained. The generated clock on the port makes the port a
+clock source, and the timer takes no path constraint on a pin of the clock network: an earlier
+``set_max_delay`` and ``set_min_delay`` at the output of the cell that drives the pin were
+dropped as invalid endpoints, so ``bfp_top_forward.tcl`` now holds only the generated clock.
+The flow's timing ECO tries each threshold voltage of that buffer and keeps the one whose
+edge lies nearest A at its worst corner, and the project's flat timing across both levels
+reports the offset at SS and FF with one corner loaded a session, and fails beyond 30 ps. It
+is the only place where the port registers, the lanes' own trees and the forwarded clock are
+seen together. The four lines on L are not checked here, because the outside logic is not
+ours.
 
 Exceptions
 ----------

@@ -16,5 +16,7 @@ Ditchling-BFP probes rows from the scan decoders against a set of Bloom filters 
      - the SDC by mode, clock and interface, with the reason for every exception
    * - `PLL integration <pll_integration.rst>`_
      - the one-page note for the chip team on placing and clocking the PLL
+   * - `Chip integration <integration.rst>`_
+     - the hand-off views, outline and pins, port budgets, clocks and resets at the boundary, and the summed IR drop
    * - `Ditchling-BFP design review <design_review.rst>`_
      - the review findings, their fixes and the runs that cover them

@@ -16,6 +16,7 @@ CHECK_TOP_SYNTH ?= build/bfp_top/results/asap7/bfp_top/base/1_2_yosys.v
 check_run = mkdir -p $(CHECKS_OUT) && { $(PYTHON) $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status; }
 
 .PHONY: check-scan-lane check-scan-top check-reset check-vt-lane check-vt-top check-self-tests
+.PHONY: check-pll-keepout check-pll-keepout-self-test check-pll-interface check-pll-interface-self-test
 
 check-scan-lane:
 	@$(call check_run,scripts/scan_shift.py $(CHECK_LANE_NETLIST) --level lane --work $(CHECKS_OUT)/scan,$(CHECKS_OUT)/scan_lane.log)
@@ -38,3 +39,30 @@ check-self-tests:
 	@$(call check_run,scripts/scan_shift.py $(CHECK_LANE_NETLIST) --level lane --self-test --work $(CHECKS_OUT)/scan,$(CHECKS_OUT)/scan_self_test.log)
 	@$(call check_run,scripts/reset_x.py --self-test --netlist $(CHECK_TOP_SYNTH) --lane-netlist $(CHECK_LANE_SYNTH) --work $(CHECKS_OUT)/reset,$(CHECKS_OUT)/reset_self_test.log)
 	@$(call check_run,scripts/vt_share.py $(CHECK_LANE_NETLIST) --self-test,$(CHECKS_OUT)/vt_self_test.log)
+
+# PLL keep-out on the routed top: the cell halo, and no signal wiring over the PLL on M1 to M7
+PLL_KEEPOUT_ODB ?= build/bfp_top/results/asap7/bfp_top/base/6_final.odb
+
+check-pll-keepout:
+	@$(call check_run,scripts/pll_keepout.py --odb $(PLL_KEEPOUT_ODB),$(CHECKS_OUT)/pll_keepout.log)
+
+# planted cells and wires in copies of the database
+check-pll-keepout-self-test:
+	@$(call check_run,scripts/pll_keepout.py --odb $(PLL_KEEPOUT_ODB) --self-test --work $(CHECKS_OUT)/pll_keepout,$(CHECKS_OUT)/pll_keepout_self_test.log)
+
+# PLL interface on the routed top at SS and FF with the sign-off run's parasitics: the control
+# window against ref_clk, the pll_* port budgets, and lock into its synchronizers only
+PLL_INTERFACE_NETLIST ?= build/bfp_top/results/asap7/bfp_top/base/6_final.v
+PLL_INTERFACE_PARASITICS ?= build/signoff/bfp_top/parasitics
+PLL_INTERFACE_LANE_VIEWS ?= build/bfp_lane/views
+pll_interface_run = $(PYTHON) scripts/pll_interface.py --netlist $(PLL_INTERFACE_NETLIST) \
+	--parasitics $(PLL_INTERFACE_PARASITICS) --lane-views $(PLL_INTERFACE_LANE_VIEWS) --out $(CHECKS_OUT)/pll_interface
+
+check-pll-interface:
+	@mkdir -p $(CHECKS_OUT) && { $(pll_interface_run) > $(CHECKS_OUT)/pll_interface.log 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/pll_interface.log; exit $$status; }
+
+# a PLL window of 0 and 4500 ps, a smaller port budget, lock into a gate and no parasitics, at SS
+check-pll-interface-self-test:
+	@mkdir -p $(CHECKS_OUT) && { $(pll_interface_run) --self-test > $(CHECKS_OUT)/pll_interface_self_test.log 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/pll_interface_self_test.log; exit $$status; }

@@ -1,9 +1,9 @@
 # Every level to GDS, the sign-off command on each, then the project's own checks
 
 SIGNOFF_OUT = build/signoff
-HANDOFF = build/handoff
 
-.PHONY: signoff signoff-lane signoff-top top-full own-checks layout-checks check-loop handoff
+.PHONY: signoff signoff-lane signoff-top top-full own-checks layout-checks check-loop \
+	check-ir-summary check-ir-summary-self-test
 
 # Sign-off prints its verdict and exits 1 on a fail; a fail is a result to record, so the
 # next level still runs and `make signoff` ends with the verdicts of both.
@@ -22,16 +22,16 @@ signoff-top: top-full
 # Two jobs at a time: the top's synthesis and placement need only the placed lane, so they run
 # beside the lane's back end, and the lane's sign-off beside the top's back end; then the top's
 # sign-off beside the checks that read only the layouts (serial among themselves, since the
-# scan checks share a work folder), then the PLL IR check, which reads the top's sign-off run.
+# scan checks share a work folder), then the checks that read the sign-off runs.
 # Every step runs; the recipe fails at the end if a check or a build step failed.
-LAYOUT_CHECKS = $(filter-out check-pll-ir,$(OWN_CHECKS))
+LAYOUT_CHECKS = $(filter-out $(SIGNOFF_READERS),$(OWN_CHECKS))
 
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 signoff-lane top-full || status=1; \
 	$(MAKE) --no-print-directory -j2 -k signoff-top layout-checks || status=1; \
-	$(MAKE) --no-print-directory -k check-pll-ir handoff || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_READERS) handoff || status=1; \
 	grep -h '^SIGNOFF' $(SIGNOFF_OUT)_bfp_lane.log $(SIGNOFF_OUT)_bfp_top.log || status=1; \
 	exit $$status
 
@@ -39,9 +39,13 @@ layout-checks:
 	$(MAKE) --no-print-directory -j1 -k $(LAYOUT_CHECKS)
 
 # The project's own checks, each into build/checks; -k in `make signoff` runs every one and
-# make ends with a failure if any failed. check-pll-ir reads the top's sign-off run.
+# make ends with a failure if any failed.
 OWN_CHECKS = check-flat check-scan-lane check-scan-top check-reset check-pll-ir check-vt-lane \
-	check-vt-top check-loop lane-check-floorplan check-top-floorplan
+	check-vt-top check-loop lane-check-floorplan check-top-floorplan check-pll-keepout \
+	check-pll-interface check-ir-summary
+
+# checks that read the sign-off runs' folders, so they run after both sign-off runs
+SIGNOFF_READERS = check-pll-ir check-pll-interface check-ir-summary
 
 own-checks: $(OWN_CHECKS)
 
@@ -49,13 +53,14 @@ check-loop:
 	@mkdir -p $(CHECKS_OUT) && { bash tests/loop/run_loop.sh > $(CHECKS_OUT)/loop.log 2>&1; \
 	  status=$$?; cat $(CHECKS_OUT)/loop.log; exit $$status; }
 
-# Hand-off views of both levels
-handoff: top-full
-	mkdir -p $(HANDOFF)/bfp_lane $(HANDOFF)/bfp_top
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
-	  $(LANE_RESULTS)/6_final.sdc $(LANE_WORK)/views/bfp_lane.lef $(LANE_WORK)/views/bfp_lane_*.lib \
-	  $(HANDOFF)/bfp_lane/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/bfp_top/
-	cp constraints/bfp_top_*.sdc constraints/bfp_top_*.tcl constraints/bfp_common.tcl $(HANDOFF)/bfp_top/
-	cp constraints/bfp_lane_*.sdc $(HANDOFF)/bfp_lane/
+# static IR of each rail, the lane's and the top's drops summed against the 2.5% of the chip
+check-ir-summary:
+	@mkdir -p $(CHECKS_OUT) && { $(PYTHON) scripts/ir_summary.py $(SIGNOFF_OUT)/bfp_lane \
+	  $(SIGNOFF_OUT)/bfp_top > $(CHECKS_OUT)/ir_summary.log 2>&1; status=$$?; \
+	  cat $(CHECKS_OUT)/ir_summary.log; exit $$status; }
+
+check-ir-summary-self-test:
+	@mkdir -p $(CHECKS_OUT) && { $(PYTHON) scripts/ir_summary.py $(SIGNOFF_OUT)/bfp_lane \
+	  $(SIGNOFF_OUT)/bfp_top --self-test --work $(CHECKS_OUT)/ir_summary \
+	  > $(CHECKS_OUT)/ir_summary_self_test.log 2>&1; status=$$?; \
+	  tail -3 $(CHECKS_OUT)/ir_summary_self_test.log; exit $$status; }

@@ -1,0 +1,340 @@
+Chip integration
+================
+
+Ditchling-BFP goes into the chip as one hardened block, ``bfp_top``, with its four probe lanes and the PLL inside. The chip team places it, connects its M9 supply straps and its ports, and times the boundary against the budgets below. ``make handoff`` writes every view under ``build/handoff`` from the routed databases, together with a ``MANIFEST`` that names each file and the run that made it. The manifest is the list of record. This note says what the files are for and gives the figures that the chip needs around them.
+
+The figures are from build 3 (``runs/bfp_top_build_3.rst``). Its lane passed lane sign-off run 7, and its top was judged in top sign-off run 4, which fails on four pins over the slew limit, so the top of build 3 is not signed off. The release build will replace every figure in this note. How to place and supply the PLL is in *PLL integration*.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - What the chip uses it for
+     - Corner
+   * - ``bfp_top/bfp_top.gds``
+     - layout, lanes merged in
+     - stream-in at chip assembly
+     - all
+   * - ``bfp_top/bfp_top.lef``
+     - abstract
+     - placement and routing around the block
+     - all
+   * - ``bfp_top/bfp_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model
+     - chip timing of the ``fab_clk``, ``ref_clk`` and ``pll_*`` interfaces with the block as one cell (the core clock interface is timed from the netlist, see below)
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+   * - ``bfp_top/bfp_top.v``
+     - netlist
+     - chip netlist, gate-level simulation, LVS and flat timing
+     - all
+   * - ``bfp_top/bfp_top.spef``
+     - parasitics
+     - flat timing with the netlist
+     - one set of RC rules for every corner
+   * - ``bfp_top/bfp_top_func.sdc``, ``bfp_top_scan.sdc``
+     - constraints by mode, as sign-off reads them
+     - the block's clocks, port budgets and exceptions
+     - every corner
+   * - ``bfp_lane/bfp_lane.lef``
+     - partition abstract
+     - a lane kept as a macro, for hierarchical LVS or a lane ECO
+     - all
+   * - ``bfp_lane/bfp_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of one lane
+     - timing the top with the lanes as cells, as our top sign-off does
+     - SS, TT, FF
+   * - ``bfp_lane/bfp_lane.gds``, ``bfp_lane.v``, ``bfp_lane.spef``
+     - layout, netlist and parasitics of one lane
+     - flat timing across both levels, in both orientations
+     - all
+   * - ``bfp_lane/bfp_lane_func.sdc``, ``bfp_lane_scan.sdc``, ``bfp_lane_budgets.csv``
+     - constraints and port budgets of one lane
+     - the lane's own budgets, 444.4 ps each way in mode ``func`` and 5000 ps in mode ``scan``
+     - every corner
+   * - ``bfp_pll/bfp_pll.lef``
+     - PLL abstract
+     - the PLL's pins, supply stripes and obstructions
+     - all
+   * - ``bfp_pll/bfp_pll_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - PLL timing and power
+     - the control window, the bypass arc and the 3 mW
+     - SS, TT, FF
+   * - ``bfp_pll/bfp_pll_model.sv``
+     - behavioral model
+     - chip simulation, as the module behind ``u_pll``
+     - none
+   * - ``bfp_pll/bfp_top_budgets.csv``, ``bfp_pll_window.csv``
+     - budgets
+     - the top's port budgets by edge, and the PLL control window
+     - every corner
+
+Note that ``bfp_pll`` and ``fakeram_256x64`` are empty cells in the top's GDS of build 3 (read with KLayout), since we have their abstracts only. The chip must stream in the PLL's and the SRAM's own layout under these cell names. Our DRC and LVS saw their LEF pins and nothing inside.
+
+Outline and pins
+----------------
+
+The die is 290.898 x 378.810 um (110,195 um², aspect 1.302) with its origin at the south-west corner, from the final DEF of build 3. The lanes stand at R0 at (8.046, 13.056) and (8.046, 195.264) and at MY at (190.512, 13.056) and (190.512, 195.264). The PLL is at R0 at (134.460, 13.056) and is 30 x 24 um. The top's floorplan script (``flow/bfp_top/floorplan.py``) puts every signal pin on the die edge, in these groups of the same DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layers
+     - Span (um)
+     - Pins
+   * - row stream, verdicts, ``core_clk_out``, ``core_rst_n_out``
+     - west
+     - M4, M6
+     - y 174.544 to 204.880, ``core_clk_out`` in the middle at 189.516
+     - 296
+   * - bus in, ``fab_clk``, ``fab_rst_n``
+     - north
+     - M5, M7
+     - x 109.452 to 130.064 and 168.924 to 189.456, with ``fab_clk`` and ``fab_rst_n`` at 149.484 and 149.520
+     - 546
+   * - bus out
+     - south
+     - M5, M7
+     - x 109.452 to 130.064 and 168.924 to 189.456
+     - 544
+   * - ``ref_clk``, ``ref_rst_n``, ``pll_*``, ``scan_in``
+     - south, west of the PLL
+     - M5, M7
+     - x 130.476 to 133.392
+     - 32
+   * - ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_out``
+     - south, east of the PLL
+     - M5, M7
+     - x 165.468 to 167.184
+     - 26
+
+The supply pins are 14 M9 straps a rail, 1.6 um wide, across the full height at a 21.6 um pitch. The VDD straps are centred at x = 7.2 + 21.6k um and the VSS straps 3.2 um west of them (k = 0 to 13). The straps reach 9 nm past the north and south die edges, so the layout's bounding box is 9 nm larger than the die at both ends. The block uses M1 to M7 for signals and M8 and M9 for power.
+
+Clocks and resets at the boundary
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Rate
+     - Use
+   * - ``ref_clk``
+     - in
+     - south
+     - 125 MHz, 100 MHz in mode ``scan``
+     - PLL reference and the PLL control registers
+   * - ``fab_clk``
+     - in
+     - north
+     - 1.0 GHz, 100 MHz in mode ``scan``
+     - the two bus stations only
+   * - ``scan_clk``
+     - in
+     - south
+     - 100 MHz, held low in mode ``func``
+     - the core domain through the PLL bypass while ``scan_mode`` is 1
+   * - ``core_clk_out``
+     - out
+     - west
+     - 1.125 GHz, ``scan_clk`` in mode ``scan``
+     - core clock of the decoders and the writer
+   * - ``core_rst_n_out``
+     - out
+     - west
+     - ``core_clk_out``
+     - core reset of the decoders and the writer
+   * - ``rst_n``, ``ref_rst_n``, ``fab_rst_n``
+     - in
+     - south, south, north
+     - asynchronous
+     - resets of the core, reference and fabric domains
+
+The core, reference and fabric clocks are asynchronous to each other, and only the resets and the PLL lock cross between them inside. The core clock is made by the PLL from ``ref_clk``, so the chip sees it only as ``core_clk_out``. ``core_rst_n_out`` falls when our core domain enters reset, and the decoders and the writer must drop their batch then. Note that when the PLL loses lock, ``core_clk_out`` stops at once and ``core_rst_n_out`` falls only after the clock returns. The minimum length of each reset and what it does alone are given in *Ditchling-BFP interface*, section "Resets".
+
+Every budget counts from the mean clock arrival at our registers of its clock (A), not from the clock pin. Our constraints find the register nearest the mean in the layout when they are read, and the hand-off SDCs name it as the reference pin of each budget. For a chip tool that takes the budgets as plain numbers, top sign-off run 4 measured A as follows (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mode ``func``
+     - 470.6
+     - 352.6
+     - 286.1
+   * - ``scan_clk``, mode ``scan``
+     - 549.9
+     - 404.3
+     - 324.9
+   * - ``fab_clk``
+     - 251.4
+     - 195.4
+     - 164.4
+   * - ``ref_clk``
+     - 102.5
+     - 73.4
+     - 57.8
+
+The rising edge of ``core_clk_out`` leaves our pin within 30 ps of A of ``core_clk`` at every corner. Build 3 reads -16.2 ps at SS and +15.6 ps at FF (``make check-flat``). The SDC defines the generated clock on the pin but cannot constrain this window, since the timer takes no path constraint on a clock pin. The flow therefore places the pin's buffer on the tree by the window, and our flat timing check reports it.
+
+Our 355 ps row and verdict budgets describe the outside logic only under four conditions on L, the insertion delay from our ``core_clk_out`` pin to the decoder and writer registers. *Timing constraints*, section "Forwarded clock", gives them. With the outside tree balanced to our pin (L = 0), the decoder needs at least 30 ps of clock-to-output and wire at its fast corner, the writer needs at least 30 ps of wire plus its hold time, and each side keeps 325 ps of the 355 ps for its setup paths. Every picosecond of L helps the input hold and the output setup and costs the input setup and the output hold as much. These conditions are checked neither by our sign-off nor by our flat timing, because the outside logic is not ours. The chip team closes them in its own timing.
+
+Port budgets
+------------
+
+These are the outside delays of ``constraints/bfp_top_func.sdc`` and the files it sources. Every minimum is 0, every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF (``constraints/bfp_common.tcl``). The reasons are given in *Timing constraints*, section "Port budgets".
+
+.. list-table:: Mode ``func``
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Ports
+     - Clock
+     - Budget (ps)
+     - Set in
+   * - row stream in
+     - west
+     - ``row_valid``, ``row_data[287:0]``, ``verdict_ready``
+     - ``core_clk``
+     - 355
+     - ``bfp_top_func.sdc``
+   * - row stream out
+     - west
+     - ``row_ready``, ``verdict_valid``, ``verdict_data[1:0]``
+     - ``core_clk``
+     - 355
+     - ``bfp_top_func.sdc``
+   * - forwarded reset
+     - west
+     - ``core_rst_n_out``
+     - ``core_clk``
+     - 266.7 (30%)
+     - ``bfp_top_func.sdc``
+   * - forwarded clock
+     - west
+     - ``core_clk_out``
+     - generated from ``u_pll/clk_out``
+     - edge within A ± 30
+     - ``bfp_top_forward.tcl`` (window measured, see above)
+   * - bus in
+     - north
+     - ``bus_in_data[511:0]``, ``bus_in_sideband[31:0]``
+     - ``fab_clk``
+     - 500
+     - ``bfp_top_func.sdc``
+   * - fabric reset
+     - north
+     - ``fab_rst_n``
+     - ``fab_clk``
+     - 300 (30%)
+     - ``bfp_top_async.tcl``
+   * - bus out
+     - south
+     - ``bus_out_data[511:0]``, ``bus_out_sideband[31:0]``
+     - ``fab_clk``
+     - 500
+     - ``bfp_top_func.sdc``
+   * - PLL control
+     - south
+     - ``pll_enable``, ``pll_bandwidth[1:0]``, ``pll_trim[3:0]`` in, ``pll_locked`` out
+     - ``ref_clk``
+     - 3200 (40%)
+     - ``bfp_top_func.sdc``
+   * - reference reset
+     - south
+     - ``ref_rst_n``
+     - ``ref_clk``
+     - 2400 (30%)
+     - ``bfp_top_async.tcl``
+   * - core reset
+     - south
+     - ``rst_n``
+     - ``core_clk``
+     - 266.6 (30%)
+     - ``bfp_top_async.tcl``
+   * - scan chains 0 to 19
+     - south
+     - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``core_clk``
+     - 266.7 (30%)
+     - ``bfp_top_func.sdc``
+   * - scan chain 20
+     - south
+     - ``scan_in[20]``, ``scan_out[20]``
+     - ``fab_clk``
+     - 300 (30%)
+     - ``bfp_top_func.sdc``
+   * - scan chain 21
+     - south
+     - ``scan_in[21]``, ``scan_out[21]``
+     - ``ref_clk``
+     - 2400 (30%)
+     - ``bfp_top_func.sdc``
+   * - test controls
+     - south
+     - ``scan_mode``, ``scan_en``
+     - ``core_clk``
+     - 266.7 (30%), constant in each mode
+     - ``bfp_top_func.sdc``
+
+The three resets enter a synchronizer each, so their hold check is dropped and the wire from the pin is bounded by ``set_max_delay`` to the latest A plus 1.3 periods of the capturing clock. Sign-off times them by this bound alone. In mode ``scan`` (``constraints/bfp_top_scan.sdc``) every data port and reset takes 3000 ps, 30% of the 10 ns shift period, against the clock of its domain. That is ``scan_clk`` for the core ports and chains 0 to 19, ``fab_clk`` for the bus and chain 20, and ``ref_clk`` for the PLL control ports and chain 21.
+
+The PLL's ``enable``, ``bandwidth`` and ``trim`` pins need 150 ps of setup and hold against its ``ref_clk`` pin. They are driven by our falling-edge registers, so the chip sees only the 3200 ps budget of the ``pll_*`` ports.
+
+Static IR drop
+--------------
+
+Each level's sign-off run solves its own grid with ideal supplies at its pins. The lane is fed at its M6 supply pins, and the top at its M9 straps with each lane drawing the 51.78 mW of lane sign-off run 7. The top's worst point lies at a lane on both rails (``u_lane_sw`` on VDD and ``u_lane_nw`` on VSS). Because the grid is linear, the drop at a point inside a lane is the lane's own drop plus a weighted mean of the drops at its pins. The sum of the two worst drops is therefore a bound for each rail, as far as the top's run spreads each lane's current over its pins the way the lane's own grid draws it, and we hold the sum to the 2.5% of the specification. The split between the levels (1.0% lane, 1.5% top) is derived in *Ditchling-BFP plan*, section "Power grid and IR drop".
+
+The table is printed by ``scripts/ir_summary.py`` from the two run folders. It reads the ``Worstcase IR drop`` line of the IR report in ``ir/VDD.log`` and ``ir/VSS.log`` of each run, with the 0.7 V supply from ``ir/VDD.log``.
+
+.. list-table:: Lane sign-off run 7 and top sign-off run 4 (build 3)
+   :header-rows: 1
+
+   * - Rail
+     - Lane
+     - Top
+     - Sum
+     - Limit
+     - Result
+   * - VDD
+     - 3.83 mV (0.547%)
+     - 7.66 mV (1.094%)
+     - 11.49 mV (1.641%)
+     - 2.5%
+     - pass
+   * - VSS
+     - 4.06 mV (0.580%)
+     - 8.16 mV (1.166%)
+     - 12.22 mV (1.746%)
+     - 2.5%
+     - pass
+
+The PLL's pins sit on the top's grid alone and have a 1% limit of their own. ``make check-pll-ir`` on top sign-off run 4 reads 1.86 mV (0.266%) on VDD and 5.32 mV (0.760%) on VSS. The solver's voltage file holds one point for each of the PLL's supply nets, so this is the drop at that point and not the worst along its M7 stripes.
+
+Estimates and approximations
+----------------------------
+
+The SRAM (``fakeram_256x64``) has a typical view only, so every figure that depends on it is an estimate:
+
+* Timing at SS and FF. The lane's constraints derate the SRAM's typical delays by 10% each way instead of the usual 5%. Lane sign-off slack and our flat timing rest on that reading wherever a path touches an SRAM. In lane sign-off run 7 the worst hold into an SRAM is +12.1 ps at FF in mode ``func``.
+* Power. Sign-off adds the 2.5 mW of the specification to what the SRAM's Liberty gives on the workload (3.13 mW), so each SRAM draws 5.63 mW and the eight take 45.03 mW of the lane's 51.78 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
+* IR drop. The drops above follow from that power, which counts each SRAM at more than twice the specification's figure, so they lean high.
+
+Other parts of the views are approximations too:
+
+* The lane's Liberty views are written by OpenROAD's ``write_timing_model`` from the routed lane with its extracted parasitics, one corner a session, and each session reads the SRAM's typical Liberty. They hold the port arcs and the clock insertion delay, not the paths inside. Our top sign-off times the lanes through them, and only flat timing reads both levels' netlists and parasitics together. Build 3 has one flat setup miss of -4.6 ps at SS (``scan_in[4]`` into the NE lane).
+* The top's Liberty views are timing models of the same kind, made by ``make handoff`` from the routed top. ``core_clk`` is created on the PLL's output inside the block, so the model has no arcs on the ports of the core clock domain (``row_*``, ``verdict_*``, ``rst_n``, ``core_rst_n_out``, the scan ports of chains 0 to 19, ``scan_en`` and ``scan_mode``), and its arcs on ``core_clk_out`` are dropped by OpenSTA on reading (STA-1212). The chip must time the west interface from the netlist, the SPEF and the SDC of each mode, with the budgets below.
+* The PLL's LEF, Liberty and model are written by the project from the figures of the specification, not characterized. Its Liberty books 3 mW at TT, and the top's IR run loads the PLL with 6.0 mW, its Liberty's figure plus the 3 mW of the specification, so the drop at its pins leans high as well.
+* One set of RC rules serves every corner in extraction, so the SPEF files carry no corner of their own.
