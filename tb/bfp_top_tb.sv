@@ -143,6 +143,13 @@ module bfp_top_tb;
   realtime last_core_posedge = 0.0;
   longint core_posedges = 0;
 
+  // core edges since the PLL lock rose, and the releases held to it
+  localparam int LOCK_RELEASE_CYCLES = 16;
+  bit lock_at_posedge = 1'b0;
+  int posedges_since_lock = 0;
+  int lock_checks = 0;
+  int lock_release_earliest = 0;
+
   // beat builders
   function automatic logic [BEAT_BITS-1:0] random_bits();
     logic [BEAT_BITS-1:0] bits;
@@ -242,6 +249,10 @@ module bfp_top_tb;
     end
     posedges_since_return++;
     last_core_posedge = $realtime;
+
+    // The lock is taken from the PLL model's package, because the bench must not reach inside dut.
+    lock_at_posedge = (bfp_pll_pins::lock_pin === 1'b1);
+    posedges_since_lock = lock_at_posedge ? posedges_since_lock + 1 : 0;
   end
 
   // row and verdict streams
@@ -300,6 +311,17 @@ module bfp_top_tb;
         core_releases++;
         release_cycle = core_cycles;
         awaiting_first_ready = 1'b1;
+
+        // the release waits for the PLL lock
+        lock_checks++;
+        if (!lock_at_posedge) begin
+          fail("core_rst_n_out rose while the PLL lock was low");
+        end else if (posedges_since_lock < LOCK_RELEASE_CYCLES) begin
+          fail($sformatf("core_rst_n_out rose %0d core cycles after the PLL lock rose", posedges_since_lock));
+        end
+        if (lock_checks == 1 || posedges_since_lock < lock_release_earliest) begin
+          lock_release_earliest = posedges_since_lock;
+        end
       end
 
       // the rst_n rules

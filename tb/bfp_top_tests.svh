@@ -21,8 +21,11 @@
       fail($sformatf("%0d probes read filter words that the bench never wrote", model.unwritten_probes));
     end
     if (control_checks == 0) fail("the PLL control pins were never checked");
+    if (lock_checks == 0) fail("no rise of core_rst_n_out was checked against the PLL lock");
     $display("bench: %0d core cycles, %0d beats and %0d rows in, %0d verdict beats out, %0d bus beats checked, %0d PLL pin checks",
              core_cycles, beats_accepted, rows_accepted, verdicts_taken, bus_beats_checked, control_checks);
+    $display("bench: %0d rises of core_rst_n_out checked against the PLL lock, the earliest %0d core cycles after lock rose",
+             lock_checks, lock_release_earliest);
     if (first_accesses > 0) begin
       $display("bench: %0d core resets, %0d beats taken in the first cycle of row_ready, at most %0d core cycles after core_rst_n_out rose",
                core_resets, first_accesses, first_ready_latest);

@@ -1,12 +1,13 @@
 // Behavioral PLL for simulation
 `timescale 1ns/1ps
 
-// Control pins as the PLL last sampled them, read by the testbench
+// Control pins as the PLL last sampled them, and its lock, read by the testbench
 package bfp_pll_pins;
   logic       seen_enable = 1'b0;
   logic [1:0] seen_bandwidth = 2'b00;
   logic [3:0] seen_trim = 4'b0000;
   realtime    control_changed = 0.0;
+  logic       lock_pin = 1'b0;
 endpackage
 
 module bfp_pll (
@@ -67,7 +68,7 @@ module bfp_pll (
     end
   end
 
-  // control pins for the testbench
+  // pins for the testbench
   always @(posedge ref_clk) begin
     seen_enable = enable;
     seen_bandwidth = bandwidth;
@@ -76,6 +77,10 @@ module bfp_pll (
 
   always @(enable or bandwidth or trim) begin
     control_changed = $realtime;
+  end
+
+  always @(locked) begin
+    lock_pin = locked;
   end
 
   // output select, forced low at once when the enable falls
