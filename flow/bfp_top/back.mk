@@ -1,7 +1,7 @@
 # Top level flow from the clock tree to GDS. Kept apart from top.mk, which the front stages
 # stamp as an input, so that a change here restarts the top from the clock tree only.
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-image-final
+.PHONY: top-cts top-grt top-route top-wire-eco top-final top-gds top-image-final
 
 # From the clock tree on, the top takes the routed lane's views (make lane-views), whose clock
 # insertion delay the tree balances against. Views written after the lane's clock tree, with
@@ -38,14 +38,26 @@ top-route: top-grt
 	  $(TOP_RESULTS)/5_route.odb,\
 	  $(call top_back_make,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
-# Finishing, with the supply-via rule and the timing ECO of flow/bfp_top/final_eco.tcl before the
-# final reports
-top-final: top-route
-	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/route $(TOP_SHARED) $(TOP_BACKEND) \
+# Slew ECO on the routed database (flow/bfp_top/wire_eco.tcl): the supply-via rule, buffers where
+# a pin's slew passes its limit, incremental routing. It takes the place of the flow's fill step,
+# which only copies the routed database on this platform.
+top-wire-eco: top-route
+	$(call stage,$(TOP_STAMPS)/wire_eco,$(TOP_STAMPS)/route $(TOP_SHARED) $(TOP_BACKEND) \
+	  flow/bfp_top/wire_eco.tcl flow/bfp_top/wire_eco_route.tcl flow/bfp_top/supply_vias.tcl \
+	  flow/common/extract_spef.tcl \
+	  $(TOP_SDC_FILES),,\
+	  $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc,\
+	  $(call top_back_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_top/wire_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_wire_eco) && test -s $(TOP_RESULTS)/6_1_fill.sdc)
+
+# Finishing, with the timing ECO of flow/bfp_top/final_eco.tcl before the final reports
+top-final: top-wire-eco
+	$(call stage,$(TOP_STAMPS)/final,$(TOP_STAMPS)/wire_eco $(TOP_SHARED) $(TOP_BACKEND) \
 	  flow/bfp_top/pre_final_report.tcl flow/bfp_top/final_eco.tcl flow/common/eco.tcl \
 	  flow/common/extract_spef.tcl $(TOP_SDC_FILES),,\
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef,\
-	  $(call top_back_make,do-finish PRE_FINAL_REPORT_TCL=$(BFP_ROOT)/flow/bfp_top/final_eco.tcl))
+	  $(call top_back_make,do-6_final.sdc do-6_report elapsed \
+	    PRE_FINAL_REPORT_TCL=$(BFP_ROOT)/flow/bfp_top/final_eco.tcl))
 
 # The SRAMs inside the lanes are abstracts with no layout in the kit, as the PLL here, so the
 # merge allows both cells empty (the lane's own merge allows the SRAM).

@@ -176,6 +176,7 @@ proc eco_twin { inst faster } {
 # Pins over the slew limit at any corner, from the timer's report, and the instance that drives
 # each one's net
 proc eco_slew_drivers {} {
+  sta::delays_invalid
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
@@ -295,6 +296,9 @@ for { set round 1 } { $round <= 3 } { incr round } {
     break
   }
 }
+# A full update first: after replace_cell the incremental reading missed four pins over the
+# limit on the second routed top (runs/bfp_top_build_3.rst)
+sta::delays_invalid
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_left [sta::redirect_string_end]
