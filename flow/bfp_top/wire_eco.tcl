@@ -70,6 +70,10 @@ remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 set_max_transition $slew_limit [current_design]
+# The session starts without the flow's list of cells not to use. Build 4's ECO ran so and
+# made 21 of its 26 new buffers hold cells (HB1xp67); one of them, 148 ps on a 12.8 fF wire
+# into the NE lane, failed flat timing by 32.5 ps.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 
 # Only new and resized cells move in legalisation
