@@ -5,7 +5,7 @@ The plan was reviewed before design work, by reading and arithmetic against the 
 
 The first review also recomputed lane area and utilization, die size and aspect, pin counts, channel and PLL-side tracks, SRAM and port timing, the PLL control window, the IR split, scan chain lengths and sorting depths, and found them closing. It could not check two long single-cycle wires, which stay open (rows LW-1 and LW-2) until the first placement shows them.
 
-The status gives the outcome of the covering test or run, and each status names the run it comes from. Bench results are from ``signoff run --only lock,design,bench,mutants`` at commit e8e8c99 (``build/verif2/mutants_top``) unless a status names a later sign-off run; the loop figures from ``make check-loop`` (``tests/loop/run_loop.sh``) on the RTL of commit 2bbcf7a, which the RTL freeze has kept since; the scan figures from the project's scan shift check (``runs/own_checks.rst``); and the long-wire slacks from the top placement recorded in ``runs/bfp_top_place_1.rst`` and from the routed top's sign-off runs. Rows whose status reads "build 3" come from the top rebuilt from its clock tree at commit 2437a3a (``runs/bfp_top_build_3.rst``).
+The status gives the outcome of the covering test or run, and each status names the run it comes from. Bench results are from ``signoff run --only lock,design,bench,mutants`` at commit e8e8c99 (``build/verif2/mutants_top``) unless a status names a later sign-off run; the loop figures from ``make check-loop`` (``tests/loop/run_loop.sh``) on the RTL of commit 2bbcf7a, which the RTL freeze has kept since; the scan figures from the project's scan shift check (``runs/own_checks.rst``); and the long-wire slacks from the top placement recorded in ``runs/bfp_top_place_1.rst`` and from the routed top's sign-off runs. Rows whose status reads "build 3" come from the top rebuilt from its clock tree at commit 2437a3a (``runs/bfp_top_build_3.rst``), and rows that read "build 4" from build 3 taken on through the slew ECO stage of f082e22 (``runs/bfp_top_build_4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The status gives the outcome of the covering test or run, and each status names 
      - With every lane port registered, ``scan_en`` reached the lane through two scan flops that themselves shifted, so lane flops mixed shift and capture and every lane chain failed.
      - Clock and test ports are not registered. ``scan_en`` and ``scan_mode`` are buffered nets, timed in mode ``scan``.
      - scan shift simulation through every chain at both levels
-     - passed: all 4 lane chains (4,529 flops) on the routed lane netlist of 2437a3a and all 22 top chains (23,072 flops) through the lanes on the routed netlist of build 3 (``make check-scan-lane``, ``make check-scan-top``, ``runs/bfp_top_build_3.rst``); build 2 had broken 16 chains at their ``scan_out`` port buffers
+     - passed: all 4 lane chains (4,529 flops) on the routed lane netlist of 2437a3a and all 22 top chains (23,072 flops) through the lanes on the routed netlist of build 4 (``make check-scan-lane``, ``make check-scan-top``, ``runs/bfp_top_build_4.rst``); build 2 had broken 16 chains at their ``scan_out`` port buffers
    * - DR-6
      - high
      - A clear and new pushes within 512 rows of a window close. The scheduled enable vector turned empty slots back on at its due row, and rows that passed every pushed filter were rejected.
@@ -82,7 +82,7 @@ The status gives the outcome of the covering test or run, and each status names 
      - ``core_clk_out`` had no defined phase against the row and verdict port registers, so the 0 ps and 355 ps port budgets could not be met or checked by the decoders and the writer.
      - The arrival of ``core_clk_out`` is constrained against the mean arrival at the west port registers at each corner, with the external insertion delay range for which both budgets hold (the constraints document).
      - sign-off timing at every corner, and flat timing across both levels
-     - passed in flat timing on build 3: the edge leaves the pin 16.2 ps before the mean register arrival at SS and 15.6 ps after it at FF, against 30 ps (``make check-flat``, ``runs/bfp_top_build_3.rst``); build 2 read -36.4 ps at SS
+     - passed in flat timing on build 4: the edge leaves the pin 18.5 ps before the mean register arrival at SS and 14.3 ps after it at FF, against 30 ps (``make check-flat``, ``runs/bfp_top_build_4.rst``); build 2 read -36.4 ps at SS
    * - R2-4
      - high
      - Dealing resumed as soon as the configuration beat was sent, so a row could reach a lane before the lane had applied the write and be probed under the old configuration.
@@ -94,16 +94,16 @@ The status gives the outcome of the covering test or run, and each status names 
      - The top IR run had no stated load for the four lanes. The SRAMs alone draw 4 x 8 x 2.5 = 80 mW, so a top run with unloaded lanes would show far too little drop and pass.
      - In the top IR run each ``bfp_lane`` carries its measured total power, including its 20 mW of SRAMs, at its M6 supply pins, and the run fails if any lane has no load (*Ditchling-BFP plan*, "Power grid and IR drop").
      - top IR run
-     - passed: the ir group of top sign-off run 4 on build 3, with each lane loaded at its measured power; 0.27% on VDD and 0.76% on VSS at the PLL's supply pins (``make check-pll-ir``, ``runs/bfp_top_build_3.rst``)
+     - passed: the ir group of top sign-off run 5 on build 4, with each lane loaded at its measured power; 0.27% on VDD and 0.76% on VSS at the PLL's supply pins (``make check-pll-ir``, ``runs/bfp_top_build_4.rst``); the lane's and the top's drops summed are 1.64% on VDD and 1.75% on VSS against 2.5% (``make check-ir-summary``)
    * - LW-1
      - open
      - Station 1 to station 2 is a single-cycle wire of about 320 um at 1 GHz, which the plan's arithmetic cannot close by itself.
      - Repeaters on M5 or M7 along the spine, and a full fabric cycle for the wire.
      - timing of the first placement
-     - placed: about 330 um, +513 ps slack at SS; routed: met, since the top's worst setup slack at SS is +5.8 ps (top sign-off run 4 on build 3)
+     - placed: about 330 um, +513 ps slack at SS; routed: met, since the top's worst setup slack at SS is +2.9 ps (top sign-off run 5 on build 4)
    * - LW-2
      - open
      - The statistics block to the southern lanes' order pins is a single-cycle wire of about 190 um at 1.125 GHz, inside the selectivity loop.
      - Repeaters along the spine. A retimed stage would cost one loop cycle, which the 14-cycle budget can take.
      - timing of the first placement
-     - placed: worst +129.7 ps at SS; routed: met, since the top's worst setup slack at SS is +5.8 ps (top sign-off run 4 on build 3)
+     - placed: worst +129.7 ps at SS; routed: met, since the top's worst setup slack at SS is +2.9 ps (top sign-off run 5 on build 4)

@@ -27,14 +27,14 @@ The decoders and the writer must run on ``core_clk_out``, which stops with every
 Checked figures
 ---------------
 
-The figures are from build 3 and top sign-off run 4, and the release build will replace them. There is no PLL GDS, so DRC and LVS see only the abstract.
+The figures are from build 4 and top sign-off run 5, and the release build will replace them. There is no PLL GDS, so DRC and LVS see only the abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Target
-     - Build 3
+     - Build 4
      - Run
    * - cell halo
      - no instance within 5 um
@@ -47,14 +47,14 @@ The figures are from build 3 and top sign-off run 4, and the release build will 
    * - pin IR
      - within 1% (7 mV)
      - VDD 1.86 mV (0.266%), VSS 5.32 mV (0.760%)
-     - ``make check-pll-ir`` on top sign-off run 4
+     - ``make check-pll-ir`` on top sign-off run 5
    * - control window, SS and FF
      - 150 ps setup and hold met
-     - worst setup slack 3403.5 ps (SS), hold 3877.2 ps (FF)
-     - ``make check-pll-interface``, SPEF of top sign-off run 4
+     - worst setup slack 3403.2 ps (SS), hold 3877.5 ps (FF)
+     - ``make check-pll-interface``, SPEF of top sign-off run 5
    * - ``pll_*`` ports
      - 3.2 ns outside
-     - worst setup slack 4385.7 ps (SS), hold 12.1 ps (FF)
+     - worst setup slack 4385.7 ps (SS), hold 11.9 ps (FF)
      - ``make check-pll-interface``
    * - lock
      - only into synchronizers
@@ -63,6 +63,10 @@ The figures are from build 3 and top sign-off run 4, and the release build will 
    * - reset on lock loss
      - core reset and ``core_rst_n_out`` falls
      - three PLL drops in traffic, each a core reset, every verdict after relock checked; pass on RTL and final netlist
-     - bench run ``pll``, top sign-off run 4
+     - bench run ``pll``, top sign-off run 5
+   * - reset held until lock
+     - ``core_rst_n_out`` rises only with lock high, 16 or more core cycles after it
+     - every rise in every bench run checked: 34 in ``resets``, 5 in ``pll``, the earliest 20 core cycles after lock
+     - bench at commit 7c2b12c (``signoff run --only lock,design,bench``)
 
-The IR run loads each lane with its own sign-off power (51.78 mW) and the PLL with 6.0 mW, since sign-off adds the 3 mW of the limits to the Liberty's 3.0 mW, so the pin drop is an upper bound. The bench cannot see the PLL's lock pin, so no run checks the release of ``core_rst_n_out`` against lock directly.
+The IR run loads each lane with its own sign-off power (51.78 mW) and the PLL with 6.0 mW, since sign-off adds the 3 mW of the limits to the Liberty's 3.0 mW, so the pin drop is an upper bound. The bench reads the lock through the PLL model, which copies it for the testbench, and counts from the raw lock, not the synchronized one.

@@ -39,7 +39,10 @@ module bfp_lane
   input  logic [RANK_BITS*FILTER_SLOTS-1:0] order_rank,
 
   // test
-  // scan_mode and scan_in reach the lane's flops only once the chains are stitched in the layout.
+  // scan_en holds the clock gates open here; it and scan_in reach the flops only once the chains
+  // are stitched in the layout. scan_mode is read by nothing in the lane, before or after
+  // stitching: the lane has no test-mode logic of its own, and the port exists so that the lane's
+  // test ports follow the top's.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_mode,
   input  logic scan_en,

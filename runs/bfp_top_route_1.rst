@@ -6,7 +6,7 @@ The first pass of ``bfp_top`` from synthesis to GDS, at commit d191359 for the f
 What changed since the clock tree trials
 ----------------------------------------
 
-* PLL pin access. A test layout of the PLL and six buffers, routed by the same OpenROAD, gave the same ``DRT-0073`` at once, which made the cause quick to find. With M6 obstructed over the whole PLL, the router has no room for a via on any pin, and an M6 window above the pins cleared the error. The routed test then showed M5 spacing markers between each pin and the M5 obstruction, which was cut back only 36 nm, while the kit wants 72 nm to metal wider than 25 nm. The LEF now opens M6 in a band above the pin row and cuts M5 back 96 nm on each side and 72 nm below each pin. The test layout then routed with 0 markers with the PLL on the M5 tracks, and with 9 markers 24 nm off them, where the floorplan never puts it (``doc/pll_integration.rst``).
+* PLL pin access. A test layout of the PLL and six buffers, routed by the same OpenROAD, gave the same ``DRT-0073`` at once, which made the cause quick to find. With M6 obstructed over the whole PLL, the router has no room for a via on any pin, and an M6 window above the pins cleared the error. The routed test then showed M5 spacing markers between each pin and the M5 obstruction, which was cut back only 36 nm, while the kit wants 72 nm to metal wider than 25 nm. The LEF now opens M6 in a band above the pin row and cuts M5 back 96 nm on each side and 72 nm below each pin. The test layout then routed with 0 markers with the PLL on the M5 tracks, and with 9 markers 24 nm off them, where the floorplan never puts it (the pin openings are in the PLL's LEF, ``views/bfp_pll.lef``).
 * The PLL's ``clk_out`` is ``USE SIGNAL`` in the LEF, so the clock tree builder takes the core clock net (``CTS-0007 Net "net1415" found for clock "core_clk"``) and balances the lanes' clock pins by the insertion delay in their views (57 delay buffers).
 * Reset bounds. After the tree the core clock reaches the registers about 540 ps late, and the reset budget counts from that arrival, so a bare one-period bound left the ``rst_n`` wire 48 ps (-27.6 ps at SS). Each reset bound now adds the latest mean register arrival (+661.9 ps on the same tree).
 * ``core_clk_out``. Its buffer now moves next to the driver of the ungated core tree whose edge, with the buffer's delay, comes nearest the mean register arrival. The port registers sit on a gated tree, so that driver is 138.5 um from the port, and the buffer drives the wire to the port. A first try that kept the buffer at the port put its edge at 576.8 ps against a mean of 538.6 ps. Now:

@@ -13,16 +13,16 @@ bfp_lane,synth_cells,22958
 bfp_lane,timed_endpoints,19486
 bfp_lane,wire_length_um,169678
 bfp_top,bench_rows_per_cycle,2
-bfp_top,cell_area_um2,4088.89
+bfp_top,cell_area_um2,4090.8
 bfp_top,core_area_um2,110195
 bfp_top,die_area_um2,110195
 bfp_top,excepted_endpoints,20
 bfp_top,exceptions,14
-bfp_top,hold_slack_ns,0.001875
-bfp_top,max_delays_ns,72.4725
+bfp_top,hold_slack_ns,0.001909
+bfp_top,max_delays_ns,72.4743
 bfp_top,period_ns,8
-bfp_top,power_mw,236.472
-bfp_top,setup_slack_ns,0.005766
+bfp_top,power_mw,236.453
+bfp_top,setup_slack_ns,0.002891
 bfp_top,synth_cells,20235
 bfp_top,timed_endpoints,23016
-bfp_top,wire_length_um,508276
+bfp_top,wire_length_um,508243

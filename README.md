@@ -2,9 +2,9 @@
 
 Ditchling-BFP is the partitioned-hash Bloom filter prober of a storage scan offload chip. It takes up to two rows a cycle from the scan decoders on a 288-bit valid/ready stream, probes each row's 64-bit keys against up to `FILTER_SLOTS` pushed Bloom filters, and returns one keep bit a row, in row order, to the selection-vector writer. Four hardened probe lanes (`bfp_lane`), each holding a full replica of the filters in eight 256x64 SRAMs, do the probing. The top (`bfp_top`) deals the rows, reorders the verdicts, keeps the statistics that reorder and disable filters, carries the fabric's 544-bit bus through two stations, and holds the PLL that makes the 1.125 GHz core clock. The target is ASAP7 with OpenROAD-flow-scripts.
 
-![Routed top level: four lanes around the spine, PLL at the south end (build 3)](runs/bfp_top_build_3.png)
+![The subsystem from its merged GDS: four lanes with their own layout around the spine, PLL at the south end (build 4, `make handoff-image`)](runs/bfp_top_build_4.png)
 
-`make signoff` has built both levels from a clean checkout to GDS (commit 7e90bd5, clean build 1, `runs/signoff_clean_1.rst`). The top was then rebuilt from its synthesis with the changes of issue 10 (build 2, flow files of 94861be, `runs/bfp_top_clock_1.rst`, `runs/bfp_top_hold_1.rst`), and from its clock tree with the scan order fix and the shared timing ECO (build 3, 2437a3a, `runs/bfp_top_build_3.rst`). The lane signs off: SIGNOFF PASS (lane sign-off run 7). The top does not yet: top sign-off run 4 on build 3 is SIGNOFF FAIL on one group, electrical (four pins over the 320 ps slew limit at SS, worst 355.1 ps); the other 28 groups pass, setup +5.8 ps and hold +1.9 ps among them. The rest of what is open is listed below and in `signoff/pending`.
+`make signoff` has built both levels from a clean checkout to GDS (commit 7e90bd5, clean build 1, `runs/signoff_clean_1.rst`). The top was then rebuilt from its synthesis with the changes of issue 10 (build 2, flow files of 94861be, `runs/bfp_top_clock_1.rst`, `runs/bfp_top_hold_1.rst`), from its clock tree with the scan order fix and the shared timing ECO (build 3, 2437a3a, `runs/bfp_top_build_3.rst`), and from its detailed route through a new slew ECO stage (build 4, flow files of f082e22, `runs/bfp_top_build_4.rst`). The lane signs off: SIGNOFF PASS (lane sign-off run 8). The top does not: top sign-off run 5 on build 4 is SIGNOFF FAIL on electrical (11 pins over the 320 ps slew limit at SS, worst 416.7 ps, and one over its capacitance limit), all at buffers of the slew ECO, whose session ran without the flow's list of cells not to use and so used weak hold cells. The same run also failed levels, since the lane's RTL file took a comment fix while it ran, after the lane's own sign-off run had read it. The fix is committed and has not been run. **The design is not signed off.** The rest of what is open is listed below and in `signoff/pending`.
 
 The RTL is frozen from commit 9584e7b on (the RTL last changed in 3780338). From here an RTL change needs a reason from a report, a review or a failing test. Since the freeze the RTL changed once, in e5f39cd: every assertion holds from the first reset on, since from a random start the checks fired on the state before the reset reached their blocks (reason: the top's gate-level simulation, 0 of 24 in top sign-off run 1; record `runs/rtl_random_start.rst`). No design logic changed.
 
@@ -18,32 +18,37 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | selectivity loop, every lane | at most 14 cycles | 13 with the result queue full, 11 with every context on one bank, 12 with every context on one bank as the window ends | 7e90bd5, clean build 1, `make check-loop` |
 | size | about 104,000 cells | 101,929 logic cells (110,131 with buffers and ties) at `FILTER_SLOTS` = 7 | a56c8e1, flow synthesis, `runs/filter_slots.rst` |
 | lane cells | 44,000 at most (locked) | 22,958 after synthesis (sign-off's count); 31,453 standard cells routed | 7e90bd5, clean build 1, lane sign-off run 5 (`runs/bfp_lane_signoff_4.rst`) |
-| top cells | 32,000 at most (locked) | 18,629 logic, 20,235 in all after synthesis; build 3: 37,190 instances routed, 4,167 hold buffers (3,840 at the clock tree, 327 at global route), against 41,351 and 9,142 in clean build 1 | a796e24, `runs/bfp_top_place_1.rst`; build 3 (`runs/bfp_top_build_3.rst`) |
+| top cells | 32,000 at most (locked) | 18,629 logic, 20,235 in all after synthesis; build 4: 37,220 instances routed (build 3's 37,190 and 30 slew buffers), 4,167 hold buffers (3,840 at the clock tree, 327 at global route), against 41,351 and 9,142 in clean build 1 | a796e24, `runs/bfp_top_place_1.rst`; builds 3 and 4 (`runs/bfp_top_build_3.rst`, `runs/bfp_top_build_4.rst`) |
 | lane starting utilization | 52% | 52% (the plan sizes the core for it) | 7e90bd5, clean build 1, lane plan (`runs/bfp_lane_signoff_4.rst`) |
 | lane outline | from 52% | 100.386 x 170.370 um die (17,102.8 um2), core 100.386 x 169.290 um | 7e90bd5, clean build 1 (`runs/bfp_lane_signoff_4.rst`) |
 | die outline and aspect | 1.3 to 1.4 | 290.898 x 378.810 um, 110,195 um2, aspect 1.302 | 7e90bd5, clean build 1 (`runs/signoff_clean_1.rst`) |
 | plain channel between lanes | at most 12 um | 11.838 um | 7e90bd5, clean build 1, top plan |
-| lane port registers beside their lane | 30 um at most from the lane pin | met by all four copies; build 2: largest 25.7, 26.3, 18.9 and 18.1 um (NW, NE, SW, SE), means 5.9 to 6.6 um; 63 to 175 um in clean build 1 | build 2 and build 3, `make report-lane-ports` on the routed database; `make check-top-floorplan` passes (build 2) |
+| lane port registers beside their lane | 30 um at most from the lane pin | met by all four copies; build 4: largest 25.7, 26.3, 18.9 and 18.1 um (NW, NE, SW, SE), means 5.9 to 6.6 um; 63 to 175 um in clean build 1 | build 4, `make check-top-floorplan` on the routed database (`runs/bfp_top_build_4.rst`) |
 | placed setup WNS at SS | at least -44 ps | top +63.6 ps, lane +25.2 ps, TNS 0 at both | 4479daf and 33a54b3, flow reports, `runs/bfp_top_route_1.rst` |
-| routed setup and hold, flow's final report | no negative slack | lane setup +15.51 ps, hold +4.44 ps at FF (ECO reading); top setup +5.77 ps, hold +7.30 ps at FF | 2437a3a, lane final stage; build 3, final stage (`runs/bfp_top_build_3.rst`) |
-| lane setup and hold, SS and FF, `func` and `scan`, extracted | no negative slack | setup +15.5 ps at SS; hold +4.7 ps at FF (an input port path; configuration queue to SRAM +12.1 ps) | 2437a3a, lane sign-off run 7 (`runs/bfp_top_build_3.rst`) |
-| top setup and hold, views of the lanes | no negative slack | setup +5.8 ps at SS, hold +1.9 ps (slack passes, 30 of 30 items) | build 3, top sign-off run 4 (`runs/bfp_top_build_3.rst`) |
-| flat timing across both levels, SS and FF, `func` and `scan` | clean in both orientations | hold clean: worst +4.3 ps (SS `scan`), +4.7 ps inside the lane copies at FF (build 2: -1.9 ps); setup -4.6 ps at SS in `func` on one path, `scan_in[4]` over a long top wire into the NE lane (MY) copy's first chain flop (a miss); R0 copies worst setup +78.1 ps at their pins | build 3, `make check-flat` (`runs/bfp_top_build_3.rst`) |
-| forwarded clock `core_clk_out` | edge leaves the pin within 30 ps of the mean register arrival | -16.2 ps at SS, +15.6 ps at FF (pin buffer in RVT, chosen by the ECO); build 2 read -36.4 ps at SS | build 3, `make check-flat` (`runs/bfp_top_build_3.rst`) |
-| routing and DRC | clean | lane and top: routing pass, 0 router violations; DRC pass at both (lane on 40 of 198 windows, top on 228 of 1,140; markers of rules that stock blocks break too are not judged) | lane sign-off run 7; build 3, top sign-off run 4 |
-| LVS | clean | lane pass; top pass (traced metal to cell pins; the kit has no LVS deck) | lane sign-off run 7; build 3, top sign-off run 4 |
+| routed setup and hold, flow's final report | no negative slack | lane setup +15.51 ps, hold +4.44 ps at FF (ECO reading); top setup +6.10 ps, hold +6.39 ps at FF (ECO reading; +0.93 ps setup before it, after the slew ECO's routing) | f082e22, lane final stage; build 4, final stage (`runs/bfp_top_build_4.rst`) |
+| lane setup and hold, SS and FF, `func` and `scan`, extracted | no negative slack | setup +15.5 ps at SS; hold +4.7 ps at FF (an input port path; configuration queue to SRAM +12.1 ps) | f082e22, lane sign-off run 8 (lane run 7 read the same) |
+| top setup and hold, views of the lanes | no negative slack | setup +2.9 ps at SS, hold +1.9 ps (slack passes, 30 of 30 items); build 3 read +5.8 and +1.9 ps | build 4, top sign-off run 5 (`runs/bfp_top_build_4.rst`) |
+| flat timing across both levels, SS and FF, `func` and `scan` | clean in both orientations | hold clean: worst +0.3 ps (SS `scan`), +1.6 ps (SS `func`), +4.2 ps at FF; setup -32.5 ps at SS in `func` on one path, `scan_in[7]` into the NE lane (MY) copy through a weak hold cell that the slew ECO put on the wire (a miss; build 3 read -4.6 ps on `scan_in[4]`); R0 copies worst setup +48.6 ps at their pins | build 4, `make check-flat` (`runs/bfp_top_build_4.rst`) |
+| forwarded clock `core_clk_out` | edge leaves the pin within 30 ps of the mean register arrival | -18.5 ps at SS, +14.3 ps at FF (pin buffer in RVT, chosen by the ECO); build 2 read -36.4 ps at SS | build 4, `make check-flat` (`runs/bfp_top_build_4.rst`) |
+| routing and DRC | clean | lane and top: routing pass, 0 router violations (the top's slew ECO routed to 0 as well); DRC pass at both (markers of rules that stock blocks break too are not judged) | lane sign-off run 8; build 4, top sign-off run 5 |
+| LVS | clean | lane pass; top pass (traced metal to cell pins; the kit has no LVS deck) | lane sign-off run 8; build 4, top sign-off run 5 |
 | lane clock | slew 60 ps at TT, port skew 44.4 ps | slew 30.6 ps; port skew 34.7 ps at SS, 0 of 986 port registers over | 7e90bd5 build, lane sign-off run 5 |
-| top clocks | as locked | all 22 items pass | build 3, top sign-off run 4 |
-| SLVT share | at most 35% of cells | lane 10.9% of cells (8.7% of area), top 5.45% (4.36%), final netlists | lane of 2437a3a and build 3, `make check-vt-lane`, `make check-vt-top` |
-| scan shift, every chain (DR-5) | every chain shifts | lane: 4 chains, 4,529 flops, pass; top: 22 chains, 23,072 flops, pass | lane of 2437a3a and build 3, `make check-scan-lane`, `make check-scan-top` |
+| top clocks | as locked | all 22 items pass | build 4, top sign-off run 5 |
+| SLVT share | at most 35% of cells | lane 10.9% of cells (8.7% of area), top 5.47% (4.37%), final netlists | lane of f082e22 and build 4, `make check-vt-lane`, `make check-vt-top` |
+| scan shift, every chain (DR-5) | every chain shifts | lane: 4 chains, 4,529 flops, pass; top: 22 chains, 23,072 flops, pass | lane of 2437a3a and build 4, `make check-scan-lane`, `make check-scan-top` |
 | four-state reset simulation | no unknown control output after reset | pass on the synthesized netlists | build 2, `make check-reset` |
-| gate-level simulation | bench passes on the netlists | lane 24 of 24; top 24 of 24 | lane sign-off run 7; build 3, top sign-off run 4 |
+| gate-level simulation | bench passes on the netlists | lane 24 of 24; top 24 of 24, with the bench's lock check | lane sign-off run 8; build 4, top sign-off run 5 |
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 436523c, `signoff run --only ... --record` |
 | mutants, lane | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | 353c46b, lane sign-off run 6 |
 | coverage | 90% of lines and branches | top 765 of 765 lines, 254 of 254 branches; lane 328 of 328 and 97 of 97 | 9584e7b, `make ci`; sign-off runs pass |
-| static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | lane passes; top passes; PLL pins 0.27% VDD, 0.76% VSS | lane sign-off run 7, build 3, top sign-off run 4, `make check-pll-ir` |
-| power on the workload | (SRAMs at 2.5 mW each) | lane 51.78 mW; top 236.47 mW, each lane counted at its own run's figure | lane sign-off run 7, build 3, top sign-off run 4 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (failed: electrical) | lane sign-off run 7; build 3, top sign-off run 4 (`runs/bfp_top_build_3.rst`) |
+| static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | lane 0.55% VDD, 0.58% VSS; top 1.09% VDD, 1.17% VSS; PLL pins 0.27% VDD, 0.76% VSS | lane sign-off run 8, build 4, top sign-off run 5, `make check-pll-ir` |
+| static IR, both levels summed per rail | 2.5% | VDD 1.641% (lane 0.547% + top 1.094%), VSS 1.746% (0.580% + 1.166%) | lane sign-off run 8 and top sign-off run 5 on build 4, `make check-ir-summary` |
+| PLL keep-out | 5 um cell halo, no top signal or clock wire over the PLL on M1 to M7 | nearest cell 5.022 um from the body; no signal wiring over it apart from 12 M5 pin accesses of its own nets; supply only as M8 and M9 straps and M7-to-M8 vias onto its own stripes | build 4, `make check-pll-keepout` |
+| PLL control window and `pll_*` ports, SS and FF, extracted | 150 ps setup and hold against `ref_clk`; 40% of the reference period outside | control pins: worst setup slack 3403.2 ps (SS), hold 3877.5 ps (FF); ports: worst setup slack 4385.7 ps, hold 11.9 ps (FF); `lock` reaches one synchronizer first stage in each domain and nothing else | build 4, `make check-pll-interface` with top sign-off run 5's parasitics |
+| reset held until lock, lock loss | core reset until lock; a lock loss resets the core and drops `core_rst_n_out` | every rise of `core_rst_n_out` in every bench run checked against the lock (34 in `resets`, 5 in `pll`, the earliest 20 core cycles after lock, against 16); three lock losses in traffic each reset the core | 7c2b12c, `signoff run --only lock,design,bench`; top sign-off run 5 (bench, gatesim) |
+| CI time | toward 20 minutes | 1,192 s from an empty build folder | 15a2d96 (`mk/ci.mk`), `.ci/run` on this machine under load |
+| power on the workload | (SRAMs at 2.5 mW each) | lane 51.78 mW; top 236.45 mW, each lane counted at its own run's figure | lane sign-off run 8, build 4, top sign-off run 5 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (open: electrical; failed: levels, because the `scan_mode` comment in `rtl/bfp_lane.sv` was changed while the run was going, after lane sign-off run 8 had read the file) | lane sign-off run 8; build 4, top sign-off run 5 (`runs/bfp_top_build_4.rst`) |
 Figures from placement rest on ideal clocks and placement parasitics, and the top's on a lane abstract from the placed lane, so they are estimates. The top's sign-off times the lanes through their Liberty views; flat timing reads both levels' netlists and extracted parasitics. The SRAMs have a typical view only.
 
 ## Layout of the repository
@@ -73,7 +78,7 @@ The project needs the installed tools of the `chip` machine: OpenROAD-flow-scrip
 make ci
 ```
 
-It runs the model's unit tests and the case regeneration check, the PLL view check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, synthesis, floorplan and placement of `bfp_lane` with its constraint, macro and supply checks and the floorplan and scan target check, and `signoff run --early` on the placed lane and on the top's netlist. `.ci/run` installs pytest and calls it.
+It runs the model's unit tests and the case regeneration check, the PLL view check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, synthesis, floorplan and placement of `bfp_lane` with its constraint, macro and supply checks and the floorplan and scan target check, and `signoff run --early` on the placed lane and on the top's netlist. The parts run as five parallel make jobs, each at a fixed thread count, so that together they fit the CI machine's 15 cores: the lane flow at its own 8 threads, the function runs at 4 (top) and 3 (lane), and the early runs at 3 (lane) and 6 (top). Every part runs even when another fails, and the command fails if any part failed. The longest chain is the lane's placement, the top's netlist and the top's early run. From an empty build folder `.ci/run` took 1,192 s (19.9 min) at commit 15a2d96's `mk/ci.mk` on a 15-core machine that other flow runs loaded to a mean load average of 12.6 (the last landing before it took 1,955 s). `.ci/run` installs pytest and calls it.
 
 ## Other targets
 
@@ -91,19 +96,26 @@ It runs the model's unit tests and the case regeneration check, the PLL view che
 | `make report-lane-ports` | distance from each lane copy's port registers to their lane pins |
 | `make report-clock-groups` | the routed top's clock groups at SS and FF, worst cross-group paths with their common-path credit, the forwarded clock at buffer and pin, and the hold buffers by cause |
 | `python3 scripts/hold_gap.py` | hold at FF from the clock tree estimate to the extracted parasitics, by kind of endpoint |
-| `make check-self-tests`, `check-flat-self-test`, `check-pll-ir-self-test`, `check-top-floorplan-self-test` | each own check against planted faults |
+| `make check-pll-keepout`, `check-pll-interface` | the PLL's cell halo and the wiring over it on the routed top; the PLL control window against `ref_clk`, the `pll_*` port budgets and the `lock` synchronizers at SS and FF with the sign-off run's parasitics |
+| `make check-ir-summary` | the lane's and the top's static drop summed per rail against 2.5% |
+| `make handoff`, `handoff-views`, `handoff-image` | the hand-off views under `build/handoff` with their `MANIFEST` (`handoff-views` from an existing build, without the flow's stages), and the picture of the merged GDS |
+| `make check-self-tests`, `check-flat-self-test`, `check-pll-ir-self-test`, `check-top-floorplan-self-test`, `check-pll-keepout-self-test`, `check-pll-interface-self-test`, `check-ir-summary-self-test` | each own check against planted faults |
 
 Every stage restarts only when the content of its inputs changed. The `build/` folder holds every product and is never committed. `signoff` judges every level; the own checks cover what it does not measure.
 
 ## Open items
 
-The items that fail or have not run stand in `signoff/pending` and in the table above (build 3, `runs/bfp_top_build_3.rst`).
+The items that fail or have not run stand in `signoff/pending` and in the table above (build 4, `runs/bfp_top_build_4.rst`).
 
-- Four pins over the 320 ps slew limit at SS in top sign-off run 4 (electrical), worst 355.1 ps at `place11466/A`: far ends of long two-pin wires between repair buffers. The ECO took their drivers to SLVT; its own slew report after the swaps had no full timing update and missed them. Upsizing alone leaves little margin (BUFx12f SLVT would read 312.5 ps); each wire needs a buffer at its middle with incremental routing, which the ECO does not do yet.
-- Flat timing: setup -4.6 ps at SS in `func` on `scan_in[4]` into the NE lane copy's first chain flop, over a long top wire (308 ps for the wire and the lane's first hold buffer); top sign-off reads this path as met through the lane's view. The same buffer-and-reroute ECO would serve it.
+- Electrical at the top, top sign-off run 5: 11 pins over the 320 ps slew limit at SS (worst `place11523/A`, 416.7 ps) and `wire17461/Y` at 23.81 fF against 23.04 fF. All sit on buffers of the slew ECO (`make top-wire-eco`), whose session ran without the flow's list of cells not to use, so `repair_design` chose `HB1xp67` hold cells for 21 of its 26 buffers. The stage now sets that list (3d17867); the fixed stage has not been run. Build 3 had 4 pins over (355.1 ps) after Vt swaps of the drivers alone.
+- Flat timing: setup -32.5 ps at SS in `func` on `scan_in[7]` into the NE lane copy, through one of those hold cells (148 ps on a 12.8 fF wire). Top sign-off reads the path as met through the lane's view.
+- The slew ECO's detailed route works over the whole die (58 minutes at 8 threads) and moved setup at SS from +5.8 to +0.9 ps before the final ECO recovered +6.1 ps. The router also finds no access point at some scan enable pins of the routed top that no edit touched (DRT-1231), and the stage reroutes every scan enable net for that reason.
+- Hold at the west input ports is thin in flat timing (+0.3 ps in SS `scan`, +1.6 ps in SS `func` on `row_data[1]`), and at FF +11.9 ps on `pll_bandwidth[1]` in the PLL interface check.
+- The top's Liberty model in the hand-off has no arcs on the ports of the core clock domain, since `core_clk` starts at the PLL inside the block (the chip integration note, section "Estimates and approximations", says how the chip times that interface instead).
 - The top's clock tree is still the tree builder's: every clock gate hangs off the root and gated branches are balanced by delay buffers ahead of the gates, so paths between groups get 3.4 ps of common-path credit at SS. A trunk shared by gated and ungated groups was not built.
-- Most of the remaining hold buffers (2,835 of 4,149 in build 2; 4,167 in all in build 3) sit on input-port paths into the first station (2,068) and the west beat registers (767), whose budgets count from a register's clock arrival with no common-path credit.
+- Most of the remaining hold buffers (2,835 of 4,149 in build 2; 4,167 in all in builds 3 and 4) sit on input-port paths into the first station (2,068) and the west beat registers (767), whose budgets count from a register's clock arrival with no common-path credit.
 - Six mutant survivors on the grant's and the result's rotation move only the cycle of verdict beats; the specification sets no latency or wait bound that a run could check (`tb/README.rst`).
 - Icarus cannot read the RTL's H3 table package, so the four-state reset simulation runs on the synthesized netlists.
-- A comment in `rtl/bfp_lane.sv` says `scan_mode` reaches the lane's flops once the chains are stitched; it does not, and the lane's configuration lists it as an unread input. The correction is held back because any change to the RTL files restarts both levels from synthesis, which this build did not have time for.
-- `make signoff` has not been run end to end from a clean checkout since clean build 1; builds 2 and 3 were built incrementally from it, and the lane was rerun from its final stage only.
+- Sign-off's IR run loads each SRAM and the PLL with their Liberty power plus the specification's figure, so the drops lean high.
+- The `scan_mode` comment in `rtl/bfp_lane.sv` was corrected in this README's commit. Builds 3 and 4 were made from the RTL before it; the change is to a comment only, but it restarts both levels from synthesis.
+- `make signoff` has not been run end to end from a clean checkout since clean build 1; builds 2 to 4 were built incrementally from it. The release build (version 1.0) waits for that run.
