@@ -46,7 +46,7 @@ The status gives the outcome of the covering test or run, and each status names 
      - With every lane port registered, ``scan_en`` reached the lane through two scan flops that themselves shifted, so lane flops mixed shift and capture and every lane chain failed.
      - Clock and test ports are not registered. ``scan_en`` and ``scan_mode`` are buffered nets, timed in mode ``scan``.
      - scan shift simulation through every chain at both levels
-     - passed: all 4 lane chains (4,529 flops) on the routed lane netlist of 2437a3a and all 22 top chains (23,072 flops) through the lanes on the routed netlist of build 4 (``make check-scan-lane``, ``make check-scan-top``, ``runs/bfp_top_build_4.rst``); build 2 had broken 16 chains at their ``scan_out`` port buffers
+     - passed: all 4 lane chains (4,529 flops) on the routed lane netlist of 2437a3a and all 22 top chains (23,072 flops) through the lanes on the routed netlist of build 5 (``make check-scan-lane``, ``make check-scan-top``, ``runs/bfp_top_build_5.rst``); build 2 had broken 16 chains at their ``scan_out`` port buffers
    * - DR-6
      - high
      - A clear and new pushes within 512 rows of a window close. The scheduled enable vector turned empty slots back on at its due row, and rows that passed every pushed filter were rejected.
@@ -82,7 +82,7 @@ The status gives the outcome of the covering test or run, and each status names 
      - ``core_clk_out`` had no defined phase against the row and verdict port registers, so the 0 ps and 355 ps port budgets could not be met or checked by the decoders and the writer.
      - The arrival of ``core_clk_out`` is constrained against the mean arrival at the west port registers at each corner, with the external insertion delay range for which both budgets hold (the constraints document).
      - sign-off timing at every corner, and flat timing across both levels
-     - passed in flat timing on build 4: the edge leaves the pin 18.5 ps before the mean register arrival at SS and 14.3 ps after it at FF, against 30 ps (``make check-flat``, ``runs/bfp_top_build_4.rst``); build 2 read -36.4 ps at SS
+     - passed in flat timing on build 5: the edge leaves the pin 18.5 ps before the mean register arrival at SS and 14.1 ps after it at FF, against 30 ps (``make check-flat``, ``runs/bfp_top_build_5.rst``); build 2 read -36.4 ps at SS
    * - R2-4
      - high
      - Dealing resumed as soon as the configuration beat was sent, so a row could reach a lane before the lane had applied the write and be probed under the old configuration.
@@ -100,10 +100,10 @@ The status gives the outcome of the covering test or run, and each status names 
      - Station 1 to station 2 is a single-cycle wire of about 320 um at 1 GHz, which the plan's arithmetic cannot close by itself.
      - Repeaters on M5 or M7 along the spine, and a full fabric cycle for the wire.
      - timing of the first placement
-     - placed: about 330 um, +513 ps slack at SS; routed: met, since the top's worst setup slack at SS is +2.9 ps (top sign-off run 5 on build 4)
+     - placed: about 330 um, +513 ps slack at SS; routed: met, since the top's worst setup slack at SS is +11.5 ps (top sign-off run 6 on build 5)
    * - LW-2
      - open
      - The statistics block to the southern lanes' order pins is a single-cycle wire of about 190 um at 1.125 GHz, inside the selectivity loop.
      - Repeaters along the spine. A retimed stage would cost one loop cycle, which the 14-cycle budget can take.
      - timing of the first placement
-     - placed: worst +129.7 ps at SS; routed: met, since the top's worst setup slack at SS is +2.9 ps (top sign-off run 5 on build 4)
+     - placed: worst +129.7 ps at SS; routed: met, since the top's worst setup slack at SS is +11.5 ps (top sign-off run 6 on build 5)

@@ -4,9 +4,22 @@ Ditchling-BFP is the partitioned-hash Bloom filter prober of a storage scan offl
 
 ![The subsystem from its merged GDS: four lanes with their own layout around the spine, PLL at the south end (build 4, `make handoff-image`)](runs/bfp_top_build_4.png)
 
-`make signoff` has built both levels from a clean checkout to GDS (commit 7e90bd5, clean build 1, `runs/signoff_clean_1.rst`). The top was then rebuilt from its synthesis with the changes of issue 10 (build 2, flow files of 94861be, `runs/bfp_top_clock_1.rst`, `runs/bfp_top_hold_1.rst`), from its clock tree with the scan order fix and the shared timing ECO (build 3, 2437a3a, `runs/bfp_top_build_3.rst`), and from its detailed route through a new slew ECO stage (build 4, flow files of f082e22, `runs/bfp_top_build_4.rst`). The lane signs off: SIGNOFF PASS (lane sign-off run 8). The top does not: top sign-off run 5 on build 4 is SIGNOFF FAIL on electrical (11 pins over the 320 ps slew limit at SS, worst 416.7 ps, and one over its capacitance limit), all at buffers of the slew ECO, whose session ran without the flow's list of cells not to use and so used weak hold cells. The same run also failed levels, since the lane's RTL file took a comment fix while it ran, after the lane's own sign-off run had read it. The fix is committed and has not been run. **The design is not signed off.** The rest of what is open is listed below and in `signoff/pending`.
+`make signoff` has built both levels from a clean checkout to GDS once (commit 7e90bd5, clean build 1, `runs/signoff_clean_1.rst`). The top was then rebuilt incrementally: from its synthesis (build 2, flow files of 94861be, `runs/bfp_top_clock_1.rst`), from its clock tree (build 3, 2437a3a, `runs/bfp_top_build_3.rst`), and from its detailed route through the slew ECO stage (build 4, f082e22, `runs/bfp_top_build_4.rst`; build 5, the same stage with the flow's cells not to use, 3d17867, `runs/bfp_top_build_5.rst`). Build 5 was made in a scratch copy of build 4's work folder at 6 threads, as a preview of the release build's top. On build 5 every group of the top's sign-off passes across two runs (top sign-off run 6, which failed only levels and record because the scratch folder had no lane sign-off run, and an `--only lock,levels,power,record` run with the lane's run in place), but no single full run gave SIGNOFF PASS.
+
+The release build, `make signoff` from a clean checkout of 05ebaa3 with an empty build folder (`runs/release_1.rst`), is under way: the lane is built and signs off (lane sign-off run 9, SIGNOFF PASS, and `signoff run --release`, SIGNOFF PASS); the top had reached its slew ECO stage when this README was written and is not signed off. **The design is not signed off**, and release 1.0 has not been cut (section "Release"). The rest of what is open is listed below and in `signoff/pending`.
 
 The RTL is frozen from commit 9584e7b on (the RTL last changed in 3780338). From here an RTL change needs a reason from a report, a review or a failing test. Since the freeze the RTL changed once, in e5f39cd: every assertion holds from the first reset on, since from a random start the checks fired on the state before the reset reached their blocks (reason: the top's gate-level simulation, 0 of 24 in top sign-off run 1; record `runs/rtl_random_start.rst`). No design logic changed.
+
+## Release
+
+Release 1.0 has not been cut. Its build is `make signoff` from a clean checkout of 05ebaa3 (the RTL, flow and constraints of 64afffe; 05ebaa3 drops the top's electrical row from `signoff/pending`, since sign-off fails a row under which nothing fails), followed by `signoff run --release` at both levels (`runs/release_1.rst`).
+
+| level | release build | `signoff run --release` |
+|---|---|---|
+| `bfp_lane` | lane sign-off run 9: SIGNOFF PASS, 29 groups, lock compared; setup +15.5 ps, hold +4.7 ps, 51.78 mW | SIGNOFF PASS |
+| `bfp_top` | not run yet: the top's back end was under way at this session's stop | not run |
+
+Open at this point, with figure and cause: the top's release-build sign-off (not run), and flat timing's hold at one west input port (-0.08 ps on build 5, see "Open items"). Until both levels read SIGNOFF PASS from this build, the design is not signed off.
 
 ## Targets and measured results
 
@@ -25,30 +38,30 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | plain channel between lanes | at most 12 um | 11.838 um | 7e90bd5, clean build 1, top plan |
 | lane port registers beside their lane | 30 um at most from the lane pin | met by all four copies; build 4: largest 25.7, 26.3, 18.9 and 18.1 um (NW, NE, SW, SE), means 5.9 to 6.6 um; 63 to 175 um in clean build 1 | build 4, `make check-top-floorplan` on the routed database (`runs/bfp_top_build_4.rst`) |
 | placed setup WNS at SS | at least -44 ps | top +63.6 ps, lane +25.2 ps, TNS 0 at both | 4479daf and 33a54b3, flow reports, `runs/bfp_top_route_1.rst` |
-| routed setup and hold, flow's final report | no negative slack | lane setup +15.51 ps, hold +4.44 ps at FF (ECO reading); top setup +6.10 ps, hold +6.39 ps at FF (ECO reading; +0.93 ps setup before it, after the slew ECO's routing) | f082e22, lane final stage; build 4, final stage (`runs/bfp_top_build_4.rst`) |
-| lane setup and hold, SS and FF, `func` and `scan`, extracted | no negative slack | setup +15.5 ps at SS; hold +4.7 ps at FF (an input port path; configuration queue to SRAM +12.1 ps) | f082e22, lane sign-off run 8 (lane run 7 read the same) |
-| top setup and hold, views of the lanes | no negative slack | setup +2.9 ps at SS, hold +1.9 ps (slack passes, 30 of 30 items); build 3 read +5.8 and +1.9 ps | build 4, top sign-off run 5 (`runs/bfp_top_build_4.rst`) |
-| flat timing across both levels, SS and FF, `func` and `scan` | clean in both orientations | hold clean: worst +0.3 ps (SS `scan`), +1.6 ps (SS `func`), +4.2 ps at FF; setup -32.5 ps at SS in `func` on one path, `scan_in[7]` into the NE lane (MY) copy through a weak hold cell that the slew ECO put on the wire (a miss; build 3 read -4.6 ps on `scan_in[4]`); R0 copies worst setup +48.6 ps at their pins | build 4, `make check-flat` (`runs/bfp_top_build_4.rst`) |
-| forwarded clock `core_clk_out` | edge leaves the pin within 30 ps of the mean register arrival | -18.5 ps at SS, +14.3 ps at FF (pin buffer in RVT, chosen by the ECO); build 2 read -36.4 ps at SS | build 4, `make check-flat` (`runs/bfp_top_build_4.rst`) |
-| routing and DRC | clean | lane and top: routing pass, 0 router violations (the top's slew ECO routed to 0 as well); DRC pass at both (markers of rules that stock blocks break too are not judged) | lane sign-off run 8; build 4, top sign-off run 5 |
-| LVS | clean | lane pass; top pass (traced metal to cell pins; the kit has no LVS deck) | lane sign-off run 8; build 4, top sign-off run 5 |
+| routed setup and hold, flow's final report | no negative slack | lane setup +15.51 ps, hold +4.44 ps at FF (ECO reading); top build 5: setup +11.50 ps at SS, hold +6.56 ps at FF before its ECO, which found nothing to swap (build 4: +0.93 ps setup before 16 swaps) | f082e22, lane final stage; build 5, final stage (`runs/bfp_top_build_5.rst`) |
+| lane setup and hold, SS and FF, `func` and `scan`, extracted | no negative slack | setup +15.5 ps at SS; hold +4.7 ps at FF (an input port path; configuration queue to SRAM +12.1 ps) | 05ebaa3, release build, lane sign-off run 9 (`runs/release_1.rst`); lane runs 7 and 8 read the same |
+| top setup and hold, views of the lanes | no negative slack | setup +11.5 ps at SS, hold +2.1 ps at FF in `scan` (slack passes, 30 of 30 items); build 4 read +2.9 and +1.9 ps | build 5, top sign-off run 6 (`runs/bfp_top_build_5.rst`) |
+| flat timing across both levels, SS and FF, `func` and `scan` | clean in both orientations | setup clean: worst +10.9 ps (SS `func`), lane copies at their pins 83.9 ps (MY) and 139.8 ps (R0); hold misses by 0.1 ps (-0.08 ps) at SS in `scan` on `row_data[1]` into the west beat register, +1.2 ps SS `func`, +4.0 ps at FF. Top sign-off reads that path at +10.3 ps: the flat run's input-delay reference lies 10.4 ps earlier, since its mean clock arrival takes in the lanes' registers (a miss; build 4: setup -32.5 ps, hold +0.3 ps) | build 5, `make check-flat` (`runs/bfp_top_build_5.rst`) |
+| forwarded clock `core_clk_out` | edge leaves the pin within 30 ps of the mean register arrival | -18.5 ps at SS, +14.1 ps at FF (pin buffer in RVT, chosen by the ECO); build 2 read -36.4 ps at SS | build 5, `make check-flat` (`runs/bfp_top_build_5.rst`) |
+| routing and DRC | clean | lane and top: routing pass, 0 router violations (the top's slew ECO routed to 0 as well); DRC pass at both (markers of rules that stock blocks break too are not judged) | lane sign-off run 9 (release build); build 5, top sign-off run 6 |
+| LVS | clean | lane pass; top pass (traced metal to cell pins; the kit has no LVS deck) | lane sign-off run 9 (release build); build 5, top sign-off run 6 |
 | lane clock | slew 60 ps at TT, port skew 44.4 ps | slew 30.6 ps; port skew 34.7 ps at SS, 0 of 986 port registers over | 7e90bd5 build, lane sign-off run 5 |
-| top clocks | as locked | all 22 items pass | build 4, top sign-off run 5 |
-| SLVT share | at most 35% of cells | lane 10.9% of cells (8.7% of area), top 5.47% (4.37%), final netlists | lane of f082e22 and build 4, `make check-vt-lane`, `make check-vt-top` |
-| scan shift, every chain (DR-5) | every chain shifts | lane: 4 chains, 4,529 flops, pass; top: 22 chains, 23,072 flops, pass | lane of 2437a3a and build 4, `make check-scan-lane`, `make check-scan-top` |
+| top clocks | as locked | all 22 items pass | build 5, top sign-off run 6 |
+| SLVT share | at most 35% of cells | lane 10.9% of cells (8.7% of area), top 5.43% (4.35%), final netlists | lane of f082e22 and build 5, `make check-vt-lane`, `make check-vt-top` |
+| scan shift, every chain (DR-5) | every chain shifts | lane: 4 chains, 4,529 flops, pass; top: 22 chains, 23,072 flops, pass | lane of 2437a3a and build 5, `make check-scan-lane`, `make check-scan-top` |
 | four-state reset simulation | no unknown control output after reset | pass on the synthesized netlists | build 2, `make check-reset` |
-| gate-level simulation | bench passes on the netlists | lane 24 of 24; top 24 of 24, with the bench's lock check | lane sign-off run 8; build 4, top sign-off run 5 |
+| gate-level simulation | bench passes on the netlists | lane 24 of 24; top 24 of 24, with the bench's lock check | lane sign-off run 9 (release build); build 5, top sign-off run 6 |
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 436523c, `signoff run --only ... --record` |
 | mutants, lane | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | 353c46b, lane sign-off run 6 |
 | coverage | 90% of lines and branches | top 765 of 765 lines, 254 of 254 branches; lane 328 of 328 and 97 of 97 | 9584e7b, `make ci`; sign-off runs pass |
 | static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | lane 0.55% VDD, 0.58% VSS; top 1.09% VDD, 1.17% VSS; PLL pins 0.27% VDD, 0.76% VSS | lane sign-off run 8, build 4, top sign-off run 5, `make check-pll-ir` |
 | static IR, both levels summed per rail | 2.5% | VDD 1.641% (lane 0.547% + top 1.094%), VSS 1.746% (0.580% + 1.166%) | lane sign-off run 8 and top sign-off run 5 on build 4, `make check-ir-summary` |
-| PLL keep-out | 5 um cell halo, no top signal or clock wire over the PLL on M1 to M7 | nearest cell 5.022 um from the body; no signal wiring over it apart from 12 M5 pin accesses of its own nets; supply only as M8 and M9 straps and M7-to-M8 vias onto its own stripes | build 4, `make check-pll-keepout` |
-| PLL control window and `pll_*` ports, SS and FF, extracted | 150 ps setup and hold against `ref_clk`; 40% of the reference period outside | control pins: worst setup slack 3403.2 ps (SS), hold 3877.5 ps (FF); ports: worst setup slack 4385.7 ps, hold 11.9 ps (FF); `lock` reaches one synchronizer first stage in each domain and nothing else | build 4, `make check-pll-interface` with top sign-off run 5's parasitics |
+| PLL keep-out | 5 um cell halo, no top signal or clock wire over the PLL on M1 to M7 | nearest cell 5.022 um from the body; no signal wiring over it apart from 12 M5 pin accesses of its own nets; supply only as M8 and M9 straps and M7-to-M8 vias onto its own stripes | build 5, `make check-pll-keepout` |
+| PLL control window and `pll_*` ports, SS and FF, extracted | 150 ps setup and hold against `ref_clk`; 40% of the reference period outside | control pins: worst setup slack 3403.5 ps (SS), hold 3877.2 ps (FF); ports: worst setup slack 4385.7 ps, hold 12.1 ps (FF, `pll_bandwidth[1]`); `lock` reaches one synchronizer first stage in each domain and nothing else (build 4: 3403.2, 3877.5 and 11.9 ps) | build 5, `make check-pll-interface` with top sign-off run 6's parasitics; build 4 with run 5's |
 | reset held until lock, lock loss | core reset until lock; a lock loss resets the core and drops `core_rst_n_out` | every rise of `core_rst_n_out` in every bench run checked against the lock (34 in `resets`, 5 in `pll`, the earliest 20 core cycles after lock, against 16); three lock losses in traffic each reset the core | 7c2b12c, `signoff run --only lock,design,bench`; top sign-off run 5 (bench, gatesim) |
 | CI time | toward 20 minutes | 1,192 s from an empty build folder | 15a2d96 (`mk/ci.mk`), `.ci/run` on this machine under load |
-| power on the workload | (SRAMs at 2.5 mW each) | lane 51.78 mW; top 236.45 mW, each lane counted at its own run's figure | lane sign-off run 8, build 4, top sign-off run 5 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (open: electrical; failed: levels, because the `scan_mode` comment in `rtl/bfp_lane.sv` was changed while the run was going, after lane sign-off run 8 had read the file) | lane sign-off run 8; build 4, top sign-off run 5 (`runs/bfp_top_build_4.rst`) |
+| power on the workload | (SRAMs at 2.5 mW each) | lane 51.78 mW; top 236.46 mW, each lane counted at its own run's figure | lane sign-off run 9 (release build); build 5, `signoff run --only lock,levels,power,record` with run 9 in place |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, and PASS with `--release`; top: not signed off. Build 5 passes every group across top sign-off run 6 (levels and record failed there for want of a lane run in the scratch folder) and a four-group run with it; build 4's run 5 was SIGNOFF FAIL on electrical. The release build's top run has not been made | release build at 05ebaa3, lane sign-off run 9 (`runs/release_1.rst`); build 5 (`runs/bfp_top_build_5.rst`) |
 Figures from placement rest on ideal clocks and placement parasitics, and the top's on a lane abstract from the placed lane, so they are estimates. The top's sign-off times the lanes through their Liberty views; flat timing reads both levels' netlists and extracted parasitics. The SRAMs have a typical view only.
 
 ## Layout of the repository
@@ -105,17 +118,18 @@ Every stage restarts only when the content of its inputs changed. The `build/` f
 
 ## Open items
 
-The items that fail or have not run stand in `signoff/pending` and in the table above (build 4, `runs/bfp_top_build_4.rst`).
+The items that fail or have not run stand in `signoff/pending` and in the table above (build 5, `runs/bfp_top_build_5.rst`; release build, `runs/release_1.rst`).
 
-- Electrical at the top, top sign-off run 5: 11 pins over the 320 ps slew limit at SS (worst `place11523/A`, 416.7 ps) and `wire17461/Y` at 23.81 fF against 23.04 fF. All sit on buffers of the slew ECO (`make top-wire-eco`), whose session ran without the flow's list of cells not to use, so `repair_design` chose `HB1xp67` hold cells for 21 of its 26 buffers. The stage now sets that list (3d17867); the fixed stage has not been run. Build 3 had 4 pins over (355.1 ps) after Vt swaps of the drivers alone.
-- Flat timing: setup -32.5 ps at SS in `func` on `scan_in[7]` into the NE lane copy, through one of those hold cells (148 ps on a 12.8 fF wire). Top sign-off reads the path as met through the lane's view.
-- The slew ECO's detailed route works over the whole die (58 minutes at 8 threads) and moved setup at SS from +5.8 to +0.9 ps before the final ECO recovered +6.1 ps. The router also finds no access point at some scan enable pins of the routed top that no edit touched (DRT-1231), and the stage reroutes every scan enable net for that reason.
-- Hold at the west input ports is thin in flat timing (+0.3 ps in SS `scan`, +1.6 ps in SS `func` on `row_data[1]`), and at FF +11.9 ps on `pll_bandwidth[1]` in the PLL interface check.
+- The release build's top: `make signoff` from the clean checkout of 05ebaa3 had built the lane and signed it off, and the top was in its back end, when this session stopped. It goes on from its content stamps in the same checkout. Until its top run reads SIGNOFF PASS the design is not signed off.
+- Flat timing on build 5: hold -0.08 ps at SS in `scan` on `row_data[1]` into `u_west_io.beat_data[1]` (build 4 read +0.3 ps on the same path). Top sign-off reads it at +10.3 ps. The data path and the capture clock are the same in both; the flat run's input-delay reference is 10.4 ps earlier, because the port budget counts from the register nearest the mean clock arrival, and in the flat netlist that mean takes in the lanes' registers. The check was left as it is and the miss stands.
+- Electrical at the top closed on build 5 (13 of 13 items, top sign-off run 6): the slew ECO's buffers are now `BUFx2` and `BUFx16f` (3d17867), where build 4's session, without the flow's cells not to use, had made 21 of 26 of them `HB1xp67` hold cells (11 slew pins and one capacitance pin over in top sign-off run 5). Its `repair_design` still runs without estimated parasitics (`EST-0027`) and sizes on pin loads.
+- The slew ECO's detailed route works over the whole die (79 minutes at 6 threads in build 5, 58 at 8 in build 4). The router also finds no access point at some scan enable pins of the routed top that no edit touched (DRT-1231), and the stage reroutes every scan enable net for that reason.
+- Hold at the west input ports is thin: +2.1 ps (FF `scan`, `row_data[261]`) is the top's worst hold in top sign-off run 6, and `pll_bandwidth[1]` holds by 12.1 ps at FF in the PLL interface check.
 - The top's Liberty model in the hand-off has no arcs on the ports of the core clock domain, since `core_clk` starts at the PLL inside the block (the chip integration note, section "Estimates and approximations", says how the chip times that interface instead).
 - The top's clock tree is still the tree builder's: every clock gate hangs off the root and gated branches are balanced by delay buffers ahead of the gates, so paths between groups get 3.4 ps of common-path credit at SS. A trunk shared by gated and ungated groups was not built.
-- Most of the remaining hold buffers (2,835 of 4,149 in build 2; 4,167 in all in builds 3 and 4) sit on input-port paths into the first station (2,068) and the west beat registers (767), whose budgets count from a register's clock arrival with no common-path credit.
+- Most of the remaining hold buffers (2,835 of 4,149 in build 2; 4,167 in all in builds 3 to 5) sit on input-port paths into the first station (2,068) and the west beat registers (767), whose budgets count from a register's clock arrival with no common-path credit.
 - Six mutant survivors on the grant's and the result's rotation move only the cycle of verdict beats; the specification sets no latency or wait bound that a run could check (`tb/README.rst`).
 - Icarus cannot read the RTL's H3 table package, so the four-state reset simulation runs on the synthesized netlists.
 - Sign-off's IR run loads each SRAM and the PLL with their Liberty power plus the specification's figure, so the drops lean high.
-- The `scan_mode` comment in `rtl/bfp_lane.sv` was corrected in this README's commit. Builds 3 and 4 were made from the RTL before it; the change is to a comment only, but it restarts both levels from synthesis.
-- `make signoff` has not been run end to end from a clean checkout since clean build 1; builds 2 to 4 were built incrementally from it. The release build (version 1.0) waits for that run.
+- The `scan_mode` comment in `rtl/bfp_lane.sv` was corrected in 64afffe. Builds 3 to 5 were made from the RTL before it (a comment only); the release build is made from the RTL after it, and its lane netlist, LEF and Liberty views came out byte for byte the same as build 4's.
+- Build 5 is a preview made outside `make` (its wire ECO and final stage at 6 threads, not the flow's 8), so none of its figures stands for the release build.
