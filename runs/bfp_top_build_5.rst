@@ -81,10 +81,19 @@ run 6 reads the same path at +10.3 ps (SS ``scan``) and +18.3 ps (SS ``func``). 
 and the capture clock (605.3 ps) are the same in both; the input delay's reference differs:
 sign-off's starts at 513.9 ps, the flat run's at 503.5 ps. The port budget counts from the
 register whose clock arrival lies nearest the mean arrival (``at_mean_arrival`` in the SDC),
-and in the flat netlist that mean and that choice take in the four lanes' registers as well.
-The flat check is therefore about 10 ps harder on the top's input-port hold paths than the
-top's own budget. This is read from the two reports; the check was not changed, and the miss
-stands.
+and in the flat netlist that mean and that choice take in the four lanes' registers as well. A
+scratch session with the flat check's set-up for SS ``scan`` printed the registers chosen::
+
+    DIAG chosen scan_clk,u_lane_se/g_context[10].u_context.remaining[3]$_DFFE_PP_/CLK
+    DIAG chosen ref_clk,u_pll_control.drive_trim[0]$_SDFF_NN0_/CLK
+    DIAG chosen fab_clk,u_station_south.out_data[344]$_DFF_P_/CLK
+
+So in the flat run the top's ``scan_clk`` (and ``core_clk``) port budgets count from a register
+inside the SE lane copy, whose clock arrives at 503.5 ps, where top sign-off counts from
+``u_distributor.g_entry[3].data[203]`` at 513.9 ps. The flat check is therefore about 10 ps
+harder on the top's input-port hold paths than the top's own budget, which is what the chip
+sees. A fix would have the flat run count the top's port budgets from the register that the
+top's own timing chooses; it was not made in this session, and the miss stands.
 
 Forwarded clock: -18.5 ps at SS, +14.1 ps at FF, inside the 30 ps window. Lane copies at their
 pins: worst setup 83.9 ps (MY) and 139.8 ps (R0) at SS, worst hold 12.1 ps (R0) and 17.2 ps (MY)
@@ -93,7 +102,13 @@ at FF.
 Own checks on build 5, each passed: ``check-vt-top``, ``check-top-floorplan`` (lane port
 registers beside their lane among its items), ``check-pll-keepout``, ``check-scan-top`` (22
 chains, 23,072 flops), ``check-pll-interface`` (control pins worst setup slack 3403.5 ps at SS),
-``check-pll-ir`` (0.268% VDD, 0.760% VSS; the PLL's own load, as in build 4).
+``check-pll-ir`` (0.268% VDD, 0.760% VSS in run 6, with the lanes unloaded).
+
+With the lane's run in place, ``signoff run signoff/bfp_top.toml --only ir -j 4`` on build 5
+passed (top 1.094% VDD, 1.166% VSS, each lane drawing its run's 51.78 mW), and on that run
+``scripts/pll_ir.py`` read 0.266% VDD and 0.760% VSS at the PLL's pins, and
+``scripts/ir_summary.py`` with lane sign-off run 9 summed 1.641% VDD and 1.746% VSS against
+2.5%, the same as build 4.
 
 ========================================  ==========================  ==========================
 check                                     build 4                     build 5

@@ -41,7 +41,7 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | routed setup and hold, flow's final report | no negative slack | lane setup +15.51 ps, hold +4.44 ps at FF (ECO reading); top build 5: setup +11.50 ps at SS, hold +6.56 ps at FF before its ECO, which found nothing to swap (build 4: +0.93 ps setup before 16 swaps) | f082e22, lane final stage; build 5, final stage (`runs/bfp_top_build_5.rst`) |
 | lane setup and hold, SS and FF, `func` and `scan`, extracted | no negative slack | setup +15.5 ps at SS; hold +4.7 ps at FF (an input port path; configuration queue to SRAM +12.1 ps) | 05ebaa3, release build, lane sign-off run 9 (`runs/release_1.rst`); lane runs 7 and 8 read the same |
 | top setup and hold, views of the lanes | no negative slack | setup +11.5 ps at SS, hold +2.1 ps at FF in `scan` (slack passes, 30 of 30 items); build 4 read +2.9 and +1.9 ps | build 5, top sign-off run 6 (`runs/bfp_top_build_5.rst`) |
-| flat timing across both levels, SS and FF, `func` and `scan` | clean in both orientations | setup clean: worst +10.9 ps (SS `func`), lane copies at their pins 83.9 ps (MY) and 139.8 ps (R0); hold misses by 0.1 ps (-0.08 ps) at SS in `scan` on `row_data[1]` into the west beat register, +1.2 ps SS `func`, +4.0 ps at FF. Top sign-off reads that path at +10.3 ps: the flat run's input-delay reference lies 10.4 ps earlier, since its mean clock arrival takes in the lanes' registers (a miss; build 4: setup -32.5 ps, hold +0.3 ps) | build 5, `make check-flat` (`runs/bfp_top_build_5.rst`) |
+| flat timing across both levels, SS and FF, `func` and `scan` | clean in both orientations | setup clean: worst +10.9 ps (SS `func`), lane copies at their pins 83.9 ps (MY) and 139.8 ps (R0); hold misses by 0.1 ps (-0.08 ps) at SS in `scan` on `row_data[1]` into the west beat register, +1.2 ps SS `func`, +4.0 ps at FF. Top sign-off reads that path at +10.3 ps: the flat run's input-delay reference lies 10.4 ps earlier, at a register inside the SE lane copy that its mean clock arrival picks (a miss; build 4: setup -32.5 ps, hold +0.3 ps) | build 5, `make check-flat` (`runs/bfp_top_build_5.rst`) |
 | forwarded clock `core_clk_out` | edge leaves the pin within 30 ps of the mean register arrival | -18.5 ps at SS, +14.1 ps at FF (pin buffer in RVT, chosen by the ECO); build 2 read -36.4 ps at SS | build 5, `make check-flat` (`runs/bfp_top_build_5.rst`) |
 | routing and DRC | clean | lane and top: routing pass, 0 router violations (the top's slew ECO routed to 0 as well); DRC pass at both (markers of rules that stock blocks break too are not judged) | lane sign-off run 9 (release build); build 5, top sign-off run 6 |
 | LVS | clean | lane pass; top pass (traced metal to cell pins; the kit has no LVS deck) | lane sign-off run 9 (release build); build 5, top sign-off run 6 |
@@ -54,8 +54,8 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | 436523c, `signoff run --only ... --record` |
 | mutants, lane | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | 353c46b, lane sign-off run 6 |
 | coverage | 90% of lines and branches | top 765 of 765 lines, 254 of 254 branches; lane 328 of 328 and 97 of 97 | 9584e7b, `make ci`; sign-off runs pass |
-| static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | lane 0.55% VDD, 0.58% VSS; top 1.09% VDD, 1.17% VSS; PLL pins 0.27% VDD, 0.76% VSS | lane sign-off run 8, build 4, top sign-off run 5, `make check-pll-ir` |
-| static IR, both levels summed per rail | 2.5% | VDD 1.641% (lane 0.547% + top 1.094%), VSS 1.746% (0.580% + 1.166%) | lane sign-off run 8 and top sign-off run 5 on build 4, `make check-ir-summary` |
+| static IR | 1.0% lane, 1.5% top, 1% at the PLL pins | lane 0.55% VDD, 0.58% VSS; top 1.09% VDD, 1.17% VSS; PLL pins 0.27% VDD, 0.76% VSS | lane sign-off run 9 (release build); build 5, `signoff run --only ir` with run 9 in place and `scripts/pll_ir.py` on it (build 4's run 5 read the same) |
+| static IR, both levels summed per rail | 2.5% | VDD 1.641% (lane 0.547% + top 1.094%), VSS 1.746% (0.580% + 1.166%) | lane sign-off run 9 and build 5's `--only ir` run, `scripts/ir_summary.py` (lane run 8 and top run 5 on build 4 read the same) |
 | PLL keep-out | 5 um cell halo, no top signal or clock wire over the PLL on M1 to M7 | nearest cell 5.022 um from the body; no signal wiring over it apart from 12 M5 pin accesses of its own nets; supply only as M8 and M9 straps and M7-to-M8 vias onto its own stripes | build 5, `make check-pll-keepout` |
 | PLL control window and `pll_*` ports, SS and FF, extracted | 150 ps setup and hold against `ref_clk`; 40% of the reference period outside | control pins: worst setup slack 3403.5 ps (SS), hold 3877.2 ps (FF); ports: worst setup slack 4385.7 ps, hold 12.1 ps (FF, `pll_bandwidth[1]`); `lock` reaches one synchronizer first stage in each domain and nothing else (build 4: 3403.2, 3877.5 and 11.9 ps) | build 5, `make check-pll-interface` with top sign-off run 6's parasitics; build 4 with run 5's |
 | reset held until lock, lock loss | core reset until lock; a lock loss resets the core and drops `core_rst_n_out` | every rise of `core_rst_n_out` in every bench run checked against the lock (34 in `resets`, 5 in `pll`, the earliest 20 core cycles after lock, against 16); three lock losses in traffic each reset the core | 7c2b12c, `signoff run --only lock,design,bench`; top sign-off run 5 (bench, gatesim) |
@@ -121,7 +121,7 @@ Every stage restarts only when the content of its inputs changed. The `build/` f
 The items that fail or have not run stand in `signoff/pending` and in the table above (build 5, `runs/bfp_top_build_5.rst`; release build, `runs/release_1.rst`).
 
 - The release build's top: `make signoff` from the clean checkout of 05ebaa3 had built the lane and signed it off, and the top was in its back end, when this session stopped. It goes on from its content stamps in the same checkout. Until its top run reads SIGNOFF PASS the design is not signed off.
-- Flat timing on build 5: hold -0.08 ps at SS in `scan` on `row_data[1]` into `u_west_io.beat_data[1]` (build 4 read +0.3 ps on the same path). Top sign-off reads it at +10.3 ps. The data path and the capture clock are the same in both; the flat run's input-delay reference is 10.4 ps earlier, because the port budget counts from the register nearest the mean clock arrival, and in the flat netlist that mean takes in the lanes' registers. The check was left as it is and the miss stands.
+- Flat timing on build 5: hold -0.08 ps at SS in `scan` on `row_data[1]` into `u_west_io.beat_data[1]` (build 4 read +0.3 ps on the same path). Top sign-off reads it at +10.3 ps. The data path and the capture clock are the same in both; the flat run's input-delay reference is 10.4 ps earlier, because the port budget counts from the register nearest the mean clock arrival, and in the flat netlist the register chosen lies inside the SE lane copy, not in the top. The top's budget, which the chip sees, counts from a top register. The flat check was left as it is (a fix would take the top's own reference register) and the miss stands.
 - Electrical at the top closed on build 5 (13 of 13 items, top sign-off run 6): the slew ECO's buffers are now `BUFx2` and `BUFx16f` (3d17867), where build 4's session, without the flow's cells not to use, had made 21 of 26 of them `HB1xp67` hold cells (11 slew pins and one capacitance pin over in top sign-off run 5). Its `repair_design` still runs without estimated parasitics (`EST-0027`) and sizes on pin loads.
 - The slew ECO's detailed route works over the whole die (79 minutes at 6 threads in build 5, 58 at 8 in build 4). The router also finds no access point at some scan enable pins of the routed top that no edit touched (DRT-1231), and the stage reroutes every scan enable net for that reason.
 - Hold at the west input ports is thin: +2.1 ps (FF `scan`, `row_data[261]`) is the top's worst hold in top sign-off run 6, and `pll_bandwidth[1]` holds by 12.1 ps at FF in the PLL interface check.
