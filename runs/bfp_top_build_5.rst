@@ -92,8 +92,42 @@ So in the flat run the top's ``scan_clk`` (and ``core_clk``) port budgets count 
 inside the SE lane copy, whose clock arrives at 503.5 ps, where top sign-off counts from
 ``u_distributor.g_entry[3].data[203]`` at 513.9 ps. The flat check is therefore about 10 ps
 harder on the top's input-port hold paths than the top's own budget, which is what the chip
-sees. A fix would have the flat run count the top's port budgets from the register that the
-top's own timing chooses; it was not made in this session, and the miss stands.
+sees. The flat check was changed so (below).
+
+The flat check with the top's own reference registers
+---------------------------------------------------
+
+``scripts/flat_timing.py`` now runs, before each flat session, a session of the top alone with
+the lanes as their Liberty views (``scripts/flat_reference.tcl``: the top's netlist, SPEF and
+constraints, one corner and one mode, as the flat session). It prints the register that the
+constraints chose for each clock, and fails if none was chosen or one lies inside a lane. The
+flat session then replaces ``at_mean_arrival`` with a lookup of those registers once the
+constraints have sourced the sign-off command's SDC helpers, records each reference it handed
+out, and the driver fails a session whose budgets counted from any other register. The
+reference session is single-corner, as the flat sessions are, so its choice can differ from
+top sign-off's, which loads SS, TT and FF at once and takes the register nearest the mean at
+its worst corner (``u_distributor.g_entry[3].data[203]`` for ``scan_clk``)::
+
+    Port budgets count from the registers the top's own timing chooses (lanes as Liberty views)
+      ss_func  core_clk u_distributor.g_entry[3].data[24]$_DFF_P_/CLK, fab_clk u_station_south.out_data[344]$_DFF_P_/CLK, ref_clk u_pll_control.drive_trim[0]$_SDFF_NN0_/CLK
+      ss_scan  ... scan_clk u_rob.keep[22]$_DFFE_PP_/CLK
+      ff_func  core_clk u_distributor.g_entry[3].data[104]$_DFF_P_/CLK, ...
+      ff_scan  ... scan_clk u_distributor.row_number_plus1[1]$_SDFF_PP0_/CLK
+
+    session    setup WNS    setup TNS   viol  hold WNS    hold TNS   viol
+    ss_func         10.9          0.0      0      17.9         0.0      0
+    ss_scan       1614.7          0.0      0       7.9         0.0      0
+    ff_func        267.2          0.0      0       4.8         0.0      0
+    ff_scan       1652.2          0.0      0       0.6         0.0      0
+    FLAT TIMING PASS
+
+On build 5 the flat check passes with it. The worst hold is now +0.6 ps at FF in ``scan`` on
+``row_data[261]`` (top sign-off: +2.1 ps with its multi-corner reference; the old flat reading:
++4.4 ps). ``row_data[1]`` reads +7.9 ps at SS in ``scan`` (was -0.08 ps) and +18.0 ps in
+``func`` (was +1.2 ps). Every setup figure and the lane-pin table are the same as before.
+The check's self-test gained a planted case, no lane Liberty view. On build 5 it caught all
+eight planted faults (``FLAT SELF-TEST PASS``); the constraint crash is now caught in the
+reference session, whose failure text carries the session's error line.
 
 Forwarded clock: -18.5 ps at SS, +14.1 ps at FF, inside the 30 ps window. Lane copies at their
 pins: worst setup 83.9 ps (MY) and 139.8 ps (R0) at SS, worst hold 12.1 ps (R0) and 17.2 ps (MY)
@@ -119,7 +153,9 @@ top electrical (sign-off)                 11 slew pins, worst 416.7;  pass, 13 o
 top setup / hold (sign-off)               +2.9 / +1.9 ps              +11.5 / +2.1 ps
 flow setup at SS before the final ECO     +0.93 ps                    +11.50 ps
 flat setup, SS ``func``                   -32.5 ps (``scan_in[7]``)   +10.9 ps
-flat hold, worst                          +0.3 ps (SS ``scan``)       -0.1 ps (SS ``scan``)
+flat hold, worst                          +0.3 ps (SS ``scan``)       -0.1 ps (SS ``scan``);
+                                                                      +0.6 ps (FF ``scan``) with
+                                                                      the top's own references
 forwarded clock SS / FF                   -18.5 / +14.3 ps            -18.5 / +14.1 ps
 ========================================  ==========================  ==========================
 

@@ -72,12 +72,17 @@ def run_session(session, inputs, out, timeout, threads):
         FLAT_MODE=mode,
         FLAT_OUT=str(folder),
         FLAT_LIBERTY=" ".join(str(path) for path in platform_libraries(corner)),
+        FLAT_LANE_LIBERTY=str(lane_view(inputs, corner)),
         FLAT_TOP_NETLIST=str(inputs["top_netlist"]),
         FLAT_LANE_NETLIST=str(inputs["lane_netlist"]),
         FLAT_TOP_SPEF=str(inputs["top_spef"] or ""),
         FLAT_LANE_SPEF=str(inputs["lane_spef"] or ""),
         FLAT_SDC=str(inputs["sdc"][mode]),
     )
+    references, failure = reference_session(folder, environment, timeout, threads)
+    if failure:
+        return session, None, failure
+    environment["FLAT_REFERENCES"] = ";".join(f"{clock} {pin}" for clock, pin in references.items())
     command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit",
                str(ROOT / "scripts/flat_timing.tcl")]
     log = folder / "sta.log"
@@ -94,7 +99,43 @@ def run_session(session, inputs, out, timeout, threads):
     if code != 0 or "FLAT SESSION DONE" not in text:
         tail = [line for line in text.splitlines() if line.startswith("Error")][-1:]
         return session, None, f"sta ended with code {code} before the end {' '.join(tail)} (log {log})"
-    return session, read_figures(folder, text), None
+    figures = read_figures(folder, text)
+    figures["top_references"] = references
+    return session, figures, None
+
+
+def lane_view(inputs, corner):
+    return inputs["lane_views"] / f"bfp_lane_{corner}.lib"
+
+
+def reference_session(folder, environment, timeout, threads):
+    """The registers that the top's own timing counts its port budgets from (flat_reference.tcl)."""
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit",
+               str(ROOT / "scripts/flat_reference.tcl")]
+    log = folder / "reference.log"
+    try:
+        with open(log, "w") as stream:
+            code = subprocess.run(command, cwd=ROOT, env=environment, stdout=stream,
+                                  stderr=subprocess.STDOUT, timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        return None, f"reference session timed out after {timeout} s (log {log})"
+    text = log.read_text(errors="replace")
+    failed = re.search(r"^FLAT REFERENCE FAIL (.*)$", text, re.M)
+    if failed:
+        return None, f"reference session: {failed.group(1)} (log {log})"
+    if code != 0 or "FLAT REFERENCE DONE" not in text:
+        tail = [line for line in text.splitlines() if line.startswith("Error")][-1:]
+        return None, f"reference session ended with code {code} before the end {' '.join(tail)} (log {log})"
+    references = {}
+    for clock, pin in re.findall(r"^FLAT REFERENCE (\S+) (\S+)$", text, re.M):
+        if clock == "DONE":
+            continue
+        if clock in references and references[clock] != pin:
+            return None, f"reference session chose two registers for {clock} (log {log})"
+        references[clock] = pin
+    if not references:
+        return None, f"reference session printed no register (log {log})"
+    return references, None
 
 
 def read_figures(folder, log_text):
@@ -126,6 +167,10 @@ def read_figures(folder, log_text):
                     raise ValueError
             elif key == "core_clock":
                 figures[key] = words[1]
+            elif key == "reference":
+                if len(words) != 3:
+                    raise ValueError
+                figures.setdefault("references", {})[words[1]] = words[2]
             elif key == "forwarded":
                 figures[key] = (float(words[1]), float(words[2]))
             elif len(words) == 2:
@@ -156,6 +201,13 @@ def port_keys():
 def judge(figures, share):
     """Reasons why a session's figures can't be trusted, beyond a timing miss."""
     reasons = []
+    used = figures.get("references", {})
+    if not used:
+        reasons.append("no port budget took a reference register of the top")
+    for clock, pin in used.items():
+        if figures["top_references"].get(clock) != pin:
+            reasons.append(f"the port budgets of {clock} counted from {pin}, not from the top's "
+                           f"{figures['top_references'].get(clock)}")
     for lane, check, direction in port_keys():
         if figures["ports"][lane, check, direction] is None:
             reasons.append(f"no {check} path through the {direction} pins of {lane}")
@@ -239,6 +291,11 @@ def summary_text(results, inputs, share):
     lines.append(f"lane SPEF     {inputs['lane_spef'] or 'none (development run)'}, once for each of {', '.join(LANES)}")
     lines.append(f"top DEF       {inputs['top_def']}, lane copies placed "
                  + ", ".join(f"{lane} {inputs['orientations'][lane]}" for lane in LANES))
+    lines.append(f"lane views    {inputs['lane_views']}, for the top's own port-budget reference registers")
+    lines.append("")
+    lines.append("Port budgets count from the registers the top's own timing chooses (lanes as Liberty views)")
+    for session, figures in results.items():
+        lines.append(f"  {session:8} " + ", ".join(f"{clock} {pin}" for clock, pin in sorted(figures["references"].items())))
     lines.append("")
     header = f"{'session':9} {'setup WNS':>10} {'setup TNS':>12} {'viol':>6} {'hold WNS':>9} {'hold TNS':>11} {'viol':>6}"
     lines += ["Slack in ps", header, "-" * len(header)]
@@ -306,6 +363,7 @@ def inputs_from(arguments):
         "top_spef": None if "top" in skip else Path(arguments.top_spef or top_results / "6_final.spef"),
         "lane_spef": None if "lane" in skip else Path(arguments.lane_spef or lane_results / "6_final.spef"),
         "top_def": Path(arguments.top_def or top_results / "6_final.def"),
+        "lane_views": Path(arguments.lane_views or Path(arguments.build) / "bfp_lane/views"),
         "sdc": {"func": Path(arguments.func_sdc), "scan": Path(arguments.scan_sdc)},
     }
     return inputs, skip
@@ -316,6 +374,7 @@ def check_files(inputs, sessions):
              inputs["top_def"], *inputs["sdc"].values(), ROOT / "constraints/bfp_common.tcl"]
     for corner in {session.split("_")[0] for session in sessions}:
         paths += platform_libraries(corner)
+        paths.append(lane_view(inputs, corner))
     missing = [str(path) for path in paths if path is not None and not (ROOT / path).is_file()]
     if missing:
         raise CheckError("missing " + ", ".join(missing))
@@ -398,6 +457,9 @@ def self_test(arguments):
     if inputs["lane_spef"]:
         cases["missing lane SPEF"] = (dict(inputs, lane_spef=scratch / "absent_6_final.spef"), "missing")
 
+    # no lane Liberty view, so the top's own reference registers can't be found
+    cases["missing lane view"] = (dict(inputs, lane_views=scratch / "absent_views"), "missing")
+
     # the SE copy placed R0, so only one orientation would be timed
     placement = scratch / "se_at_r0.def"
     with open(ROOT / inputs["top_def"]) as source, open(placement, "w") as target:
@@ -461,6 +523,8 @@ def main():
     parser.add_argument("--top-spef", help="default 6_final.spef of the top's results")
     parser.add_argument("--lane-spef", help="default 6_final.spef of the lane's results")
     parser.add_argument("--top-def", help="default 6_final.def of the top's results, for the lane orientations")
+    parser.add_argument("--lane-views", help="default BUILD/bfp_lane/views: the lane's Liberty, for the top's "
+                        "own port-budget reference registers")
     parser.add_argument("--func-sdc", default="constraints/bfp_top_func.sdc")
     parser.add_argument("--scan-sdc", default="constraints/bfp_top_scan.sdc")
     parser.add_argument("--sessions", default=",".join(SESSIONS))

@@ -94,11 +94,57 @@ if {$::env(FLAT_LANE_SPEF) ne ""} {
     }
 }
 
+# The top's port budgets count from the registers that the top's own timing chooses
+# (scripts/flat_reference.tcl, run before this session), not from the register nearest the mean
+# arrival of the flat netlist, whose mean takes in the lanes' registers. After the constraints
+# source the sign-off command's SDC helpers, at_mean_arrival is replaced by a lookup.
+set ::flat_references [dict create]
+foreach entry [split $::env(FLAT_REFERENCES) ";"] {
+    if {[llength $entry] != 2} {
+        flat_fail "unparsed reference entry '$entry'"
+    }
+    dict set ::flat_references {*}$entry
+}
+if {![dict size $::flat_references]} {
+    flat_fail "no reference register was given"
+}
+proc flat_at_reference {clock} {
+    set name [get_property [get_clocks $clock] name]
+    if {![dict exists $::flat_references $name]} {
+        flat_fail "the top's constraints chose no reference register for $name"
+    }
+    set label [dict get $::flat_references $name]
+    set pin [get_pins -quiet $label]
+    if {[llength $pin] != 1} {
+        flat_fail "reference register pin $label of $name is not in the flat netlist"
+    }
+    figure reference $name $label
+    return [list -clock $name -reference_pin $pin]
+}
+rename ::source ::flat_source_original
+proc ::source {args} {
+    set code [catch {uplevel 1 [list ::flat_source_original {*}$args]} result options]
+    if {$code == 0 && [file normalize [lindex $args end]] eq "/opt/signoff/sdc.tcl"} {
+        if {[info procs ::at_mean_arrival] eq ""} {
+            flat_fail "the sign-off SDC helpers define no at_mean_arrival"
+        }
+        rename ::at_mean_arrival {}
+        proc ::at_mean_arrival {clock} {
+            return [flat_at_reference $clock]
+        }
+        set ::flat_reference_hooked 1
+    }
+    return -options $options $result
+}
+
 # constraints, as sign-off reads them: its mode hook set and the tree built
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+if {![info exists ::flat_reference_hooked]} {
+    flat_fail "the constraints did not source /opt/signoff/sdc.tcl, so the port budgets' reference was not set"
+}
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every
 # gated register untimed in shift. We hold scan_en at the scan flops instead and leave the

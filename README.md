@@ -19,7 +19,7 @@ Release 1.0 has not been cut. Its build is `make signoff` from a clean checkout 
 | `bfp_lane` | lane sign-off run 9: SIGNOFF PASS, 29 groups, lock compared; setup +15.5 ps, hold +4.7 ps, 51.78 mW | SIGNOFF PASS |
 | `bfp_top` | not run yet: the top's back end was under way at this session's stop | not run |
 
-Open at this point, with figure and cause: the top's release-build sign-off (not run), and flat timing's hold at one west input port (-0.08 ps on build 5, see "Open items"). Until both levels read SIGNOFF PASS from this build, the design is not signed off.
+Open at this point: the top's release-build sign-off and the release build's own checks (not run). Flat timing passes on build 5 only with the check's change after 05ebaa3 (see "Open items"). Until both levels read SIGNOFF PASS from this build, the design is not signed off.
 
 ## Targets and measured results
 
@@ -41,7 +41,7 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | routed setup and hold, flow's final report | no negative slack | lane setup +15.51 ps, hold +4.44 ps at FF (ECO reading); top build 5: setup +11.50 ps at SS, hold +6.56 ps at FF before its ECO, which found nothing to swap (build 4: +0.93 ps setup before 16 swaps) | f082e22, lane final stage; build 5, final stage (`runs/bfp_top_build_5.rst`) |
 | lane setup and hold, SS and FF, `func` and `scan`, extracted | no negative slack | setup +15.5 ps at SS; hold +4.7 ps at FF (an input port path; configuration queue to SRAM +12.1 ps) | 05ebaa3, release build, lane sign-off run 9 (`runs/release_1.rst`); lane runs 7 and 8 read the same |
 | top setup and hold, views of the lanes | no negative slack | setup +11.5 ps at SS, hold +2.1 ps at FF in `scan` (slack passes, 30 of 30 items); build 4 read +2.9 and +1.9 ps | build 5, top sign-off run 6 (`runs/bfp_top_build_5.rst`) |
-| flat timing across both levels, SS and FF, `func` and `scan` | clean in both orientations | setup clean: worst +10.9 ps (SS `func`), lane copies at their pins 83.9 ps (MY) and 139.8 ps (R0); hold misses by 0.1 ps (-0.08 ps) at SS in `scan` on `row_data[1]` into the west beat register, +1.2 ps SS `func`, +4.0 ps at FF. Top sign-off reads that path at +10.3 ps: the flat run's input-delay reference lies 10.4 ps earlier, at a register inside the SE lane copy that its mean clock arrival picks (a miss; build 4: setup -32.5 ps, hold +0.3 ps) | build 5, `make check-flat` (`runs/bfp_top_build_5.rst`) |
+| flat timing across both levels, SS and FF, `func` and `scan` | clean in both orientations | pass: setup worst +10.9 ps (SS `func`), lane copies at their pins 83.9 ps (MY) and 139.8 ps (R0) at SS; hold worst +0.6 ps (FF `scan`, `row_data[261]`), +4.8 ps (FF `func`), +7.9 ps (SS `scan`). The port budgets count from the registers the top's own timing chooses; before that change the check counted them from a register inside the SE lane copy and read -0.08 ps at SS `scan` on `row_data[1]` (build 4: setup -32.5 ps) | build 5, `scripts/flat_timing.py` of this commit (`runs/bfp_top_build_5.rst`); not yet run on the release build |
 | forwarded clock `core_clk_out` | edge leaves the pin within 30 ps of the mean register arrival | -18.5 ps at SS, +14.1 ps at FF (pin buffer in RVT, chosen by the ECO); build 2 read -36.4 ps at SS | build 5, `make check-flat` (`runs/bfp_top_build_5.rst`) |
 | routing and DRC | clean | lane and top: routing pass, 0 router violations (the top's slew ECO routed to 0 as well); DRC pass at both (markers of rules that stock blocks break too are not judged) | lane sign-off run 9 (release build); build 5, top sign-off run 6 |
 | LVS | clean | lane pass; top pass (traced metal to cell pins; the kit has no LVS deck) | lane sign-off run 9 (release build); build 5, top sign-off run 6 |
@@ -104,7 +104,7 @@ It runs the model's unit tests and the case regeneration check, the PLL view che
 | `make check-scan-lane`, `check-scan-top` | scan shift simulation through every chain of a level's final netlist |
 | `make check-reset` | four-state reset simulation in Icarus |
 | `make check-vt-lane`, `check-vt-top` | SLVT share of the cells |
-| `make check-flat`, `check-pll-ir` | flat timing across both levels at SS and FF in both modes, and the drop at the PLL's supply pins |
+| `make check-flat`, `check-pll-ir` | flat timing across both levels at SS and FF in both modes, the top's port budgets counted from the registers that the top's own timing chooses (a session of the top alone first), and the drop at the PLL's supply pins |
 | `make lane-check-floorplan`, `check-top-floorplan` | the floorplan rules of each level |
 | `make report-lane-ports` | distance from each lane copy's port registers to their lane pins |
 | `make report-clock-groups` | the routed top's clock groups at SS and FF, worst cross-group paths with their common-path credit, the forwarded clock at buffer and pin, and the hold buffers by cause |
@@ -121,7 +121,7 @@ Every stage restarts only when the content of its inputs changed. The `build/` f
 The items that fail or have not run stand in `signoff/pending` and in the table above (build 5, `runs/bfp_top_build_5.rst`; release build, `runs/release_1.rst`).
 
 - The release build's top: `make signoff` from the clean checkout of 05ebaa3 had built the lane and signed it off, and the top was in its back end, when this session stopped. It goes on from its content stamps in the same checkout. Until its top run reads SIGNOFF PASS the design is not signed off.
-- Flat timing on build 5: hold -0.08 ps at SS in `scan` on `row_data[1]` into `u_west_io.beat_data[1]` (build 4 read +0.3 ps on the same path). Top sign-off reads it at +10.3 ps. The data path and the capture clock are the same in both; the flat run's input-delay reference is 10.4 ps earlier, because the port budget counts from the register nearest the mean clock arrival, and in the flat netlist the register chosen lies inside the SE lane copy, not in the top. The top's budget, which the chip sees, counts from a top register. The flat check was left as it is (a fix would take the top's own reference register) and the miss stands.
+- Flat timing counted the top's port budgets from the register nearest the mean clock arrival of the flat netlist, which on build 5 lay inside the SE lane copy, 10.4 ps earlier than the top's own choice, and read -0.08 ps of hold at SS in `scan` on `row_data[1]` where top sign-off reads +10.3 ps. The check now takes the top's own reference registers from a session of the top alone (`scripts/flat_reference.tcl`), one corner at a time, and passes on build 5 with a worst hold of +0.6 ps (FF `scan`). Its single-corner choice of register can differ from top sign-off's multi-corner one (+2.1 ps on the same path there). The release build's checkout (05ebaa3) still has the old check.
 - Electrical at the top closed on build 5 (13 of 13 items, top sign-off run 6): the slew ECO's buffers are now `BUFx2` and `BUFx16f` (3d17867), where build 4's session, without the flow's cells not to use, had made 21 of 26 of them `HB1xp67` hold cells (11 slew pins and one capacitance pin over in top sign-off run 5). Its `repair_design` still runs without estimated parasitics (`EST-0027`) and sizes on pin loads.
 - The slew ECO's detailed route works over the whole die (79 minutes at 6 threads in build 5, 58 at 8 in build 4). The router also finds no access point at some scan enable pins of the routed top that no edit touched (DRT-1231), and the stage reroutes every scan enable net for that reason.
 - Hold at the west input ports is thin: +2.1 ps (FF `scan`, `row_data[261]`) is the top's worst hold in top sign-off run 6, and `pll_bandwidth[1]` holds by 12.1 ps at FF in the PLL interface check.
