@@ -219,6 +219,13 @@ is the only place where the port registers, the lanes' own trees and the forward
 seen together. The four lines on L are not checked here, because the outside logic is not
 ours.
 
+Flat timing reads the top's constraints as they are, with one change: each port budget counts
+from the register that the top's own timing chooses, with the lanes as their Liberty views,
+found by a session of the top alone at the same corner and mode before each flat session. Left
+to itself, the register nearest the mean arrival of the flat netlist is chosen over the lanes'
+registers too, and on build 5 that was a register inside the SE lane copy whose clock arrives
+10.4 ps before the top's choice, which made the flat check harder than the budget the chip sees.
+
 Exceptions
 ----------
 

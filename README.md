@@ -41,7 +41,7 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | routed setup and hold, flow's final report | no negative slack | lane setup +15.51 ps, hold +4.44 ps at FF (ECO reading); top build 5: setup +11.50 ps at SS, hold +6.56 ps at FF before its ECO, which found nothing to swap (build 4: +0.93 ps setup before 16 swaps) | f082e22, lane final stage; build 5, final stage (`runs/bfp_top_build_5.rst`) |
 | lane setup and hold, SS and FF, `func` and `scan`, extracted | no negative slack | setup +15.5 ps at SS; hold +4.7 ps at FF (an input port path; configuration queue to SRAM +12.1 ps) | 05ebaa3, release build, lane sign-off run 9 (`runs/release_1.rst`); lane runs 7 and 8 read the same |
 | top setup and hold, views of the lanes | no negative slack | setup +11.5 ps at SS, hold +2.1 ps at FF in `scan` (slack passes, 30 of 30 items); build 4 read +2.9 and +1.9 ps | build 5, top sign-off run 6 (`runs/bfp_top_build_5.rst`) |
-| flat timing across both levels, SS and FF, `func` and `scan` | clean in both orientations | pass: setup worst +10.9 ps (SS `func`), lane copies at their pins 83.9 ps (MY) and 139.8 ps (R0) at SS; hold worst +0.6 ps (FF `scan`, `row_data[261]`), +4.8 ps (FF `func`), +7.9 ps (SS `scan`). The port budgets count from the registers the top's own timing chooses; before that change the check counted them from a register inside the SE lane copy and read -0.08 ps at SS `scan` on `row_data[1]` (build 4: setup -32.5 ps) | build 5, `scripts/flat_timing.py` of this commit (`runs/bfp_top_build_5.rst`); not yet run on the release build |
+| flat timing across both levels, SS and FF, `func` and `scan` | clean in both orientations | pass: setup worst +10.9 ps (SS `func`), lane copies at their pins 83.9 ps (MY) and 139.8 ps (R0) at SS; hold worst +0.6 ps (FF `scan`, `row_data[261]`), +4.8 ps (FF `func`), +7.9 ps (SS `scan`). The port budgets count from the registers the top's own timing chooses; before that change the check counted them from a register inside the SE lane copy and read -0.08 ps at SS `scan` on `row_data[1]` (build 4: setup -32.5 ps) | build 5, `make check-flat` with the check of 1e2b121 (`runs/bfp_top_build_5.rst`); not yet run on the release build |
 | forwarded clock `core_clk_out` | edge leaves the pin within 30 ps of the mean register arrival | -18.5 ps at SS, +14.1 ps at FF (pin buffer in RVT, chosen by the ECO); build 2 read -36.4 ps at SS | build 5, `make check-flat` (`runs/bfp_top_build_5.rst`) |
 | routing and DRC | clean | lane and top: routing pass, 0 router violations (the top's slew ECO routed to 0 as well); DRC pass at both (markers of rules that stock blocks break too are not judged) | lane sign-off run 9 (release build); build 5, top sign-off run 6 |
 | LVS | clean | lane pass; top pass (traced metal to cell pins; the kit has no LVS deck) | lane sign-off run 9 (release build); build 5, top sign-off run 6 |
