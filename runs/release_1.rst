@@ -57,10 +57,21 @@ The top
 
 Synthesis, floorplan and placement ran beside the lane (started 22:02, 22:04 and 22:07), the
 clock tree and global route after the lane's views (started 00:00 and 00:09). The detailed
-route started at 00:31. At the time of this record the top had not reached its sign-off run; the README's
-status and release section say where it stood when the session's work landed. A stop ends
-every run, and a stage that was running is done again from its inputs; finished stages stand
-by their content stamps, so ``make signoff`` in the same checkout goes on from there.
+route started at 00:31 and the slew ECO at 01:54, the final stage at 02:59 and the GDS at 03:12.
+
+The release build's ``5_route.odb`` is the same bytes as build 4's (and so as build 5's input),
+and its slew ECO came out as build 5's: the same 40 pins over 280 ps, 30 buffers on 28 nets
+(29 ``BUFx2_ASAP7_75t_L``, one ``BUFx16f_ASAP7_75t_R``), the same violation count at each of
+the router's 48 iterations, ``wire eco: done in 3872 s`` (detailed route 56 min 54 s at 8
+threads), and a ``6_1_fill.odb`` with the same bytes as build 5's. Build 5's figures
+(``runs/bfp_top_build_5.rst``) therefore describe this layout up to the final stage; they are
+not the release build's sign-off, which has not run.
+
+The final stage's ECO read the same as build 5's (setup +11.50 ps at SS, hold +6.56 ps at FF,
+nothing to swap), and the release build's ``6_final.odb`` and ``6_final.v`` are the same bytes
+as build 5's, so top sign-off run 6 and the own checks of ``runs/bfp_top_build_5.rst`` read
+this database. The release build's own top sign-off run began at 03:14 with the layout checks
+beside it, and the session's stop ended both before they finished.
 
 Not run yet: the top's sign-off run and its ``--release`` run, the own checks on the release
 build, the readers of the sign-off runs (PLL IR, PLL interface, IR sum) and ``make handoff``.

@@ -6,7 +6,7 @@ Ditchling-BFP is the partitioned-hash Bloom filter prober of a storage scan offl
 
 `make signoff` has built both levels from a clean checkout to GDS once (commit 7e90bd5, clean build 1, `runs/signoff_clean_1.rst`). The top was then rebuilt incrementally: from its synthesis (build 2, flow files of 94861be, `runs/bfp_top_clock_1.rst`), from its clock tree (build 3, 2437a3a, `runs/bfp_top_build_3.rst`), and from its detailed route through the slew ECO stage (build 4, f082e22, `runs/bfp_top_build_4.rst`; build 5, the same stage with the flow's cells not to use, 3d17867, `runs/bfp_top_build_5.rst`). Build 5 was made in a scratch copy of build 4's work folder at 6 threads, as a preview of the release build's top. On build 5 every group of the top's sign-off passes across two runs (top sign-off run 6, which failed only levels and record because the scratch folder had no lane sign-off run, and an `--only lock,levels,power,record` run with the lane's run in place), but no single full run gave SIGNOFF PASS.
 
-The release build, `make signoff` from a clean checkout of 05ebaa3 with an empty build folder (`runs/release_1.rst`), is under way: the lane is built and signs off (lane sign-off run 9, SIGNOFF PASS, and `signoff run --release`, SIGNOFF PASS); the top had reached its slew ECO stage when this README was written and is not signed off. **The design is not signed off**, and release 1.0 has not been cut (section "Release"). The rest of what is open is listed below and in `signoff/pending`.
+The release build, `make signoff` from a clean checkout of 05ebaa3 with an empty build folder (`runs/release_1.rst`), is under way: the lane is built and signs off (lane sign-off run 9, SIGNOFF PASS, and `signoff run --release`, SIGNOFF PASS); the top is routed to GDS (its final database and netlist are the same bytes as build 5's), and its sign-off run had just begun when the session stopped, so the top is not signed off. **The design is not signed off**, and release 1.0 has not been cut (section "Release"). The rest of what is open is listed below and in `signoff/pending`.
 
 The RTL is frozen from commit 9584e7b on (the RTL last changed in 3780338). From here an RTL change needs a reason from a report, a review or a failing test. Since the freeze the RTL changed once, in e5f39cd: every assertion holds from the first reset on, since from a random start the checks fired on the state before the reset reached their blocks (reason: the top's gate-level simulation, 0 of 24 in top sign-off run 1; record `runs/rtl_random_start.rst`). No design logic changed.
 
@@ -17,7 +17,7 @@ Release 1.0 has not been cut. Its build is `make signoff` from a clean checkout 
 | level | release build | `signoff run --release` |
 |---|---|---|
 | `bfp_lane` | lane sign-off run 9: SIGNOFF PASS, 29 groups, lock compared; setup +15.5 ps, hold +4.7 ps, 51.78 mW | SIGNOFF PASS |
-| `bfp_top` | not run yet: the top's back end was under way at this session's stop | not run |
+| `bfp_top` | routed to GDS, its final database the same bytes as build 5's; its sign-off run began and was ended by the session's stop | not run |
 
 Open at this point: the top's release-build sign-off and the release build's own checks (not run). Flat timing passes on build 5 only with the check's change after 05ebaa3 (see "Open items"). Until both levels read SIGNOFF PASS from this build, the design is not signed off.
 
@@ -120,7 +120,7 @@ Every stage restarts only when the content of its inputs changed. The `build/` f
 
 The items that fail or have not run stand in `signoff/pending` and in the table above (build 5, `runs/bfp_top_build_5.rst`; release build, `runs/release_1.rst`).
 
-- The release build's top: `make signoff` from the clean checkout of 05ebaa3 had built the lane and signed it off, and the top was in its back end, when this session stopped. It goes on from its content stamps in the same checkout. Until its top run reads SIGNOFF PASS the design is not signed off.
+- The release build's top: `make signoff` from the clean checkout of 05ebaa3 built both levels to GDS and signed off the lane; the top's sign-off run, the own checks, the hand-off views and the `--release` run at the top were ended by the session's stop. It goes on from its content stamps in the same checkout. Until its top run reads SIGNOFF PASS the design is not signed off.
 - Flat timing counted the top's port budgets from the register nearest the mean clock arrival of the flat netlist, which on build 5 lay inside the SE lane copy, 10.4 ps earlier than the top's own choice, and read -0.08 ps of hold at SS in `scan` on `row_data[1]` where top sign-off reads +10.3 ps. The check now takes the top's own reference registers from a session of the top alone (`scripts/flat_reference.tcl`), one corner at a time, and passes on build 5 with a worst hold of +0.6 ps (FF `scan`). Its single-corner choice of register can differ from top sign-off's multi-corner one (+2.1 ps on the same path there). The release build's checkout (05ebaa3) still has the old check.
 - Electrical at the top closed on build 5 (13 of 13 items, top sign-off run 6): the slew ECO's buffers are now `BUFx2` and `BUFx16f` (3d17867), where build 4's session, without the flow's cells not to use, had made 21 of 26 of them `HB1xp67` hold cells (11 slew pins and one capacitance pin over in top sign-off run 5). Its `repair_design` still runs without estimated parasitics (`EST-0027`) and sizes on pin loads.
 - The slew ECO's detailed route works over the whole die (79 minutes at 6 threads in build 5, 58 at 8 in build 4). The router also finds no access point at some scan enable pins of the routed top that no edit touched (DRT-1231), and the stage reroutes every scan enable net for that reason.
