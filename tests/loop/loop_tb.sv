@@ -1,4 +1,4 @@
-// Selectivity loop measurement on bfp_top, reaching into the lanes
+// Selectivity loop and grant order checks on bfp_top, reaching into the lanes
 module loop_tb;
 
   import bfp_pkg::*;
@@ -69,6 +69,9 @@ module loop_tb;
   logic [LANES-1:0] result_sampled;
   logic [LANES-1:0][TAG_BITS-1:0] result_tag;
   logic [LANES-1:0] order_valid;
+  logic [LANES-1:0] lane_rst_n;
+  logic [LANES-1:0][ROW_CONTEXTS-1:0][BANKS-1:0] slot;
+  logic [LANES-1:0][1:0][BANKS-1:0] port_bank;
 
   `define LOOP_LANE(index, lane) \
     assign done[index] = dut.lane.done; \
@@ -81,7 +84,10 @@ module loop_tb;
     assign result_valid[index] = dut.lane.result_valid; \
     assign result_sampled[index] = dut.lane.result_sampled; \
     assign result_tag[index] = dut.lane.result_tag; \
-    assign order_valid[index] = dut.lane.order_valid;
+    assign order_valid[index] = dut.lane.order_valid; \
+    assign lane_rst_n[index] = dut.lane.rst_n; \
+    assign slot[index] = dut.lane.u_grant.slot; \
+    assign port_bank[index] = dut.lane.port_bank;
 
   `LOOP_LANE(0, u_lane_nw)
   `LOOP_LANE(1, u_lane_ne)
@@ -125,13 +131,13 @@ module loop_tb;
     return result;
   endfunction
 
-  // a value whose hash selects bank 0, when the scenario needs one bank
-  function automatic logic [63:0] key_for(bit one_bank);
+  // a value whose hash selects one of the given banks
+  function automatic logic [63:0] key_for(logic [BANKS-1:0] banks);
     logic [63:0] key;
     logic [31:0] hash;
     key = next_random();
     hash = h3(key);
-    while (one_bank && hash[2:0] != 3'd0) begin
+    while (!banks[hash[2:0]]) begin
       key = next_random();
       hash = h3(key);
     end
@@ -214,6 +220,7 @@ module loop_tb;
     end
     busy_before = busy;
     done_before = done;
+    check_grants();
     if (started && start_cycle == cycle) begin
       for (int lane = 0; lane < LANES; lane++) queue_at_start[lane] = $countones(done[lane] & ~sampled[lane]);
     end
@@ -249,6 +256,128 @@ module loop_tb;
     end
   end
 
+  // grant order
+  // Grants are read from the port registers, so they belong to the slots of the cycle before.
+  logic [LANES-1:0][ROW_CONTEXTS-1:0][BANKS-1:0] slot_before;
+  logic [LANES-1:0][ROW_CONTEXTS-1:0][ROW_CONTEXTS-1:0] granted_while_waiting;
+  longint first_grant_seen [LANES][ROW_CONTEXTS][ROW_CONTEXTS];
+  bit new_order [LANES];
+  longint new_order_cycle [LANES];
+  logic [LANES-1:0][ROW_CONTEXTS-1:0] first_requests;
+  longint first_request_cycle [LANES];
+  int grant_errors = 0;
+  longint contended_grants = 0;
+  int first_grants = 0;
+  int contended_first_grants = 0;
+
+  function automatic int onehot_index(logic [ROW_CONTEXTS-1:0] value);
+    for (int index = 0; index < ROW_CONTEXTS; index++) begin
+      if (value[index]) return index;
+    end
+    return -1;
+  endfunction
+
+  task automatic grant_failure(string message);
+    grant_errors++;
+    if (grant_errors <= 10) $display("LOOP FAIL grant: %s", message);
+  endtask
+
+  task automatic check_grants();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int granted_context [2];
+      int granted_bank [2];
+      bit exempt [2];
+
+      if (!lane_rst_n[lane]) begin
+        granted_while_waiting[lane] = '0;
+        new_order[lane] = 1'b0;
+        first_requests[lane] = '0;
+        slot_before[lane] = slot[lane];
+        continue;
+      end
+
+      // grants of the cycle before
+      for (int port = 0; port < 2; port++) begin
+        granted_context[port] = -1;
+        granted_bank[port] = -1;
+        exempt[port] = 1'b0;
+        if (port_valid[lane][port]) begin
+          granted_context[port] = onehot_index(port_context[lane][port]);
+          granted_bank[port] = onehot_index(ROW_CONTEXTS'(port_bank[lane][port]));
+          if (!$onehot(port_context[lane][port]) || !$onehot(port_bank[lane][port])
+              || slot_before[lane][granted_context[port]] != port_bank[lane][port]) begin
+            grant_failure($sformatf("lane %0d port %0d at cycle %0d granted context %b in bank %b, which had no such request",
+                                    lane, port, cycle - 1, port_context[lane][port], port_bank[lane][port]));
+            granted_context[port] = -1;
+          end
+        end
+      end
+
+      // the first request under a new order is the next grant
+      if (first_requests[lane] != '0 && cycle - 1 > first_request_cycle[lane]
+          && (granted_context[0] >= 0 || granted_context[1] >= 0)) begin
+        for (int port = 0; port < 2; port++) begin
+          if (granted_context[port] >= 0) exempt[port] = first_requests[lane][granted_context[port]];
+        end
+        first_grants++;
+        for (int context_index = 0; context_index < ROW_CONTEXTS; context_index++) begin
+          if (slot_before[lane][context_index] != '0 && !first_requests[lane][context_index]) begin
+            contended_first_grants++;
+            break;
+          end
+        end
+        if (!exempt[0] && !exempt[1]) begin
+          for (int port = 0; port < 2; port++) begin
+            if (granted_context[port] >= 0) begin
+              grant_failure($sformatf("lane %0d port %0d at cycle %0d granted context %0d in bank %0d ahead of the first request under the new order (contexts %h, chosen at cycle %0d)",
+                                      lane, port, cycle - 1, granted_context[port], granted_bank[port],
+                                      first_requests[lane], first_request_cycle[lane]));
+            end
+          end
+        end
+        first_requests[lane] = '0;
+      end
+
+      // rotating priority within a bank
+      for (int port = 0; port < 2; port++) begin
+        if (granted_context[port] < 0 || exempt[port]) continue;
+        for (int waiting = 0; waiting < ROW_CONTEXTS; waiting++) begin
+          if (waiting == granted_context[port] || !slot_before[lane][waiting][granted_bank[port]]) continue;
+          contended_grants++;
+          if (granted_while_waiting[lane][waiting][granted_context[port]]) begin
+            grant_failure($sformatf("lane %0d bank %0d granted context %0d at cycles %0d and %0d while context %0d waited",
+                                    lane, granted_bank[port], granted_context[port],
+                                    first_grant_seen[lane][waiting][granted_context[port]], cycle - 1, waiting));
+          end else begin
+            granted_while_waiting[lane][waiting][granted_context[port]] = 1'b1;
+            first_grant_seen[lane][waiting][granted_context[port]] = cycle - 1;
+          end
+        end
+      end
+
+      // a wait ends with its grant or drop
+      for (int waiting = 0; waiting < ROW_CONTEXTS; waiting++) begin
+        if (slot[lane][waiting] == '0) granted_while_waiting[lane][waiting] = '0;
+      end
+
+      // first requests chosen under a new order
+      if (new_order[lane] && cycle >= new_order_cycle[lane] && request[lane] != '0) begin
+        first_requests[lane] = request[lane];
+        first_request_cycle[lane] = cycle;
+        new_order[lane] = 1'b0;
+      end
+
+      // the order register takes a new order at the end of this cycle
+      if (order_valid[lane]) begin
+        new_order[lane] = 1'b1;
+        new_order_cycle[lane] = cycle + 1;
+        first_requests[lane] = '0;
+      end
+
+      slot_before[lane] = slot[lane];
+    end
+  endtask
+
   task automatic reset_core();
     rst_n = 1'b0;
     repeat (8) @(negedge core_clk_out);
@@ -256,28 +385,30 @@ module loop_tb;
     wait (core_rst_n_out === 1'b1);
   endtask
 
-  task automatic scenario(string name, bit one_bank, bit fill_queue, int rows);
+  task automatic scenario(string name, logic [BANKS-1:0] banks, bit fill_queue, int rows, logic [15:0] threshold = '1);
     logic [63:0] seed;
     longint deadline;
     $display("loop: scenario %s", name);
 
-    // eight filters over one word a bank, all zero for early exit or all one for every probe
+    // Every filter reads word 0 of its bank, all zero for early exit or all one for every probe.
+    // When the rows keep to some banks, the seeds hash to bank 0, so a probe takes its key's bank.
     for (int bank = 0; bank < BANKS; bank++) begin
-      beats.push_back(config_beat(OP_WRITE_WORD, 4'd0, 3'(bank), 8'd0, one_bank ? '1 : '0));
+      beats.push_back(config_beat(OP_WRITE_WORD, 4'd0, 3'(bank), 8'd0, banks != '1 ? '1 : '0));
     end
     for (int slot = 0; slot < FILTER_SLOTS; slot++) begin
-      seed = key_for(one_bank);
+      seed = key_for(banks != '1 ? BANKS'(1) : '1);
       beats.push_back(config_beat(OP_SET_SEED, 4'(slot), 3'd0, 8'd0, seed));
       beats.push_back(config_beat(OP_SET_FILTER, 4'(slot), 3'd0, 8'd0, {51'd0, slot[0], 4'd0, 8'd0}));
     end
     beats.push_back(config_beat(OP_SET_WINDOW, 4'd0, 3'd0, 8'd0, 64'(WINDOW)));
+    if (threshold != '1) beats.push_back(config_beat(OP_SET_THRESHOLD, 4'd0, 3'd0, 8'd0, 64'(threshold)));
     for (int slot = 0; slot < FILTER_SLOTS; slot++) beats.push_back(config_beat(OP_PUSH, 4'(slot), 3'd0, 8'd0, '0));
 
     // rows up to the window's end, or on into the next window
     for (int row = 0; row < rows; row += 2) begin
       logic [BEAT_BITS-1:0] beat;
       beat = '0;
-      for (int column = 0; column < 4; column++) beat[64*column +: 64] = key_for(one_bank);
+      for (int column = 0; column < 4; column++) beat[64*column +: 64] = key_for(banks);
       beat[BEAT_ROW0_PRESENT] = 1'b1;
       beat[BEAT_ROW1_PRESENT] = 1'b1;
       beats.push_back(beat);
@@ -349,11 +480,28 @@ module loop_tb;
     rst_n = 1'b1;
     wait (core_rst_n_out === 1'b1);
 
-    scenario("result queue full", 1'b0, 1'b1, 2 * WINDOW * SAMPLE_INTERVAL);
+    scenario("result queue full", '1, 1'b1, 2 * WINDOW * SAMPLE_INTERVAL);
     reset_core();
-    scenario("every context waiting on bank 0", 1'b1, 1'b0, 2 * WINDOW * SAMPLE_INTERVAL);
+    scenario("every context waiting on bank 0", BANKS'(1), 1'b0, 2 * WINDOW * SAMPLE_INTERVAL);
     reset_core();
-    scenario("every context waiting on bank 0, rows ending with the window", 1'b1, 1'b0, WINDOW * SAMPLE_INTERVAL);
+    scenario("every context waiting on bank 0, rows ending with the window", BANKS'(1), 1'b0, WINDOW * SAMPLE_INTERVAL);
+    reset_core();
+    scenario("rows in banks 2, 5 and 7", BANKS'(8'b1010_0100), 1'b0, 2 * WINDOW * SAMPLE_INTERVAL);
+    reset_core();
+    scenario("every context waiting on bank 2, every filter disabled by the first window", BANKS'(8'b0000_0100), 1'b0,
+             3 * WINDOW * SAMPLE_INTERVAL, 16'(WINDOW - 1));
+
+    // grant order totals
+    $display("loop: grant order checked on %0d grants against a waiting request, %0d first grants under a new order (%0d with other requests waiting)",
+             contended_grants, first_grants, contended_first_grants);
+    if (grant_errors > 0) begin
+      $display("LOOP FAIL grant: %0d violations", grant_errors);
+      errors += grant_errors;
+    end
+    if (contended_grants == 0 || contended_first_grants == 0) begin
+      $display("LOOP FAIL grant: the scenarios gave the grant order check nothing to check");
+      errors++;
+    end
 
     if (errors == 0) $display("LOOP PASS");
     else $display("LOOP FAIL: %0d errors", errors);
