@@ -115,6 +115,8 @@ handoff-views:
 	# netlists, SPEF and SDC read back alone, for the manifest to hold against sign-off
 	$(call handoff_readback,bfp_top,WC_NLDM_LIB_FILES,$(call readback_libraries,ss),SS,func)
 	$(call handoff_readback,bfp_top,WC_NLDM_LIB_FILES,$(call readback_libraries,ss),SS,scan)
+	$(call handoff_readback,bfp_top,TC_NLDM_LIB_FILES,$(call readback_libraries,tt),TT,func)
+	$(call handoff_readback,bfp_top,TC_NLDM_LIB_FILES,$(call readback_libraries,tt),TT,scan)
 	$(call handoff_readback,bfp_top,BC_NLDM_LIB_FILES,$(call readback_libraries,ff),FF,func)
 	$(call handoff_readback,bfp_top,BC_NLDM_LIB_FILES,$(call readback_libraries,ff),FF,scan)
 	$(call handoff_readback,bfp_lane,WC_NLDM_LIB_FILES,$(HANDOFF_SRAM_LIB),SS,func)

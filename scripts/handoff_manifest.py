@@ -46,21 +46,29 @@ def read_record(path):
 
 
 def read_back(path):
-    """Worst slacks from the read-back sessions, {(mode, corner): (setup, hold)} in ns."""
+    """Worst slacks from the read-back sessions, {(mode, corner): (setup, hold)} in ns, and the clock
+    arrival at each budget reference register, [(mode, corner, clock, pin, ps)]."""
     slacks = {}
+    references = []
     for line in pathlib.Path(path).read_text().splitlines():
         if not line.startswith("readback:"):
             continue
         words = line.split()
-        if len(words) != 7 or words[3] != "setup" or words[5] != "hold":
-            raise ManifestError(f"{path}: unparsed line '{line}'")
         try:
-            slacks[(words[1], words[2])] = (float(words[4]) * 1e9, float(words[6]) * 1e9)
+            if len(words) == 8 and words[1] == "reference" and words[7] == "ps":
+                references.append((words[2], words[3], words[4], words[5], float(words[6])))
+            elif len(words) == 7 and words[3] == "setup" and words[5] == "hold":
+                slacks[(words[1], words[2])] = (float(words[4]) * 1e9, float(words[6]) * 1e9)
+            else:
+                raise ValueError
         except ValueError:
             raise ManifestError(f"{path}: unparsed line '{line}'")
     if not slacks:
         raise ManifestError(f"{path}: no read-back result")
-    return slacks
+    for mode, corner in slacks:
+        if not any(reference[:2] == (mode, corner) for reference in references):
+            raise ManifestError(f"{path}: no reference arrival for mode {mode} at {corner}")
+    return slacks, references
 
 
 def same(first, second):
@@ -162,10 +170,13 @@ def main():
         # anew at every corner and adds a hold reading with scan_en at 0 in mode scan. So only mode
         # func at SS must give sign-off's worst slacks, to 0.5 ps; the other readings are listed.
         readback_rows = []
+        reference_rows = []
         for name, log in args.readback:
             if name not in levels:
                 raise ManifestError(f"read-back of {name}, which is no level")
-            slacks_by_reading = read_back(log)
+            slacks_by_reading, references = read_back(log)
+            reference_rows += [[name, mode, corner, clock, pin, f"{arrival:.1f}"]
+                               for mode, corner, clock, pin, arrival in references]
             if ("func", "SS") not in slacks_by_reading:
                 raise ManifestError(f"{log}: no reading of mode func at SS")
             for (mode, corner), slacks in sorted(slacks_by_reading.items()):
@@ -248,6 +259,16 @@ def main():
               "The SDCs were written at SS, so mode func at SS must give sign-off's worst slacks, and does. At FF "
               "sign-off counts each port budget from the register nearest that corner's mean clock arrival, and "
               "in mode scan it adds a hold reading with scan_en at 0, so those rows differ.",
+              "", table.getvalue()]
+
+    table = io.StringIO()
+    writer = csv.writer(table, lineterminator="\n")
+    writer.writerow(["level", "mode", "corner", "clock", "reference_pin", "arrival_ps"])
+    writer.writerows(reference_rows)
+    lines += ["Budget reference registers",
+              "Every port budget in the SDCs counts from the clock arrival at a reference register, named by "
+              "-reference_pin. The arrival below is midway between early and late, from the same read-back "
+              "sessions, for a chip tool that takes the budgets as plain numbers.",
               "", table.getvalue()]
 
     table = io.StringIO()
