@@ -5,7 +5,7 @@ The plan was reviewed before design work, by reading and arithmetic against the 
 
 The first review also recomputed lane area and utilization, die size and aspect, pin counts, channel and PLL-side tracks, SRAM and port timing, the PLL control window, the IR split, scan chain lengths and sorting depths, and found them closing. It could not check two long single-cycle wires, which stay open (rows LW-1 and LW-2) until the first placement shows them.
 
-The status gives the outcome of the covering test or run, and each status names the run it comes from. Bench results are from ``signoff run --only lock,design,bench,mutants`` at commit e8e8c99 (``build/verif2/mutants_top``) unless a status names a later sign-off run; the loop figures from ``make check-loop`` (``tests/loop/run_loop.sh``) on the RTL of commit 2bbcf7a, which the RTL freeze has kept since; the scan figures from the project's scan shift check (``runs/own_checks.rst``); and the long-wire slacks from the top placement recorded in ``runs/bfp_top_place_1.rst`` and from the routed top's sign-off runs. Rows whose status reads "build 3" come from the top rebuilt from its clock tree at commit 2437a3a (``runs/bfp_top_build_3.rst``), and rows that read "build 4" from build 3 taken on through the slew ECO stage of f082e22 (``runs/bfp_top_build_4.rst``).
+The status gives the outcome of the covering test or run, and each status names the run it comes from. Bench results are from ``signoff run --only lock,design,bench,mutants`` at commit e8e8c99 (``build/verif2/mutants_top``) unless a status names a later sign-off run; the loop figures from ``make check-loop`` (``tests/loop/run_loop.sh``) on the RTL of commit 2bbcf7a, which the RTL freeze has kept since; the scan figures from the project's scan shift check (``runs/own_checks.rst``); and the long-wire slacks from the top placement recorded in ``runs/bfp_top_place_1.rst`` and from the routed top's sign-off runs. Rows whose status reads "release 1.0" come from the ``make signoff`` build of commit d76b273, with lane sign-off run 11 and top sign-off run 8 (``runs/release_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -34,19 +34,19 @@ The status gives the outcome of the covering test or run, and each status names 
      - The loop budget ended at the lane's order register and left out the result queue. With the queue full the window's last sampled result waited about eight cycles, and the loop reached 18 to 19 cycles.
      - Sampled results overtake the result queue, and the loop is counted until the first probe under the new order is sent to its bank (11 to 12 cycles).
      - selectivity loop simulation, result queue full, at 8 slots and at the chosen count
-     - passed at 7 slots after the grant change of commit 2bbcf7a: 13, 11 and 12 cycles at worst in the three scenarios (runs/selectivity_loop.rst)
+     - passed at 7 slots after the grant change of commit 2bbcf7a: 13, 11 and 12 cycles at worst in the three scenarios (runs/selectivity_loop.rst), and the same in ``make check-loop`` of release 1.0, whose two grant order scenarios read 11
    * - DR-4
      - high
      - A core reset while ``verdict_ready`` is low. The reorder buffer's gated valid bits were not clocked during the synchronous reset, kept their values, and sent old verdicts for new rows.
      - ``bfp_clock_gate`` ORs its domain's reset into its enable.
      - resets run (each reset alone in mid-traffic with ``verdict_ready`` low, then traffic), and the four-state reset simulation
-     - passed: resets_alone and resets runs; four-state reset simulation of the synthesized netlists passes (``make check-reset``, build 2; Icarus cannot read the RTL's H3 table package, so the RTL itself is not run four-state)
+     - passed: resets_alone and resets runs; four-state reset simulation of the synthesized netlists passes (``make check-reset``, release 1.0; Icarus cannot read the RTL's H3 table package, so the RTL itself is not run four-state)
    * - DR-5
      - high
      - With every lane port registered, ``scan_en`` reached the lane through two scan flops that themselves shifted, so lane flops mixed shift and capture and every lane chain failed.
      - Clock and test ports are not registered. ``scan_en`` and ``scan_mode`` are buffered nets, timed in mode ``scan``.
      - scan shift simulation through every chain at both levels
-     - passed: all 4 lane chains (4,529 flops) on the routed lane netlist of 2437a3a and all 22 top chains (23,072 flops) through the lanes on the routed netlist of build 5 (``make check-scan-lane``, ``make check-scan-top``, ``runs/bfp_top_build_5.rst``); build 2 had broken 16 chains at their ``scan_out`` port buffers
+     - passed: all 4 lane chains (4,529 flops) and all 22 top chains (23,072 flops) through the lanes on the final netlists of release 1.0 (``make check-scan-lane``, ``make check-scan-top``, ``runs/release_1.rst``); build 2 had broken 16 chains at their ``scan_out`` port buffers
    * - DR-6
      - high
      - A clear and new pushes within 512 rows of a window close. The scheduled enable vector turned empty slots back on at its due row, and rows that passed every pushed filter were rejected.
@@ -70,7 +70,7 @@ The status gives the outcome of the covering test or run, and each status names 
      - A run of equal keys that pass both active filters, whose seeds put the key in one bank. All 16 row contexts want that bank, about five probes are in flight and eleven requests wait. Under rotating priority the first request under a new order is the most recently granted, waits behind about ten old requests, and the loop takes about 21 cycles.
      - The first request chosen under a new order wins the next grant for its bank in each lane (*Ditchling-BFP interface*, "Ordering where requests meet").
      - selectivity loop simulation with every row context waiting on one bank
-     - passed at 7 slots after the grant change of commit 2bbcf7a: 11 cycles with every context on bank 0, 12 with the rows also ending with the window (``make check-loop`` at 7e90bd5, ``runs/selectivity_loop.rst``); before that change the second case read 16 cycles
+     - passed at 7 slots after the grant change of commit 2bbcf7a: 11 cycles with every context on bank 0, 12 with the rows also ending with the window (``make check-loop`` at 7e90bd5, ``runs/selectivity_loop.rst``, and the same in release 1.0, where the bench also checks that the first request under a new order takes the next grant for its bank); before that change the second case read 16 cycles
    * - R2-2
      - high
      - A write of T lands while a sort is running, so whether the old or the new T disables a filter depends on timing, and verdicts no longer follow from the input stream.
@@ -82,7 +82,7 @@ The status gives the outcome of the covering test or run, and each status names 
      - ``core_clk_out`` had no defined phase against the row and verdict port registers, so the 0 ps and 355 ps port budgets could not be met or checked by the decoders and the writer.
      - The arrival of ``core_clk_out`` is constrained against the mean arrival at the west port registers at each corner, with the external insertion delay range for which both budgets hold (the constraints document).
      - sign-off timing at every corner, and flat timing across both levels
-     - passed in flat timing on build 5: the edge leaves the pin 18.5 ps before the mean register arrival at SS and 14.1 ps after it at FF, against 30 ps (``make check-flat``, ``runs/bfp_top_build_5.rst``); build 2 read -36.4 ps at SS
+     - passed in flat timing on release 1.0: the edge leaves the pin 18.5 ps before the mean register arrival at SS and 14.1 ps after it at FF, against 30 ps (``make check-flat``, ``runs/release_1.rst``); build 2 read -36.4 ps at SS
    * - R2-4
      - high
      - Dealing resumed as soon as the configuration beat was sent, so a row could reach a lane before the lane had applied the write and be probed under the old configuration.
@@ -94,16 +94,16 @@ The status gives the outcome of the covering test or run, and each status names 
      - The top IR run had no stated load for the four lanes. The SRAMs alone draw 4 x 8 x 2.5 = 80 mW, so a top run with unloaded lanes would show far too little drop and pass.
      - In the top IR run each ``bfp_lane`` carries its measured total power, including its 20 mW of SRAMs, at its M6 supply pins, and the run fails if any lane has no load (*Ditchling-BFP plan*, "Power grid and IR drop").
      - top IR run
-     - passed: the ir group of top sign-off run 5 on build 4, with each lane loaded at its measured power; 0.27% on VDD and 0.76% on VSS at the PLL's supply pins (``make check-pll-ir``, ``runs/bfp_top_build_4.rst``); the lane's and the top's drops summed are 1.64% on VDD and 1.75% on VSS against 2.5% (``make check-ir-summary``)
+     - passed: the ir group of top sign-off run 8 (release 1.0), with each lane loaded at its measured power; 0.27% on VDD and 0.76% on VSS at the PLL's supply pins (``make check-pll-ir``, ``runs/release_1.rst``); the lane's and the top's drops summed are 1.64% on VDD and 1.75% on VSS against 2.5% (``make check-ir-summary``)
    * - LW-1
      - open
      - Station 1 to station 2 is a single-cycle wire of about 320 um at 1 GHz, which the plan's arithmetic cannot close by itself.
      - Repeaters on M5 or M7 along the spine, and a full fabric cycle for the wire.
      - timing of the first placement
-     - placed: about 330 um, +513 ps slack at SS; routed: met, since the top's worst setup slack at SS is +11.5 ps (top sign-off run 6 on build 5)
+     - placed: about 330 um, +513 ps slack at SS; routed: met, since the top's worst setup slack at SS is +11.5 ps (top sign-off run 8, release 1.0)
    * - LW-2
      - open
      - The statistics block to the southern lanes' order pins is a single-cycle wire of about 190 um at 1.125 GHz, inside the selectivity loop.
      - Repeaters along the spine. A retimed stage would cost one loop cycle, which the 14-cycle budget can take.
      - timing of the first placement
-     - placed: worst +129.7 ps at SS; routed: met, since the top's worst setup slack at SS is +11.5 ps (top sign-off run 6 on build 5)
+     - placed: worst +129.7 ps at SS; routed: met, since the top's worst setup slack at SS is +11.5 ps (top sign-off run 8, release 1.0)

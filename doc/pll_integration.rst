@@ -1,72 +1,70 @@
 PLL integration
 ===============
 
-The core clock of Ditchling-BFP comes from ``bfp_pll`` (instance ``u_pll``), the analog team's PLL. It multiplies the 125 MHz ``ref_clk`` by 9 to give 1.125 GHz on ``clk_out``. It is a 30 x 24 um black box whose LEF, Liberty (SS, TT, FF) and behavioral model are written from the requirements, so every PLL figure here is a design target.
+The core clock of Ditchling-BFP comes from ``bfp_pll`` (instance ``u_pll``), the analog team's PLL, which multiplies the 125 MHz ``ref_clk`` by 9 to give 1.125 GHz on ``clk_out``. It is a 30 x 24 um black box. Its LEF, Liberty (SS, TT, FF) and behavioral model are written from the figures of the specification, so every PLL figure here is a design target.
 
-Placement and routing
----------------------
+Placement, pins and supply
+--------------------------
 
-The PLL is placed at R0, centred at the south end of the spine, with ``ref_clk`` as the nearest south pin. Its signal pins sit on M5 along its north edge, facing the PLL control registers. A 5 um cell halo surrounds it. The LEF obstructs M1 to M6 over the body, apart from small openings at the pins, and M7 apart from its supply stripes. The top adds its own routing blockage on M1 to M7, so no signal or clock crosses the PLL.
+The PLL is placed at R0, centred at the south end of the spine, with ``ref_clk`` as its nearest south pin. Its signal pins sit on M5 along its north edge, facing the PLL control registers. A 5 um cell halo surrounds it. The LEF obstructs M1 to M6 over the body, apart from small openings at the pins, and M7 apart from its supply stripes, and the top adds a routing blockage on M1 to M7, so no signal or clock crosses the PLL.
 
-VDD and VSS are three full-height M7 stripes each. The top reaches them through the PLL's own M8 straps, tied to the M9 mesh, and its die-wide M7 straps stop 1.1 to 1.5 um short of the PLL body. The PLL draws 3 mW, and the static drop at its pins must stay within 1% of the supply (7 mV).
+VDD and VSS are three full-height M7 stripes each. The top reaches them through the PLL's own M8 straps, tied to the M9 mesh, and its die-wide M7 straps stop 1.1 to 1.5 um short of the body. The PLL draws 3 mW, and the static drop at its pins must stay within 1% of the supply (7 mV).
 
 Control timing
 --------------
 
 The PLL samples ``enable``, ``bandwidth`` and ``trim`` on the rising edge of ``ref_clk`` with a 150 ps setup and hold window. We capture the ``pll_*`` inputs on the rising edge and drive the PLL from falling-edge registers, so a change arrives half a reference period (4 ns) from the sampling edge. Outside the block the ``pll_*`` ports get 40% of the reference period (3.2 ns), counted from the mean clock arrival at our PLL control registers.
 
-Lock and reset
---------------
+Lock, reset and scan
+--------------------
 
-``lock`` is asynchronous and has no timing arc. It enters only two ``bfp_sync`` first stages, one on ``ref_clk`` for ``pll_locked`` and one on the core clock. The core domain stays in reset while the synchronized lock is low, and for 16 core cycles after lock and ``rst_n`` are both high. When the PLL loses lock its clock stops at once, and ``core_rst_n_out`` falls within three core cycles after the clock returns.
+``lock`` is asynchronous and enters only two ``bfp_sync`` first stages, one on ``ref_clk`` for ``pll_locked`` and one on the core clock. The core domain stays in reset while the synchronized lock is low, and for 16 core cycles after lock and ``rst_n`` are both high. When the PLL loses lock its clock stops at once, and ``core_rst_n_out`` falls within three core cycles after the clock returns.
 
-In scan mode ``scan_mode`` drives the PLL's ``bypass`` pin, and ``clk_out`` follows ``scan_clk`` (59 ps at SS, 30 ps at FF). ``scan_mode`` may change only while the core domain is in reset and the PLL is disabled, to avoid a short pulse on the core clock.
+In mode ``scan``, ``scan_mode`` drives the PLL's ``bypass`` pin and ``clk_out`` follows ``scan_clk``. ``scan_mode`` may change only while the core domain is in reset and the PLL is disabled, to avoid a short pulse on the core clock.
 
-The decoders and the writer must run on ``core_clk_out``, which stops with every lock loss, and take ``core_rst_n_out`` as their reset. When it falls they must drop their batch, because every row in flight loses its verdict. They may offer the next row in the first cycle after it rises. The outside insertion delay limits for ``core_clk_out`` are in *Timing constraints*, "Forwarded clock".
+The decoders and the writer must run on ``core_clk_out`` and take ``core_rst_n_out`` as their reset. When it falls they must drop their batch, because every row in flight loses its verdict, and they may offer the next row in the first cycle after it rises. The limits on the outside insertion delay of ``core_clk_out`` are in *Timing constraints*, section "Forwarded clock".
 
 Checked figures
 ---------------
 
-The figures are from build 4 and top sign-off run 5, and the release build will replace them. There is no PLL GDS, so DRC and LVS see only the abstract.
+The figures are from release 1.0 (commit d76b273, ``runs/release_1.rst``). There is no PLL GDS, so DRC and LVS see only the abstract. The IR run loads each lane with its own sign-off power and the PLL with 6.0 mW (its Liberty's 3 mW plus the 3 mW that sign-off adds), so the pin drop leans high.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Target
-     - Build 4
+     - Measured
      - Run
    * - cell halo
      - no instance within 5 um
-     - nearest instance 5.022 um from the body (a tap cell, west side)
-     - ``make check-pll-keepout`` on the final database
+     - nearest instance 5.022 um from the body (a tap cell)
+     - ``make check-pll-keepout``, release build
    * - wiring over the PLL
      - no signal or clock wire on M1 to M7
-     - none, apart from 12 M5 pin accesses of its own nets; supply only as M8 and M9 straps and M7 to M8 vias on its own stripes
-     - ``make check-pll-keepout``
+     - none but 12 M5 pin accesses of its own nets
+     - ``make check-pll-keepout``, release build
    * - pin IR
      - within 1% (7 mV)
      - VDD 1.86 mV (0.266%), VSS 5.32 mV (0.760%)
-     - ``make check-pll-ir`` on top sign-off run 5
+     - ``make check-pll-ir`` on top sign-off run 8
    * - control window, SS and FF
-     - 150 ps setup and hold met
-     - worst setup slack 3403.2 ps (SS), hold 3877.5 ps (FF)
-     - ``make check-pll-interface``, SPEF of top sign-off run 5
+     - 150 ps setup and hold
+     - worst setup slack 3403.5 ps (SS), hold 3877.2 ps (FF)
+     - ``make check-pll-interface``, SPEF of top sign-off run 8
    * - ``pll_*`` ports
      - 3.2 ns outside
-     - worst setup slack 4385.7 ps (SS), hold 11.9 ps (FF)
-     - ``make check-pll-interface``
+     - worst setup slack 4385.7 ps (SS), hold 12.1 ps (FF, ``pll_bandwidth[1]``)
+     - ``make check-pll-interface``, SPEF of top sign-off run 8
    * - lock
      - only into synchronizers
-     - one first stage on ``ref_clk`` and one on ``core_clk``, no other load
-     - ``make check-pll-interface``
+     - one first stage on ``ref_clk``, one on ``core_clk``, no other load
+     - ``make check-pll-interface``, SPEF of top sign-off run 8
    * - reset on lock loss
-     - core reset and ``core_rst_n_out`` falls
-     - three PLL drops in traffic, each a core reset, every verdict after relock checked; pass on RTL and final netlist
-     - bench run ``pll``, top sign-off run 5
+     - core reset, ``core_rst_n_out`` falls
+     - three PLL drops in traffic, each a core reset, every later verdict checked; RTL and final netlist
+     - bench and gate-level simulation, top sign-off run 8
    * - reset held until lock
      - ``core_rst_n_out`` rises only with lock high, 16 or more core cycles after it
-     - every rise in every bench run checked: 34 in ``resets``, 5 in ``pll``, the earliest 20 core cycles after lock
-     - bench at commit 7c2b12c (``signoff run --only lock,design,bench``)
-
-The IR run loads each lane with its own sign-off power (51.78 mW) and the PLL with 6.0 mW, since sign-off adds the 3 mW of the limits to the Liberty's 3.0 mW, so the pin drop is an upper bound. The bench reads the lock through the PLL model, which copies it for the testbench, and counts from the raw lock, not the synchronized one.
+     - every rise in every bench run checked (58 in twelve runs, 34 of them in ``resets``), the earliest 20 core cycles after lock
+     - bench and gate-level simulation, top sign-off run 8
