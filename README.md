@@ -33,7 +33,7 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | sustained throughput (`bench_rows_per_cycle`) | at least 2.0 rows a cycle | 2.0 at both levels | d76b273, release 1.0: top sign-off run 8, lane sign-off run 11 |
 | selectivity loop, every lane | at most 14 cycles | 13 with the result queue full, 11 with every context on one bank, 12 with every context on one bank as the window ends, 11 in the two grant order scenarios; the bank grant's rotating priority and the first grant under a new order hold in all five | d76b273, release 1.0, `make check-loop` |
 | size | about 104,000 cells | 101,929 logic cells (110,131 with buffers and ties) at `FILTER_SLOTS` = 7 | a56c8e1, flow synthesis, `runs/filter_slots.rst` |
-| lane cells | 44,000 at most (locked) | 22,958 after synthesis (sign-off's count); 28,631 standard cells in the final netlist, taps and fill left out | d76b273, release 1.0: lane sign-off run 11, `make check-vt-lane` |
+| lane cells | 44,000 at most (locked) | 22,958 after synthesis (sign-off's count); 28,631 standard cells in the final netlist as `make check-vt-lane` counts them | d76b273, release 1.0: lane sign-off run 11, `make check-vt-lane` |
 | top cells | 32,000 at most (locked) | 20,235 after synthesis (sign-off's count); 37,215 standard cells placed (taps and buffers in, fill and decaps out), of which 4,167 hold buffers, against 41,351 and 9,142 in clean build 1 | d76b273, release 1.0: top sign-off run 8, `make check-top-floorplan`, `make report-clock-groups` |
 | lane starting utilization | 52% | 51.9% (the plan sizes the core for it) | d76b273, release 1.0, `make lane-check-floorplan` |
 | lane outline | from 52%; at most 17,110 um2 (locked goal) | 100.386 x 170.370 um die (17,103 um2), core 100.386 x 169.290 um | d76b273, release 1.0: lane sign-off run 11 (goals pass), `make lane-check-floorplan` |
