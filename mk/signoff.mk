@@ -8,16 +8,24 @@ SIGNOFF_OUT = build/signoff
 # Sign-off prints its verdict and exits 1 on a fail; a fail is a result to record, so the
 # next level still runs and `make signoff` ends with the verdicts of both.
 signoff-lane: lane-gds lane-views
-	-signoff run signoff/bfp_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfp_lane \
-	  > $(SIGNOFF_OUT)_bfp_lane.log 2>&1; tail -1 $(SIGNOFF_OUT)_bfp_lane.log
+	-start=$$(date +%s); signoff run signoff/bfp_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfp_lane \
+	  > $(SIGNOFF_OUT)_bfp_lane.log 2>&1; \
+	  printf 'signoff/bfp_lane\t%s\t%s\n' $$start $$(date +%s) >> $(BUILD_TIMES); \
+	  tail -1 $(SIGNOFF_OUT)_bfp_lane.log
 
 # The top is placed with the placed lane's abstract and takes the routed lane's views from
 # the clock tree on.
 top-full: lane-gds lane-views top-gds
 
+# The top's run is the last long step of the build, and its drc group most of it, so it gets
+# more cores than the checks that run beside it.
+SIGNOFF_TOP_JOBS = 12
+
 signoff-top: top-full
-	-signoff run signoff/bfp_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfp_top \
-	  > $(SIGNOFF_OUT)_bfp_top.log 2>&1; tail -1 $(SIGNOFF_OUT)_bfp_top.log
+	-start=$$(date +%s); signoff run signoff/bfp_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/bfp_top \
+	  > $(SIGNOFF_OUT)_bfp_top.log 2>&1; \
+	  printf 'signoff/bfp_top\t%s\t%s\n' $$start $$(date +%s) >> $(BUILD_TIMES); \
+	  tail -1 $(SIGNOFF_OUT)_bfp_top.log
 
 # Two jobs at a time: the top's synthesis and placement need only the placed lane, so they run
 # beside the lane's back end, and the lane's sign-off beside the top's back end; then the top's
@@ -29,10 +37,17 @@ LAYOUT_CHECKS = $(filter-out $(SIGNOFF_READERS),$(OWN_CHECKS))
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
+	start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j2 signoff-lane top-full || status=1; \
+	printf 'phase/1 lane sign-off, both levels to GDS\t%s\t%s\n' $$start $$(date +%s) >> $(BUILD_TIMES); \
+	start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j2 -k signoff-top layout-checks || status=1; \
+	printf 'phase/2 top sign-off, layout checks\t%s\t%s\n' $$start $$(date +%s) >> $(BUILD_TIMES); \
+	start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_READERS) handoff || status=1; \
+	printf 'phase/3 checks on the sign-off runs, hand-off\t%s\t%s\n' $$start $$(date +%s) >> $(BUILD_TIMES); \
 	grep -h '^SIGNOFF' $(SIGNOFF_OUT)_bfp_lane.log $(SIGNOFF_OUT)_bfp_top.log || status=1; \
+	$(PYTHON) scripts/build_times.py $(BUILD_TIMES) || status=1; \
 	exit $$status
 
 layout-checks:

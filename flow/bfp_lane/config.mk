@@ -30,6 +30,7 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
+export SYNTH_CANONICALIZE_TCL = $(LANE_FLOW)/canonicalize.tcl
 
 # SRAM views
 SRAM_NAME = fakeram_256x64
@@ -68,6 +69,13 @@ export SCAN_SYNC_FIRST_STAGE = *first_stage*
 # scan_out ports get this buffer when the chain is stitched (flow/common/scan.tcl)
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
+
+# Repair
+# A lane build whose repair aimed at the limits themselves left a 106-pin net at 326 ps of slew
+# at FF after extraction, against 320 (runs/rtl_proof_points.rst). Repair aims past the slew and
+# capacitance limits by these margins, as the top's does.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree to GDS
 include $(LANE_FLOW)/backend.mk

@@ -26,8 +26,10 @@ LANE_BACKEND = flow/bfp_lane/backend.mk
 	lane-check-floorplan lane-check-floorplan-self-test lane-counts lane-image lane-image-final ci-lane \
 	lane-cts lane-grt lane-route lane-final lane-views lane-views-cts lane-gds
 
+LANE_SYNTH_HOOKS = flow/bfp_lane/canonicalize.tcl flow/bfp_lane/h3_xor.v
+
 lane-synth:
-	$(call stage,$(LANE_STAMPS)/synth,$(LANE_SHARED) $(LANE_RTL) $(LANE_SDC) $(LANE_SDC_SHARED),$(LANE_SETTINGS),\
+	$(call stage,$(LANE_STAMPS)/synth,$(LANE_SHARED) $(LANE_SYNTH_HOOKS) $(LANE_RTL) $(LANE_SDC) $(LANE_SDC_SHARED),$(LANE_SETTINGS),\
 	  $(LANE_RESULTS)/1_synth.odb,\
 	  rm -f $(LANE_RESULTS)/clock_period.txt && \
 	  $(call lane_make,do-yosys-canonicalize do-yosys do-1_synth))
@@ -72,9 +74,9 @@ lane-grt: lane-cts
 	  $(call lane_make,do-5_1_grt))
 
 lane-route: lane-grt
-	$(call stage,$(LANE_STAMPS)/route,$(LANE_STAMPS)/grt $(LANE_SHARED) $(LANE_BACKEND),,\
+	$(call stage,$(LANE_STAMPS)/route,$(LANE_STAMPS)/grt $(LANE_SHARED) $(LANE_BACKEND),route_cores=$(ROUTE_CORES),\
 	  $(LANE_RESULTS)/5_route.odb,\
-	  $(call lane_make,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+	  $(call lane_make,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
 # Finishing, with a timing ECO (Vt swaps) on the filled database before the final reports
 lane-final: lane-route
@@ -93,7 +95,7 @@ lane-views: lane-final
 	$(call stage,$(LANE_STAMPS)/views,$(LANE_STAMPS)/final $(LANE_SDC) $(LANE_SDC_SHARED) \
 	  flow/bfp_lane/views.tcl flow/common/lane_abstract.tcl,,\
 	  $(LANE_WORK)/views/bfp_lane.lef $(LANE_WORK)/views/bfp_lane_ss.lib \
-	  $(LANE_WORK)/views/bfp_lane_tt.lib $(LANE_WORK)/views/bfp_lane_ff.lib,\
+	  $(LANE_WORK)/views/bfp_lane_tt.lib $(LANE_WORK)/views/bfp_lane_ff.lib $(LANE_WORK)/views/bfp_lane_ss.clock,\
 	  rm -f $(LANE_WORK)/views/bfp_lane* && \
 	  for corner in SS TT FF; do \
 	    $(call lane_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_lane/views.tcl \
@@ -111,7 +113,7 @@ lane-views-cts: lane-cts
 	$(call stage,$(LANE_STAMPS)/views_cts,$(LANE_STAMPS)/cts $(LANE_SDC) $(LANE_SDC_SHARED) \
 	  flow/bfp_lane/views.tcl flow/common/lane_abstract.tcl,,\
 	  $(LANE_WORK)/views_cts/bfp_lane.lef $(LANE_WORK)/views_cts/bfp_lane_ss.lib \
-	  $(LANE_WORK)/views_cts/bfp_lane_tt.lib $(LANE_WORK)/views_cts/bfp_lane_ff.lib,\
+	  $(LANE_WORK)/views_cts/bfp_lane_tt.lib $(LANE_WORK)/views_cts/bfp_lane_ff.lib $(LANE_WORK)/views_cts/bfp_lane_ss.clock,\
 	  rm -f $(LANE_WORK)/views_cts/bfp_lane* && \
 	  for corner in SS TT FF; do \
 	    $(call lane_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_lane/views.tcl \

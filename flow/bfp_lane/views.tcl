@@ -36,6 +36,13 @@ set_propagated_clock [all_clocks]
 set name [string tolower $corner]
 file mkdir $::env(LANE_VIEW_DIR)
 write_timing_model -library_name bfp_lane_$name $::env(LANE_VIEW_DIR)/bfp_lane_$name.lib
+
+# Mean register arrival behind the clock pin, which the top's trunk balances the lane pins by.
+# The view's own clock tree path gives only the latest register.
+set arrival_file [open $::env(LANE_VIEW_DIR)/bfp_lane_$name.clock w]
+puts $arrival_file "# Written by flow/bfp_lane/views.tcl: mean clock arrival at the lane's registers, ps, $corner"
+puts $arrival_file [format "mean_register_arrival %.2f" [mean_clock_arrival core_clk]]
+close $arrival_file
 if { $corner == "SS" } {
   write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEW_DIR)/bfp_lane.lef
   source $::env(COMMON_FLOW_DIR)/lane_abstract.tcl

@@ -4,8 +4,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 STAMP = $(PYTHON) $(BFP_ROOT)/flow/common/stamp.py
 
-# Runs repeat exactly only at a fixed thread count.
+# Runs repeat exactly only at a fixed thread count. Detailed routing runs alone on the build's
+# critical path, so it gets most of the machine.
 ORFS_CORES = 8
+ROUTE_CORES = 14
 
 # The platform sets its own list and overwrites anything but the command line. DFFHQx4 has no
 # scan twin, so flops map to DFFHQN and are swapped for SDFH after the floorplan.
@@ -18,10 +20,14 @@ orfs_make = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(ORFS_CORES) DONT_USE_CELLS='$(ORFS_DONT_USE)' $(3)
 
 # stage(stamp, inputs, settings, products, recipe): runs the recipe when the content of its
-# inputs or settings changed, or a product is missing, and stamps it when it passes.
+# inputs or settings changed, or a product is missing, and stamps it when it passes. A stage
+# that runs adds its start and end to the build's time log.
+BUILD_TIMES = build/build_times.tsv
+
 define stage
 	@if $(STAMP) check $(1) --inputs $(2) --settings $(3) --products $(4); then :; else \
 	  $(STAMP) write $(1).running --inputs $(2) --settings $(3) && rm -f $(1) && \
-	  ( $(5) ) && mv $(1).running $(1); \
+	  start=$$(date +%s) && ( $(5) ) && mv $(1).running $(1) && \
+	  printf '%s\t%s\t%s\n' $(1) $$start $$(date +%s) >> $(BUILD_TIMES); \
 	fi
 endef
