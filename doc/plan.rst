@@ -434,9 +434,9 @@ Each SRAM counts at 2.5 mW and the PLL at 3 mW. The SRAMs alone put 20 mW in eac
 Clock trees
 -----------
 
-``core_clk`` leaves ``u_pll/clk_out`` on a trunk up the spine centre to a tap at mid-height, in the middle of the mid channel. From the tap, equal branches go to the four lane ``clk`` pins at the middle of each pin edge, and to the spine's registers. With the planned outline each branch is 38 um across and 94 um up or down. The top's registers are balanced against each lane's own insertion delay, and flat timing is the judge. ``core_clk_out`` leaves from the tap through the west channel. As built, the tree balances the lanes by the insertion delay of their timing views, the row and verdict registers hang on gated trees, and the ``core_clk_out`` buffer sits beside the ungated tree's driver whose edge comes nearest the mean register arrival, then drives the wire to the west pin (run ``bfp_top_route_1``).
+``core_clk`` leaves ``u_pll/clk_out`` on a trunk up the spine centre to a tap at mid-height, in the middle of the mid channel. From the tap, one buffer at each row's pin height drives the two lane ``clk`` pins of that row, so the four lanes are reached through equal paths. A delay line beside the tap carries the top's registers on until they sit at the lanes' own insertion delay over their pins, which the lane's view stage writes beside each view. The ungated registers hang on one root taken from the line, and each clock gate sits at the centre of its registers with a branch of its own from the line, so gated and ungated groups share the trunk and the line up to their tap. No delay buffer sits ahead of a gate. Flat timing is the judge of the balance. ``core_clk_out`` leaves from the trunk or line stage whose edge at the west pin comes nearest its aim, through the west channel. The trunk, the row buffers and the line are placed by ``flow/bfp_top/clock_trunk.tcl`` ahead of the tree builder, which builds only the trees below the roots (record ``runs/bfp_top_trees_1.rst``).
 
-``fab_clk`` runs from its north pin to both stations, and ``ref_clk`` stays in the PLL corner. Inside each lane the SRAM clock pins hang on the register tree rather than on a separate macro tree, so that the SRAMs and the flops around them are clocked together. An SRAM clock pin is 25 fF, the load of about fifty flop clock pins, so each SRAM gets a buffer of its own at its pin, driven from the net that drives the nearest leaf, at the depth of that leaf.
+``fab_clk`` runs from its north pin on a trunk down the spine to station 2, just north of the PLL, and on a short delay line to station 1 under the north pins. Station 1 is clocked 70 ps before station 2, each 35 ps from the fabric mean, which the port-register window allows and which the bus inputs' hold takes as margin. The fabric reset synchronizer has a root of its own at the fabric mean, so that it is the bus budgets' reference register. Station 2 cannot move north, because its output path would then cross the spine inside the 500 ps output budget. ``ref_clk`` stays in the PLL corner. Inside each lane the SRAM clock pins hang on the register tree rather than on a separate macro tree, so that the SRAMs and the flops around them are clocked together. An SRAM clock pin is 25 fF, the load of about fifty flop clock pins, so each SRAM gets a buffer of its own at its pin, driven from the net that drives the nearest leaf, at the depth of that leaf. A lane port register that the lane's tree leaves more than 30 ps ahead of the mean at the slow corner gets a delay buffer on its clock pin, since the tree builder does not know the port-register window.
 
 Scan and clock gating
 ---------------------

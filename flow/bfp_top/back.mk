@@ -11,19 +11,22 @@
 # timing read the same routed lane (its final netlist and SPEF).
 TOP_ROUTED_VIEWS = build/bfp_lane/views
 TOP_ROUTED_VIEW_FILES = $(TOP_ROUTED_VIEWS)/bfp_lane.lef $(TOP_ROUTED_VIEWS)/bfp_lane_ss.lib \
-	$(TOP_ROUTED_VIEWS)/bfp_lane_ff.lib
+	$(TOP_ROUTED_VIEWS)/bfp_lane_ff.lib $(TOP_ROUTED_VIEWS)/bfp_lane_ss.clock
 top_back_make = $(call top_make,LANE_VIEW_DIR=$(BFP_ROOT)/$(TOP_ROUTED_VIEWS) $(1))
 
 # Clock tree, with the forwarded clock and timing repair against the built tree
 TOP_BACKEND = flow/bfp_top/backend.mk
-TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/bfp_top/pre_cts.tcl flow/common/sram_clock.tcl flow/bfp_top/post_cts.tcl \
+TOP_CTS_HOOKS = flow/common/pre_cts.tcl flow/bfp_top/pre_cts.tcl flow/bfp_top/clock_trunk.tcl \
+	flow/bfp_top/clock_balance.tcl \
+	flow/common/sram_clock.tcl flow/bfp_top/post_cts.tcl \
 	flow/bfp_top/lane_master.tcl flow/bfp_top/scan_order.tcl
 
 top-cts: top-place lane-views
 	$(call stage,$(TOP_STAMPS)/cts,$(TOP_STAMPS)/place $(TOP_SHARED) $(TOP_BACKEND) $(TOP_CTS_HOOKS) \
-	  $(TOP_SDC_FILES) $(TOP_ROUTED_VIEW_FILES),,\
+	  flow/bfp_top/scan_hold.tcl constraints/bfp_top_scan.sdc $(TOP_SDC_FILES) $(TOP_ROUTED_VIEW_FILES),,\
 	  $(TOP_RESULTS)/4_cts.odb,\
-	  $(call top_back_make,do-cts))
+	  $(call top_back_make,do-cts) && \
+	  $(call top_back_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_top/scan_hold.tcl RUN_LOG_NAME_STEM=4_2_scan_hold))
 
 # Global route, where we judge congestion and timing before the detailed router
 top-grt: top-cts
@@ -34,9 +37,9 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt $(TOP_SHARED) $(TOP_BACKEND) \
-	  flow/bfp_top/lane_master.tcl flow/bfp_top/check_lane_master.tcl,,\
+	  flow/bfp_top/lane_master.tcl flow/bfp_top/check_lane_master.tcl,route_cores=$(ROUTE_CORES),\
 	  $(TOP_RESULTS)/5_route.odb,\
-	  $(call top_back_make,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+	  $(call top_back_make,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
 # Slew ECO on the routed database (flow/bfp_top/wire_eco.tcl): the supply-via rule, buffers where
 # a pin's slew passes its limit, incremental routing. It takes the place of the flow's fill step,
@@ -45,9 +48,9 @@ top-wire-eco: top-route
 	$(call stage,$(TOP_STAMPS)/wire_eco,$(TOP_STAMPS)/route $(TOP_SHARED) $(TOP_BACKEND) \
 	  flow/bfp_top/wire_eco.tcl flow/bfp_top/wire_eco_route.tcl flow/bfp_top/supply_vias.tcl \
 	  flow/common/extract_spef.tcl \
-	  $(TOP_SDC_FILES),,\
+	  $(TOP_SDC_FILES),route_cores=$(ROUTE_CORES),\
 	  $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc,\
-	  $(call top_back_make,run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_top/wire_eco.tcl \
+	  $(call top_back_make,NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_top/wire_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_wire_eco) && test -s $(TOP_RESULTS)/6_1_fill.sdc)
 
 # Finishing, with the timing ECO of flow/bfp_top/final_eco.tcl before the final reports

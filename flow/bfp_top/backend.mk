@@ -13,6 +13,8 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BFP_FLOW_SDC = $(TOP_SDC)
+export BFP_LANE_CLOCK = $(LANE_VIEW_DIR)/bfp_lane_ss.clock
+export BFP_SCAN_SDC = $(BFP_ROOT)/constraints/bfp_top_scan.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The tree balances the lanes' clock pins by the insertion delay of their timing views. (With the
 # PLL's clk_out marked USE CLOCK the builder skipped the core clock net, and its latency

@@ -1,131 +1,21 @@
-# Forwarded clock onto the tree, port budgets against the built tree, then repair
+# Tree balanced along the delay lines, port budgets against the built tree, forwarded clock
+# onto the trunk, then repair
+
+# The placement's constraints stay loaded while the lines are set. The port budgets take their
+# reference registers when the SDC is read after the tree, and OpenSTA can't move an input
+# delay's reference pin once it is set, so the SDC is read only once the tree is final.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+bfp_balance_lines 4
 
 set ::clock_tree_built 1
 source $::env(BFP_FLOW_SDC)
 estimate_parasitics -placement
 
-# Gated branches. The tree builder balances a clock gate's subtree against the ungated tree only
-# coarsely: on the first routed top the port registers of the east lanes, behind their row gates,
-# saw the clock about 75 ps before the ungated registers, and the paths from the distributor into
-# them missed setup by 59 ps (runs/bfp_top_route_1.rst). Each gate whose registers' mean arrival
-# is more than 12 ps before the ungated registers' mean gets delay buffers (the tree's own buffer)
-# in front of its clock pin, placed at the gate, until the means agree within half a buffer.
-
-# Group of a register: the first driver, up its clock net through buffers and inverters, that is
-# not a buffer: a clock gate, or the clock source.
-proc bfp_clock_group { inst } {
-  set term [$inst findITerm CLK]
-  if { $term == "NULL" || [$term getNet] == "NULL" } {
-    return ""
-  }
-  set net [$term getNet]
-  for { set i 0 } { $i < 64 } { incr i } {
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver [$candidate getInst]
-      }
-    }
-    if { $driver == "NULL" } {
-      return "port"
-    }
-    set master [[$driver getMaster] getName]
-    if { [string match BUF* $master] || [string match INV* $master] } {
-      set net [[$driver findITerm A] getNet]
-      continue
-    }
-    return [$driver getName]
-  }
-  return ""
-}
-
-# Mean slow arrival of the registers of each group, as a dict of group {sum count}
-proc bfp_group_arrivals {} {
-  set groups [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if { ![string match SDF* $master] && ![string match DFF* $master] } {
-      continue
-    }
-    set group [bfp_clock_group $inst]
-    if { $group == "" } {
-      continue
-    }
-    set pin [sta::find_pin "[$inst getName]/CLK"]
-    if { $pin == "NULL" || $pin == "" } {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival == "" } {
-      continue
-    }
-    if { ![dict exists $groups $group] } {
-      dict set groups $group {0.0 0}
-    }
-    lassign [dict get $groups $group] sum count
-    dict set groups $group [list [expr { $sum + $arrival }] [incr count]]
-  }
-  return $groups
-}
-
-proc bfp_balance_gated_trees { root_group buffer_master step_ps } {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
-  set added 0
-  for { set pass 1 } { $pass <= 3 } { incr pass } {
-    estimate_parasitics -placement
-    set groups [bfp_group_arrivals]
-    if { ![dict exists $groups $root_group] } {
-      utl::error FLW 940 "no registers on the ungated tree of $root_group"
-    }
-    lassign [dict get $groups $root_group] sum count
-    set target [expr { $sum / $count }]
-    set changed 0
-    dict for {group entry} $groups {
-      set gate [$block findInst $group]
-      if { $gate == "NULL" || ![string match ICG* [[$gate getMaster] getName]] } {
-        continue
-      }
-      lassign $entry sum count
-      set mean [expr { $sum / $count }]
-      set early [expr { $target - $mean }]
-      utl::info FLW 941 [format "pass %d: %s, %d registers at %.1f ps, ungated at %.1f ps" \
-        $pass $group $count $mean $target]
-      if { $count < 8 || $early <= 12.0 } {
-        continue
-      }
-      set buffers [expr { max(1, int(round($early / $step_ps))) }]
-      lassign [$gate getLocation] x y
-      set clock_term [$gate findITerm CLK]
-      for { set b 0 } { $b < $buffers } { incr b } {
-        set name "bfp_gate_delay_[incr ::bfp_gate_delay_count]"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block "${name}_net"]
-        $net setSigType CLOCK
-        set parent [$clock_term getNet]
-        $clock_term disconnect
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $net
-        $clock_term connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-      }
-      incr changed $buffers
-      utl::info FLW 942 [format "%s: %d delay buffers ahead of the gate, %.1f ps early" $group $buffers $early]
-    }
-    incr added $changed
-    if { $changed == 0 } {
-      break
-    }
-  }
-  global_connect
-  utl::info FLW 943 "$added delay buffers ahead of clock gates"
-}
-set ::bfp_gate_delay_count 0
-bfp_balance_gated_trees u_pll BUFx12_ASAP7_75t_L 25.0
-
 # core_clk_out's buffer hangs on the PLL output before the tree, an edge far ahead of the port
-# registers. It moves next to a driver of the core tree and drives the long wire to the west pin
+# registers. It moves next to a trunk or delay line stage and drives the long wire to the west pin
 # from there (window of constraints/bfp_top_forward.tcl). The edge is taken where it leaves the
 # pin: the buffer and the wire take 100 to 170 ps, and grow with the distance, so the nodes whose
 # edge a linear model puts nearest the aim are each tried in place and the best one stays.
@@ -155,6 +45,9 @@ proc bfp_forward_candidates { port_x port_y } {
         continue
       }
       lappend queue $out_net
+      if { ![regexp {^bfp_(trunk_[0-9]+|line_[0-9]+)$} [$inst getName]] } {
+        continue
+      }
       set arrival [get_property [sta::find_pin "[$inst getName]/Y"] arrival_max_rise]
       if { $arrival == "" } {
         continue
@@ -213,6 +106,44 @@ foreach candidate [lrange $ranked 0 9] {
 set edge [bfp_forward_try {*}$best]
 utl::info FLW 937 [format "core_clk_out edge at %.1f ps from %s, mean register arrival %.1f ps, aimed %.1f ps after it" \
   $edge [[lindex $best 0] getName] [bfp_latest_mean_arrival core_clk] $forward_lead]
+
+# Line stages past the last tap
+foreach prefix {bfp_line_ bfp_fab_line_} {
+  set line_nets [bfp_line_nets $prefix]
+  for { set stage [expr { [llength $line_nets] - 1 }] } { $stage >= 1 } { incr stage -1 } {
+    set net [lindex $line_nets $stage]
+    if { [llength [$net getITerms]] > 1 } {
+      break
+    }
+    odb::dbInst_destroy [$block findInst $prefix$stage]
+    odb::dbNet_destroy $net
+  }
+  utl::info FLW 933 "delay line $prefix kept to $stage stages"
+}
+
+# Clock buffers left driving nothing once the groups moved along the lines, such as the
+# builder's repeaters on a line stage that lost its taps
+set idle 0
+set found 1
+while { $found } {
+  set found 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if { $output == "NULL" || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [$output getNet]
+    if { $net == "NULL" || [$net getSigType] != "CLOCK" ||
+         [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr idle
+    set found 1
+  }
+}
+utl::info FLW 930 "$idle idle clock buffers removed"
 
 # Scan chains along the tree, then the long hops and port wires that the new order makes
 source $::env(TOP_FLOW_DIR)/scan_order.tcl

@@ -48,3 +48,4 @@ utl::info FLW 932 "core_clk_out has its own buffer at ([expr { $x / 1000.0 }], [
 # builder balanced the east lanes' port-register gates some 75 ps early on the routed top
 # (runs/bfp_top_route_2.rst).
 set_wire_rc -clock -resistance 2.1e-02 -capacitance 1.18e-01
+source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
