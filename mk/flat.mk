@@ -2,7 +2,9 @@
 
 FLAT_OUT = build/checks/flat
 FLAT_BUILD ?= build
-CLOCK_GROUPS_OUT ?= build/checks/clock_groups
+CLOCK_GROUPS_STAGE ?= final
+CLOCK_GROUPS_OUT ?= build/checks/clock_groups/$(CLOCK_GROUPS_STAGE)
+CLOCK_GROUPS_SIGNOFF ?=
 PLL_IR_SIGNOFF ?= build/signoff/bfp_top
 PLL_IR_LAYOUT ?= build/bfp_top/results/asap7/bfp_top/base/6_final.odb
 
@@ -16,11 +18,14 @@ check-flat:
 check-flat-self-test:
 	$(PYTHON) scripts/flat_timing.py --build $(FLAT_BUILD) --out $(FLAT_OUT) --self-test
 
-# Arrivals of the routed top's clock groups, cross-group paths, the forwarded clock and the
-# hold buffers by cause, at SS and FF. A report, not a check: it fails only when a table
-# can't be made.
+# Arrivals of the top's clock groups, cross-group paths, the forwarded clock, the hold buffers,
+# the clock trees and the bus stations at SS and FF, and the power of the trees and hold buffers.
+# A report, not a check: it fails only when a table can't be made. CLOCK_GROUPS_STAGE=cts or grt
+# reads the clock tree or global route database with estimated parasitics, and
+# CLOCK_GROUPS_SIGNOFF=build/signoff/bfp_top takes the power from that sign-off run.
 report-clock-groups:
-	$(PYTHON) scripts/clock_groups.py --build $(FLAT_BUILD) --out $(CLOCK_GROUPS_OUT)
+	$(PYTHON) scripts/clock_groups.py --build $(FLAT_BUILD) --stage $(CLOCK_GROUPS_STAGE) --out $(CLOCK_GROUPS_OUT) \
+	  $(if $(CLOCK_GROUPS_SIGNOFF),--signoff $(CLOCK_GROUPS_SIGNOFF))
 
 # reads the voltage files of the top's sign-off run
 check-pll-ir:

@@ -1,6 +1,8 @@
-# Clock groups of the routed top at one corner, written as tables for scripts/clock_groups.py
+# Clock groups and trees of the top at one corner and stage, written as tables for scripts/clock_groups.py
 
 set out $::env(CLOCK_GROUPS_OUT)
+set stage $::env(CLOCK_GROUPS_STAGE)
+set task $::env(CLOCK_GROUPS_TASK)
 set hold_pattern $::env(CLOCK_GROUPS_HOLD_PATTERN)
 set paths_per_endpoint $::env(CLOCK_GROUPS_PATHS_PER_ENDPOINT)
 file mkdir $out
@@ -24,6 +26,10 @@ proc plain {name} {
     return [string map {\\[ [ \\] ]} $name]
 }
 
+proc microns {value} {
+    return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
 proc ps {value} {
     if {![string is double -strict $value] || abs($value) > 1e6} {
         return none
@@ -31,20 +37,46 @@ proc ps {value} {
     return [format %.2f $value]
 }
 
-# libraries of the corner, then the routed top
+# libraries of the corner, then the top at its stage
 foreach library $::env(CLOCK_GROUPS_LIBERTY) {
     if {![read_liberty $library]} {
         groups_fail "liberty $library was not read"
     }
 }
 read_db $::env(CLOCK_GROUPS_ODB)
-read_spef $::env(CLOCK_GROUPS_SPEF)
+if {$stage eq "final"} {
+    read_spef $::env(CLOCK_GROUPS_SPEF)
+}
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 foreach instance {u_lane_nw u_lane_ne u_lane_sw u_lane_se u_pll} {
     set cell [get_cells -quiet $instance]
     if {$cell eq "" || [get_property $cell liberty_cell] eq "NULL"} {
         groups_fail "$instance has no Liberty view"
     }
+}
+
+# Before routing, parasitics are estimated as the flow estimates them at that stage: the
+# platform's layer RC, and at the clock tree stage the clock wire RC that its hooks set. They
+# come before the SDC as well as after it, since the port budgets take their reference registers
+# from the arrivals when the SDC is read, as sign-off's do from the SPEF.
+proc estimate_stage_parasitics {stage} {
+    if {$stage eq "cts"} {
+        estimate_parasitics -placement
+    } elseif {$stage eq "grt"} {
+        estimate_parasitics -global_routing
+    }
+}
+if {$stage ne "final"} {
+    source $::env(CLOCK_GROUPS_PLATFORM_RC)
+    if {$stage eq "cts"} {
+        foreach arguments $::env(CLOCK_GROUPS_CLOCK_WIRE_RC) {
+            set_wire_rc {*}$arguments
+        }
+    } elseif {![grt::have_routes]} {
+        groups_fail "$::env(CLOCK_GROUPS_ODB) holds no global routes"
+    }
+    estimate_stage_parasitics $stage
 }
 
 # The SDC as the flow reads it after the tree. scan_en stays free, as in the flow's hold repair,
@@ -53,6 +85,11 @@ set ::clock_tree_built 1
 cd $::env(CLOCK_GROUPS_ROOT)
 read_sdc $::env(CLOCK_GROUPS_SDC)
 set_propagated_clock [all_clocks]
+estimate_stage_parasitics $stage
+set session [table session]
+row $session stage $stage
+row $session database $::env(CLOCK_GROUPS_ODB)
+close $session
 
 # Parasitics: drivers without them, or with loads outside the network. A driver without a net
 # (a tree's dummy load, an unused QN) needs none and is counted apart.
@@ -82,6 +119,62 @@ dict for {key count} $parasitics {
 row $annotation nets [llength [$block getNets]]
 close $annotation
 
+# Source of a clock as {pin net}, the pin a port or an instance's output
+proc clock_root {clock} {
+    set sources [[sta::find_clock $clock] sources]
+    if {[llength $sources] != 1} {
+        groups_fail "$clock has [llength $sources] sources"
+    }
+    set source [lindex $sources 0]
+    set name [get_full_name $source]
+    if {[$source is_top_level_port]} {
+        set net [[$::block findBTerm $name] getNet]
+    } else {
+        set net [[sta::sta_to_db_pin $source] getNet]
+    }
+    if {$net eq "NULL"} {
+        groups_fail "the source $name of $clock drives no net"
+    }
+    return [list $name $net]
+}
+
+# Root nets' capacitance: the port or the PLL that drives them belongs to no tree cell.
+proc root_capacitance {net} {
+    set timer_net [sta::find_net [$net getName]]
+    if {$timer_net eq "NULL" || $timer_net eq ""} {
+        groups_fail "the timer has no net [$net getName]"
+    }
+    set scene [sta::cmd_scene]
+    return [list [format %.3f [expr {[$timer_net pin_capacitance $scene max] * 1e15}]] \
+        [format %.3f [expr {[$timer_net wire_capacitance $scene max] * 1e15}]]]
+}
+
+# Power at this corner, for every instance, with the clocks toggling twice a period (a gated
+# clock as if its gate were open) and every other net by the timer's propagation from the
+# activity set here on the inputs.
+if {$task eq "power"} {
+    set activity $::env(CLOCK_GROUPS_ACTIVITY)
+    set_power_activity -input -activity $activity -duty 0.5
+    report_power > $out/power.rpt
+    set power [table power]
+    row $power instance master internal_w switching_w leakage_w total_w
+    foreach instance [sta::network_leaf_instances] {
+        row $power [plain [get_full_name $instance]] [get_property $instance ref_name] \
+            {*}[sta::instance_power $instance [sta::cmd_scene]]
+    }
+    close $power
+    set roots [table roots]
+    row $roots clock pin net period_ps pin_ff wire_ff
+    foreach clock {core_clk fab_clk ref_clk} {
+        lassign [clock_root $clock] pin net
+        row $roots $clock $pin [plain [$net getName]] [ps [sta::time_sta_ui [[sta::find_clock $clock] period]]] \
+            {*}[root_capacitance $net]
+    }
+    close $roots
+    puts "CLOCK GROUPS SESSION DONE"
+    exit 0
+}
+
 # Clock network, one step up: the driving pin of a net, and for a driver the input it passes on.
 # A group is named by the first driver up the clock net that is not a buffer or an inverter:
 # a clock gate, the PLL or a clock port.
@@ -94,8 +187,13 @@ proc net_driver {net} {
     return ""
 }
 
+# The tree builder's dummy loads are clock inverters (CKINVDC) as well as plain ones.
 proc passes_clock {master} {
-    return [expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}]
+    return [expr {[regexp {^(BUF|HB|INV|CKINV)} $master]}]
+}
+
+proc inverts {master} {
+    return [regexp {^(INV|CKINV)} $master]
 }
 
 # {group chain}: chain lists {pin inverted} from the net's driver up to the root, where inverted
@@ -128,7 +226,7 @@ proc net_chain {net} {
             set result [list "ungated $pin" [list [list $pin 0]]]
         } else {
             lassign [net_chain [$input getNet]] group above
-            set flip [string match INV* $master]
+            set flip [inverts $master]
             set chain [list [list $pin 0]]
             foreach step $above {
                 lassign $step upper inverted
@@ -165,7 +263,7 @@ proc arrival {name side edge} {
 # Clock sinks of every clock: registers and the lanes' clock pins, with the arrival of the
 # edge that clocks them (the falling one for the reference domain's control flops).
 set sinks [table sinks]
-row $sinks clock pin instance master group edge early late
+row $sinks clock pin instance master group edge early late x y
 set sink_count 0
 foreach clock {core_clk fab_clk ref_clk} {
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -187,7 +285,10 @@ foreach clock {core_clk fab_clk ref_clk} {
         dict set ::group_of_pin $name $group
         dict set ::clock_of_pin $name $clock
         dict set ::edge_of_pin $name $edge
-        row $sinks $clock $name $instance_name $master $group $edge [arrival $name min $edge] [arrival $name max $edge]
+        set box [$instance getBBox]
+        row $sinks $clock $name $instance_name $master $group $edge [arrival $name min $edge] \
+            [arrival $name max $edge] \
+            [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         incr sink_count
     }
 }
@@ -210,6 +311,147 @@ foreach instance [$block getInsts] {
         [arrival $name/GCLK min rise] [arrival $name/GCLK max rise]
 }
 close $gates
+
+# Registers that no clock reaches, such as those behind a cut clock net
+set unclocked [table unclocked]
+row $unclocked instance master
+foreach cell [all_registers -cells] {
+    set name [plain [get_full_name $cell]]
+    if {![dict exists $::sink_of_instance $name]} {
+        row $unclocked $name [get_property $cell ref_name]
+    }
+}
+close $unclocked
+
+# Clock trees, walked down from each clock's source through buffers, inverters and clock gates.
+# A node is the output of such a cell, and its parent the node or source that drives its input.
+# A routed net's length as the router reports it from the database's wires (GRT-0240)
+proc wire_length {net} {
+    if {$::stage ne "final" || [$net getWire] eq "NULL"} {
+        return none
+    }
+    utl::redirectStringBegin
+    grt::report_net_wire_length $net 0 1 0 ""
+    set text [utl::redirectStringEnd]
+    if {![regexp {detailed route wire length: ([0-9.]+) ?um} $text -> length]} {
+        groups_fail "unparsed wire length of [plain [$net getName]]: $text"
+    }
+    return $length
+}
+
+proc half_perimeter {net} {
+    set box [$net getTermBBox]
+    return [microns [expr {[$box dx] + [$box dy]}]]
+}
+
+# The global router's lengths come by layer number, with via counts on the cut layers.
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        lappend routing_layers [$layer getNumber]
+    }
+}
+
+proc route_length {net} {
+    if {$::stage ne "grt"} {
+        return none
+    }
+    set total 0
+    set lengths [grt::route_layer_lengths $net]
+    foreach number $::routing_layers {
+        if {$number < [llength $lengths]} {
+            incr total [lindex $lengths $number]
+        }
+    }
+    return [microns $total]
+}
+
+proc tree_net {clock net parent} {
+    set name [plain [$net getName]]
+    if {[dict exists $::clock_of_net $name]} {
+        groups_fail "clock net $name is reached from [dict get $::clock_of_net $name] and from $clock"
+    }
+    dict set ::clock_of_net $name $clock
+    row $::tree_nets $clock $name $parent [expr {[$net getITermCount] + [llength [$net getBTerms]]}] \
+        [wire_length $net] [half_perimeter $net] \
+        [route_length $net]
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set instance [$term getInst]
+        set master [[$instance getMaster] getName]
+        set instance_name [plain [$instance getName]]
+        set output ""
+        if {[passes_clock $master]} {
+            set kind [expr {[inverts $master] ? "inverter" : "buffer"}]
+            foreach candidate [$instance getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set output $candidate
+                }
+            }
+        } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+            set kind gate
+            set output [$instance findITerm GCLK]
+        } else {
+            row $::tree_loads $clock $instance_name/[[$term getMTerm] getName] $master $name $parent
+            continue
+        }
+        if {$output eq ""} {
+            groups_fail "clock cell $instance_name has no output pin"
+        }
+        set pin $instance_name/[[$output getMTerm] getName]
+        set next [$output getNet]
+        set values {}
+        foreach side {min max} {
+            foreach edge {rise fall} {
+                lappend values [arrival $pin $side $edge]
+            }
+        }
+        row $::tree_nodes $clock $pin $instance_name $master $kind $parent \
+            [expr {$next eq "NULL" ? "none" : [plain [$next getName]]}] {*}$values
+        if {$next ne "NULL"} {
+            tree_net $clock $next $pin
+        }
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "OUTPUT"} {
+            row $::tree_loads $clock [$port getName] port $name $parent
+        }
+    }
+}
+
+set ::tree_nodes [table tree_nodes]
+row $::tree_nodes clock pin instance master kind parent net early_rise early_fall late_rise late_fall
+set ::tree_nets [table tree_nets]
+row $::tree_nets clock net parent terminals routed_um half_perimeter_um global_route_um
+set ::tree_loads [table tree_loads]
+row $::tree_loads clock pin master net parent
+set clocks [table clocks]
+row $clocks clock root net period rise fall root_early_rise root_late_rise pin_ff wire_ff
+set ::clock_of_net [dict create]
+foreach clock {core_clk fab_clk ref_clk} {
+    lassign [clock_root $clock] root net
+    set waveform [sta::find_clock $clock]
+    row $clocks $clock $root [plain [$net getName]] [ps [sta::time_sta_ui [$waveform period]]] \
+        [ps [sta::time_sta_ui [$waveform time rise]]] [ps [sta::time_sta_ui [$waveform time fall]]] \
+        [arrival $root min rise] [arrival $root max rise] {*}[root_capacitance $net]
+    tree_net $clock $net $root
+}
+close $clocks
+close $::tree_nodes
+close $::tree_nets
+close $::tree_loads
+
+# Ports, for where the stations sit against the bus and clock pins
+set ports [table ports]
+row $ports port direction x y
+foreach port [$block getBTerms] {
+    set box [$port getBBox]
+    row $ports [$port getName] [$port getIoType] [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+close $ports
 
 # every driver of the clock networks, both edges
 foreach {net chain} [array get ::chain_of_net] {
@@ -330,8 +572,14 @@ row $buffers buffer master endpoint
 set buffer_count 0
 set ::repaired [dict create]
 set ::buffers_of_endpoint [dict create]
+set hold_cells [table hold_cells]
+row $hold_cells instance master named
 foreach instance [$block getInsts] {
-    if {![string match $hold_pattern [$instance getName]]} {
+    set named [string match $hold_pattern [$instance getName]]
+    if {$named || [string match HB* [[$instance getMaster] getName]]} {
+        row $hold_cells [plain [$instance getName]] [[$instance getMaster] getName] $named
+    }
+    if {!$named} {
         continue
     }
     incr buffer_count
@@ -356,6 +604,7 @@ foreach instance [$block getInsts] {
     }
 }
 close $buffers
+close $hold_cells
 
 # the forwarded clock's pins, read now for the table at the end
 set port [$block findBTerm core_clk_out]
@@ -533,5 +782,6 @@ row $counts hold_buffers $buffer_count
 row $counts repaired_endpoints [dict size $::repaired]
 row $counts searched_endpoints $searched
 row $counts paths_per_endpoint $paths_per_endpoint
+row $counts instances [llength [$block getInsts]]
 close $counts
 puts "CLOCK GROUPS SESSION DONE"

@@ -42,7 +42,7 @@ class CheckError(Exception):
 
 def platform_libraries(corner):
     """The corner's cell Liberty files, as the platform's templates expand for the lane's Vt list."""
-    template = {"ss": "WC_NLDM_LIB_FILES_T", "ff": "BC_NLDM_LIB_FILES_T"}[corner]
+    template = {"ss": "WC_NLDM_LIB_FILES_T", "tt": "TC_NLDM_LIB_FILES_T", "ff": "BC_NLDM_LIB_FILES_T"}[corner]
     text = (PLATFORM / "config.mk").read_text().replace("\\\n", " ")
     match = re.search(rf"^export\s+{template}\s*=\s*(.+)$", text, re.M)
     if not match:
