@@ -19,3 +19,4 @@ bfp_top_build_4,bfp_top,7,final,2.9,0.0,1.9,0 (global route),0 (router; slew ECO
 bfp_top_build_5,bfp_top,7,final,11.5,0.0,2.1,0 (global route),0 (router; slew ECO 0; sign-off drc pass),not read,runs/bfp_top_build_5.rst
 bfp_lane_release_1,bfp_lane,7,final,15.5,0.0,4.7,0 (global route),0 (router; sign-off drc pass),not read,runs/release_1.rst
 bfp_top_release_1,bfp_top,7,final,11.5,0.0,2.1,0 (global route),0 (router; slew ECO 0; sign-off drc pass),not read,runs/release_1.rst
+bfp_top_trees_1,bfp_top,7,final (flow's final ECO),30.4,0.0,2.3,0 (global route),not read,not read,runs/bfp_top_trees_1.rst

@@ -24,6 +24,30 @@ The RTL is frozen from commit 9584e7b on (the RTL last changed in 3780338). From
 
 Open in the release, none of which fails a check: the top's clock tree is the tree builder's, without a trunk shared by gated and ungated groups; most of the 4,167 hold buffers sit on input-port paths; hold at the west input ports is thin (+2.1 ps); `retire_above[14]` is a mutant survivor that no check catches, since the result order is free (see "Open items").
 
+## Work toward release 1.1
+
+Release 1.1 redesigns the top's clock trees on the same RTL, outline, constraints and targets, to recover hold buffers and clock power. It is not yet built or signed off. The flow now holds these changes, each judged on a candidate build of this session and recorded in `runs/`:
+
+- a core clock trunk up the spine with equal branches to the four lane clock pins, a delay line that carries the top's registers to the lanes' own insertion delay, and a branch from the line to each clock gate, placed beside its registers, with no delay buffer ahead of a gate (`flow/bfp_top/clock_trunk.tcl`, `flow/bfp_top/clock_balance.tcl`, record `runs/bfp_top_trees_1.rst`);
+- a fabric clock trunk down the spine to station 2, with station 1 clocked 70 ps before it inside the port-register window and the fabric reset synchronizer at the fabric mean as the bus budgets' reference (same record);
+- hold repair in mode `scan` after the clock tree (`flow/bfp_top/scan_hold.tcl`);
+- the lane's H3 parity trees mapped to XOR cells before ABC, which lets the `rtl` check prove the 404 lane points that release 1.0 left to random runs (record `runs/rtl_proof_points.rst`), and a delay buffer on any lane port register that the lane's tree leaves more than 30 ps ahead of the mean;
+- detailed routing at 14 threads, the top's sign-off at 12, and a log of each stage's time in `build/build_times.tsv`, which `make signoff` prints as a table at its end (`scripts/build_times.py`).
+
+Figures so far, all from `make report-clock-groups` on builds of this session (release 1.0's design rebuilt at 98a10b7, and the release 1.1 candidate, built with the flow of 81562a0 before three later changes: the removal of idle clock buffers, and the lane's port-register fix and repair margins); none is a sign-off figure:
+
+| figure | release 1.0 design, clock tree stage | candidate, clock tree stage | candidate, routed (before its ECOs) |
+|---|---|---|---|
+| top hold buffers | 3,840 | 1,960 | 2,969 |
+| of them bus inputs, west inputs, scan shift, functional | 2,068, 459, 757, 547 | 599, 413, 728, 213 | 857, 1,164, 728, 213 |
+| common-path credit, gated against ungated groups, SS | 3.9 ps | 26.4 ps | 28.7 ps |
+| core insertion mean SS / FF | 465.9 / 283.8 ps | 417.5 / 259.1 ps | 450.8 / 285.4 ps |
+| core group means SS | 453.7 to 480.4 ps | 406.4 to 427.7 ps | 424.8 to 475.4 ps |
+| fabric insertion mean SS / FF | 263.5 / 171.0 ps | 279.8 / 172.3 ps | 270.1 / 166.0 ps |
+| clock tree power, own TT estimate | 6.76 mW | 6.57 mW | 6.69 mW |
+
+The trunk gives the credit it was built for, but the groups that hang on the longest branches drift apart from the estimate to the extraction, and the global route stage repairs the west inputs against that drift. That is the next step (`runs/bfp_top_trees_1.rst`, "Open for the next build"). The 2,000-buffer goal is not met yet.
+
 ## Targets and measured results
 
 Each figure names the commit it was measured at and the run that made it. Run records are in `runs/`; "not run" means no figure exists yet.
@@ -111,7 +135,7 @@ It runs the model's unit tests and the case regeneration check, the PLL view che
 | `make check-flat`, `check-pll-ir` | flat timing across both levels at SS and FF in both modes, the top's port budgets counted from the registers that the top's own timing chooses (a session of the top alone first), and the drop at the PLL's supply pins |
 | `make lane-check-floorplan`, `check-top-floorplan` | the floorplan rules of each level |
 | `make report-lane-ports` | distance from each lane copy's port registers to their lane pins |
-| `make report-clock-groups` | the routed top's clock groups at SS and FF, worst cross-group paths with their common-path credit, the forwarded clock at buffer and pin, and the hold buffers by cause |
+| `make report-clock-groups` | the routed top's clock groups at SS and FF, worst cross-group paths with their common-path credit, the forwarded clock at buffer and pin, the hold buffers by endpoint kind and cause, each clock's tree (sinks, insertion delay, skew, cells, wire, levels), where each core clock group leaves the ungated tree, the bus stations against their pins, and the power of the trees and hold buffers; `CLOCK_GROUPS_STAGE=cts` or `grt` reads the clock tree or global route database with estimated parasitics |
 | `python3 scripts/hold_gap.py` | hold at FF from the clock tree estimate to the extracted parasitics, by kind of endpoint |
 | `make check-pll-keepout`, `check-pll-interface` | the PLL's cell halo and the wiring over it on the routed top; the PLL control window against `ref_clk`, the `pll_*` port budgets and the `lock` synchronizers at SS and FF with the sign-off run's parasitics |
 | `make check-ir-summary` | the lane's and the top's static drop summed per rail against 2.5% |
@@ -124,7 +148,8 @@ Every stage restarts only when the content of its inputs changed. The `build/` f
 
 Nothing fails at release 1.0, and `signoff/pending` is empty. These are the known weaknesses, each with its figure and run.
 
-- The top's clock tree is still the tree builder's: every clock gate hangs off the root and gated branches are balanced by delay buffers ahead of the gates, so paths between groups get 3.4 ps of common-path credit at SS. A trunk shared by gated and ungated groups was not built.
+- Release 1.0's top clock tree is the tree builder's: every clock gate hangs off the root and gated branches are balanced by delay buffers ahead of the gates, so paths between groups get 3.4 ps of common-path credit at SS. The flow now builds a shared trunk (section "Work toward release 1.1"), which is not yet signed off, and whose group balance does not yet hold after routing.
+- The `rtl` check leaves 6 of 16,535 top points (`u_distributor.due_row[0]` to `[5]`) to its random runs: those bits load 0 at every load, which synthesis folds and the check's proof budget at the top does not show, and only an RTL change would remove them (`runs/rtl_proof_points.rst`). The 404 lane points of release 1.0 are proved with the lane's H3 mapping.
 - Most of the 4,167 hold buffers sit on input-port paths into the first station and the west beat registers, whose budgets count from a register's clock arrival with no common-path credit (`runs/bfp_top_build_3.rst`; the count is unchanged in the release build, `make report-clock-groups`).
 - Hold at the west input ports is thin: +2.1 ps at FF in `scan` on `row_data[261]` is the top's worst hold in top sign-off run 8, +0.6 ps on the same path in flat timing, and `pll_bandwidth[1]` holds by 12.1 ps at FF in the PLL interface check.
 - Flat timing takes the top's port-budget reference registers from a session of the top alone, one corner at a time, so its choice can differ from top sign-off's multi-corner one. That is why the same path reads +0.6 ps there and +2.1 ps in sign-off.
