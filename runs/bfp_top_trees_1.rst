@@ -220,8 +220,49 @@ Open for the next build
   balance at the clock tree holds after routing, or balance again once routed parasitics exist.
 * Keep the west beat registers together near the channel's spine end, where their input wires
   stay long and their subtree short.
+* Find why a leaf of the ungated tree ends 75 um from one of its registers, and check every
+  leaf net's length before routing.
 * Measure the estimate-to-extraction move of hold on this candidate (``scripts/hold_gap.py``).
   The 728 scan shift buffers rest almost wholly on the flow's extra 26 ps for hops between leaf
   nets, derived from clean build 1; without the repair margins 3 of their 388 endpoints fail at
   FF.
-* The candidate's timing ECO, sign-off, flat timing and power were not run in this session.
+Finished candidate
+------------------
+
+The candidate's final stage (timing ECO on its own extraction) read setup -13.87 ps at SS on 2
+endpoints and hold -2.02 ps at FF on 1 before, and +30.44 ps and +2.31 ps after 21 Vt swaps.
+``make check-flat`` on it, with the lane of the H3 mapping (before the lane's port-register fix),
+missed in one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - SS ``func``
+     - +20.8
+     - +31.1
+   * - SS ``scan``
+     - +1611.0
+     - +18.8
+   * - FF ``func``
+     - +250.7
+     - +2.4 (``row_data[228]``)
+   * - FF ``scan``
+     - +1650.5
+     - -4.3 on 5 endpoints (``row_data[228]``, ``[104]``, ``[236]``)
+
+A top sign-off run on the candidate (``signoff run -j 10``, without the lock) failed on two
+groups among those that had ended when this was written: ``slack``, with hold at FF in mode
+``scan`` -1.1 ps on ``row_data[228]`` and two more west inputs, and ``clocks``, with the clock
+slew at TT 91.8 ps against 60 at ``u_distributor.read_select[1]``, the one register of 4,956 over.
+That register sits 75 um from the leaf buffer that drives it (at 123.0, 180.1 um against 116.4,
+248.4 um), so its leaf net is a long wire; why the builder's cluster and the register ended that
+far apart was not read. ``electrical``, ``lvs``, ``routing``, ``ir``, ``rtl``, ``gatesim`` (24 of
+24), ``mutants`` and the rest that had ended passed.
+
+``core_clk_out`` left its pin 4.4 ps after the top registers' mean at SS and 8.4 ps at FF. The
+lane copies kept at least 33.7 ps of setup and 23.3 ps of hold at their pins. The west inputs
+are again the worst hold, for the reason above: their group sits 25 ps after the mean once
+routed, and mode ``scan`` adds the bypass arc's latency to what the derate acts on.
