@@ -87,7 +87,7 @@ Each figure names the commit it was measured at and the run that made it. Run re
 | PLL keep-out | 5 um cell halo, no top signal or clock wire over the PLL on M1 to M7 | nearest cell 5.022 um from the body; no signal wiring over it apart from 12 M5 pin accesses of its own nets; supply only as M8 and M9 straps and M7-to-M8 vias onto its own stripes | d76b273, release 1.0, `make check-pll-keepout` |
 | PLL control window and `pll_*` ports, SS and FF, extracted | 150 ps setup and hold against `ref_clk`; 40% of the reference period outside | control pins: worst setup slack 3403.5 ps (SS), hold 3877.2 ps (FF); ports: worst setup slack 4385.7 ps (SS), hold 12.1 ps (FF, `pll_bandwidth[1]`); `lock` reaches one synchronizer first stage in each domain and nothing else | d76b273, release 1.0, `make check-pll-interface` with top sign-off run 8's parasitics |
 | reset held until lock, lock loss | core reset until lock; a lock loss resets the core and drops `core_rst_n_out` | every rise of `core_rst_n_out` in every bench run checked against the lock: 58 rises in the twelve runs (34 in `resets`, 5 in `pll`, 5 in `resets_alone`), the earliest 20 core cycles after lock, against 16; three PLL drops in traffic in `pll`, each a core reset | d76b273, release 1.0: top sign-off run 8 (bench, gatesim) |
-| CI time | toward 20 minutes | 1,119 s (18.7 min) in CI; 883 s (14.7 min) for `.ci/run` from an empty build folder and an empty `HOME` on an otherwise idle 15-core machine | CI of the landing of a9c67b7; `.ci/run` at 1adc96b |
+| CI time | toward 20 minutes | 1,119 s (18.7 min) in CI; 883 s (14.7 min) for `.ci/run` from an empty build folder and an empty `HOME` on an otherwise idle 15-core machine; 716 s (11.9 min) for `.ci/run` at 509c7fa from an empty build folder and `HOME`, with flow runs beside it at lower priority | CI of the landing of a9c67b7; `.ci/run` at 1adc96b and at 509c7fa |
 | power on the workload | (SRAMs at 2.5 mW each) | lane 51.78 mW; top 236.46 mW, each lane counted at its own run's figure | d76b273, release 1.0: lane sign-off run 11, top sign-off run 8 |
 | sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS, and PASS with `--release` at both | d76b273, release 1.0: lane sign-off run 11, top sign-off run 8, `--release` runs (`runs/release_1.rst`) |
 Figures from placement rest on ideal clocks and placement parasitics, and the top's on a lane abstract from the placed lane, so they are estimates. The top's sign-off times the lanes through their Liberty views; flat timing reads both levels' netlists and extracted parasitics. The SRAMs have a typical view only.
