@@ -220,6 +220,9 @@ Open for the next build
   balance at the clock tree holds after routing, or balance again once routed parasitics exist.
 * Keep the west beat registers together near the channel's spine end, where their input wires
   stay long and their subtree short.
+* Take release 1.0's figures at the final stage as well. The rebuild of release 1.0's design was
+  stopped in its top's detailed route by the machine's out-of-memory killer, with three other
+  routes running, so its "before" figures here are from its clock tree stage only.
 * Find why a leaf of the ungated tree ends 75 um from one of its registers, and check every
   leaf net's length before routing.
 * Measure the estimate-to-extraction move of hold on this candidate (``scripts/hold_gap.py``).
