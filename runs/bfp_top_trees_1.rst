@@ -256,14 +256,19 @@ missed in one session:
      - +1650.5
      - -4.3 on 5 endpoints (``row_data[228]``, ``[104]``, ``[236]``)
 
-A top sign-off run on the candidate (``signoff run -j 10``, without the lock) failed on two
-groups among those that had ended when this was written: ``slack``, with hold at FF in mode
+A top sign-off run on the candidate (``signoff run -j 10``, without the lock) ended SIGNOFF FAIL
+with 25 groups passing. It read 235.85 mW (release 1.0: 236.46 mW, each lane counted at its own
+run's figure, here the lane of the H3 mapping at 51.81 mW), of which 4.78 mW is sign-off's clock
+power, setup +30.4 ps and hold -1.1 ps; ``drc`` passed in 1,472 s at ``-j 10`` (4,032 s at
+``-j 8`` in release 1.0's build). It failed ``levels`` because the lane's own run had failed,
+``record`` because the cell area moved from the recorded 4,090.8 to 3,994 um2, and two groups
+on the design: ``slack``, with hold at FF in mode
 ``scan`` -1.1 ps on ``row_data[228]`` and two more west inputs, and ``clocks``, with the clock
 slew at TT 91.8 ps against 60 at ``u_distributor.read_select[1]``, the one register of 4,956 over.
 That register sits 75 um from the leaf buffer that drives it (at 123.0, 180.1 um against 116.4,
 248.4 um), so its leaf net is a long wire; why the builder's cluster and the register ended that
 far apart was not read. ``electrical``, ``lvs``, ``routing``, ``ir``, ``rtl``, ``gatesim`` (24 of
-24), ``mutants`` and the rest that had ended passed.
+24), ``mutants`` and the other groups passed.
 
 ``core_clk_out`` left its pin 4.4 ps after the top registers' mean at SS and 8.4 ps at FF. The
 lane copies kept at least 33.7 ps of setup and 23.3 ps of hold at their pins. The west inputs
