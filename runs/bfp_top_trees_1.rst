@@ -225,10 +225,13 @@ Open for the next build
   routes running, so its "before" figures here are from its clock tree stage only.
 * Find why a leaf of the ungated tree ends 75 um from one of its registers, and check every
   leaf net's length before routing.
-* Measure the estimate-to-extraction move of hold on this candidate (``scripts/hold_gap.py``).
-  The 728 scan shift buffers rest almost wholly on the flow's extra 26 ps for hops between leaf
+* The 728 scan shift buffers rest almost wholly on the flow's extra 26 ps for hops between leaf
   nets, derived from clean build 1; without the repair margins 3 of their 388 endpoints fail at
-  FF.
+  FF. ``scripts/hold_gap.py`` on the candidate moved hold from the estimate to the extraction by
+  at most -6.8 ps on hops within a leaf net (2,879 endpoints), -12.2 ps on functional paths
+  (``u_west_io.beat_data[104]``) and -3.1 ps at the lane port registers, but no hop between leaf
+  nets stood within 30 ps of the margin at the estimate, so the script does not read their move.
+  It needs to report those hops' extracted slack before that margin can be set again.
 Finished candidate
 ------------------
 
