@@ -24,7 +24,7 @@ Changes
 Readings so far
 ---------------
 
-These come from builds of this session with other runs on the machine, so they show the order
+These come from the candidate builds, made with other runs on the machine, so they show the order
 of the steps, not their idle times.
 
 .. list-table::

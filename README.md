@@ -26,7 +26,7 @@ Open in the release, none of which fails a check: the top's clock tree is the tr
 
 ## Work toward release 1.1
 
-Release 1.1 redesigns the top's clock trees on the same RTL, outline, constraints and targets, to recover hold buffers and clock power. It is not yet built or signed off. The flow now holds these changes, each judged on a candidate build of this session and recorded in `runs/`:
+Release 1.1 redesigns the top's clock trees on the same RTL, outline, constraints and targets, to recover hold buffers and clock power. It is not yet built or signed off. The flow now holds these changes, each judged on a candidate build and recorded in `runs/`:
 
 - a core clock trunk up the spine with equal branches to the four lane clock pins, a delay line that carries the top's registers to the lanes' own insertion delay, and a branch from the line to each clock gate, placed beside its registers, with no delay buffer ahead of a gate (`flow/bfp_top/clock_trunk.tcl`, `flow/bfp_top/clock_balance.tcl`, record `runs/bfp_top_trees_1.rst`);
 - a fabric clock trunk down the spine to station 2, with station 1 clocked 70 ps before it inside the port-register window and the fabric reset synchronizer at the fabric mean as the bus budgets' reference (same record);
@@ -34,7 +34,7 @@ Release 1.1 redesigns the top's clock trees on the same RTL, outline, constraint
 - the lane's H3 parity trees mapped to XOR cells before ABC, which lets the `rtl` check prove the 404 lane points that release 1.0 left to random runs (record `runs/rtl_proof_points.rst`), and a delay buffer on any lane port register that the lane's tree leaves more than 30 ps ahead of the mean;
 - detailed routing at 14 threads, the top's sign-off at 12, and a log of each stage's time in `build/build_times.tsv`, which `make signoff` prints as a table at its end (`scripts/build_times.py`).
 
-Figures so far, all from `make report-clock-groups` on builds of this session (release 1.0's design rebuilt at 98a10b7, and the release 1.1 candidate, built with the flow of 81562a0 before three later changes: the removal of idle clock buffers, and the lane's port-register fix and repair margins); none is a sign-off figure:
+Figures so far, all from `make report-clock-groups` on two builds (release 1.0's design rebuilt at 98a10b7, and the release 1.1 candidate, built with the flow of 81562a0 before three later changes: the removal of idle clock buffers, and the lane's port-register fix and repair margins); none is a sign-off figure:
 
 | figure | release 1.0 design, clock tree stage | candidate, clock tree stage | candidate, routed (before its ECOs) |
 |---|---|---|---|
