@@ -127,9 +127,32 @@ from placement, read the same way on both databases:
 Before repair the seed path (configuration queue, column 0 select, hash, seed register) is the
 worst path of the placed lane. Repair at the clock tree brings it back above the lane's worst.
 
-What was not run
-----------------
+Lane builds with the change
+--------------------------
 
-The lane with the change was not routed, and neither sign-off nor the benches were run on it.
-The top was not rebuilt on the changed lane. The ``equiv`` group and the gate-level simulation
-of the changed lane, its routed timing and the flat timing are still to be run.
+The lane was then built to GDS three times with the change and signed off each time (without
+the lock, outside the main checkout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane build
+     - Verdict
+     - rtl
+     - What failed
+   * - the change alone
+     - SIGNOFF FAIL, 27 groups pass
+     - pass, every point proved
+     - ``clocks``: port skew 48.0 ps against 44.4 at SS, ``g_bank[7].u_bank.data[8]`` (the last flop of a scan chain, so a port register) 48 ps ahead of the mean
+   * - with a delay buffer on each port register more than 30 ps ahead of the mean at the clock tree (one register)
+     - SIGNOFF FAIL, 27 groups pass
+     - pass
+     - ``electrical``: 24 pins at 326.4 ps of slew at FF against 320, on one 106-pin net
+   * - with repair aiming 20% past the slew and capacitance limits as well
+     - SIGNOFF PASS, 28 groups
+     - pass
+     - none: setup +27.6 ps, hold +1.5 ps, port skew 34.5 ps, 51.80 mW, die 17,093.6 um2
+
+The first build's ``equiv``, ``gatesim``, ``bench`` and ``mutants`` passed as well. The lane's hold
+margin is thinner than release 1.0's (+1.5 against +4.7 ps), and flat timing has not been run
+with the last of these lanes.

@@ -46,7 +46,7 @@ Figures so far, all from `make report-clock-groups` on two builds (release 1.0's
 | fabric insertion mean SS / FF | 263.5 / 171.0 ps | 279.8 / 172.3 ps | 270.1 / 166.0 ps |
 | clock tree power, own TT estimate | 6.76 mW | 6.57 mW | 6.69 mW |
 
-The trunk gives the credit it was built for, but the groups that hang on the longest branches drift apart from the estimate to the extraction, and the global route stage repairs the west inputs against that drift. On the finished candidate, flat timing misses hold by 4.3 ps at FF in mode `scan` on west inputs (setup +20.8 ps, the forwarded clock +4.4 ps at SS and +8.4 ps at FF), and its top sign-off run fails on that hold (-1.1 ps) and on one register's clock slew (91.8 ps at TT against 60), with 25 groups passing, 235.85 mW of power (4.78 mW of it clock) against release 1.0's 236.46 mW, and `drc` in 1,472 s at `-j 10` against 4,032 s at `-j 8`. That is the next step (`runs/bfp_top_trees_1.rst`, "Open for the next build"). The 2,000-buffer goal is not met yet, and the lane's repair margins and port-register fix have not yet been through a lane sign-off run (the build with the port-register fix alone passed `clocks` and missed `electrical` on slew, 326 ps against 320 at FF, which the margins address).
+The trunk gives the credit it was built for, but the groups that hang on the longest branches drift apart from the estimate to the extraction, and the global route stage repairs the west inputs against that drift. On the finished candidate, flat timing misses hold by 4.3 ps at FF in mode `scan` on west inputs (setup +20.8 ps, the forwarded clock +4.4 ps at SS and +8.4 ps at FF), and its top sign-off run fails on that hold (-1.1 ps) and on one register's clock slew (91.8 ps at TT against 60), with 25 groups passing, 235.85 mW of power (4.78 mW of it clock) against release 1.0's 236.46 mW, and `drc` in 1,472 s at `-j 10` against 4,032 s at `-j 8`. That is the next step (`runs/bfp_top_trees_1.rst`, "Open for the next build"). The 2,000-buffer goal is not met yet, and the candidate's lane was built before the lane's port-register fix and repair margins. With both, a lane build signs off (SIGNOFF PASS, 28 groups, lock not compared: setup +27.6 ps, hold +1.5 ps, 51.80 mW, `rtl` with every point proved; `runs/rtl_proof_points.rst`).
 
 ## Targets and measured results
 
