@@ -31,7 +31,8 @@ top-cts: top-place lane-views
 # Global route, where we judge congestion and timing before the detailed router
 top-grt: top-cts
 	$(call stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts $(TOP_SHARED) $(TOP_BACKEND) \
-	  flow/bfp_top/lane_master.tcl flow/bfp_top/check_lane_master.tcl,,\
+	  flow/bfp_top/lane_master.tcl flow/bfp_top/check_lane_master.tcl \
+	  flow/bfp_top/pre_global_route.tcl flow/bfp_top/post_global_route.tcl,,\
 	  $(TOP_RESULTS)/5_1_grt.odb,\
 	  $(call top_back_make,do-5_1_grt))
 

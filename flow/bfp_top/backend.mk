@@ -21,9 +21,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # balancer crashed; clk_out is USE SIGNAL now.)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
 
-# Routing, with the lane master checked against the routed lane's abstract first
+# Routing, with the lane master checked against the routed lane's abstract first, and the west
+# row inputs repaired with more hold margin in the global route stage
 export BFP_LANE_LEF = $(LANE_VIEW_DIR)/bfp_lane.lef
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/check_lane_master.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/check_lane_master.tcl
 
 # Finishing

@@ -242,3 +242,91 @@ proc bfp_balance_lines { passes } {
     utl::info FLW 943 [format "fabric registers below %s: %d at %.1f ps" $root $count $mean]
   }
 }
+
+# Top-level pin whose clock reaches a register through buffers and inverters only
+proc bfp_clock_port { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set i 0 } { $i < 64 } { incr i } {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return [join [lmap bterm [$net getBTerms] { $bterm getName }]]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Registers far from the leaf buffer that clocks them. The tree builder's clusters of the ungated
+# registers, which lie scattered over the die, left one register 75 um from its leaf buffer on the
+# first candidate of release 1.1 (its clock slew 91.8 ps at TT in sign-off, 60 allowed). Each
+# register more than `limit` um from its leaf buffer moves to the nearest leaf buffer of its own
+# group, where that one is nearer by 10 um or more.
+proc bfp_mend_long_leaves { limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves [dict create]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![string match SDF* $master] && ![string match DFF* $master] } {
+      continue
+    }
+    set term [$inst findITerm CLK]
+    if { $term == "NULL" || [$term getNet] == "NULL" } {
+      continue
+    }
+    set driver "NULL"
+    foreach candidate [[$term getNet] getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set group [bfp_clock_group $inst]
+    if { $group == "port" } {
+      # clocks from different pins (fab_clk, ref_clk) are different groups
+      set group "port [bfp_clock_port $inst]"
+    }
+    dict set leaves $group [$driver getName] $driver
+    lappend registers [list $inst $driver $group]
+  }
+  set moved 0
+  foreach entry $registers {
+    lassign $entry inst driver group
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] dx dy
+    set distance [expr { (abs($x - $dx) + abs($y - $dy)) / double($dbu) }]
+    if { $distance <= $limit } {
+      continue
+    }
+    set best $driver
+    set best_distance $distance
+    dict for {name leaf} [dict get $leaves $group] {
+      lassign [$leaf getLocation] lx ly
+      set d [expr { (abs($x - $lx) + abs($y - $ly)) / double($dbu) }]
+      if { $d < $best_distance - 10.0 } {
+        set best $leaf
+        set best_distance $d
+      }
+    }
+    if { $best == $driver } {
+      utl::info FLW 951 [format "%s stays %.1f um from its leaf buffer %s: none of its group is nearer" \
+        [$inst getName] $distance [$driver getName]]
+      continue
+    }
+    set term [$inst findITerm CLK]
+    $term disconnect
+    $term connect [[$best findITerm Y] getNet]
+    utl::info FLW 950 [format "%s: leaf buffer %s at %.1f um for %s at %.1f um" \
+      [$inst getName] [$best getName] $best_distance [$driver getName] $distance]
+    incr moved
+  }
+  utl::info FLW 950 "$moved registers moved to a nearer leaf buffer of their group"
+}

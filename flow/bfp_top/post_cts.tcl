@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+bfp_mend_long_leaves 30.0
 bfp_balance_lines 4
 
 set ::clock_tree_built 1
