@@ -1,6 +1,9 @@
 # Every level to GDS, the sign-off command on each, then the project's own checks
 
 SIGNOFF_OUT = build/signoff
+# Extra arguments of both sign-off runs: a release build passes --record, which renews
+# runs/signoff.csv from the build's own figures.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-lane signoff-top top-full own-checks layout-checks check-loop \
 	check-ir-summary check-ir-summary-self-test
@@ -8,7 +11,7 @@ SIGNOFF_OUT = build/signoff
 # Sign-off prints its verdict and exits 1 on a fail; a fail is a result to record, so the
 # next level still runs and `make signoff` ends with the verdicts of both.
 signoff-lane: lane-gds lane-views
-	-start=$$(date +%s); signoff run signoff/bfp_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfp_lane \
+	-start=$$(date +%s); signoff run signoff/bfp_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/bfp_lane \
 	  > $(SIGNOFF_OUT)_bfp_lane.log 2>&1; \
 	  printf 'signoff/bfp_lane\t%s\t%s\n' $$start $$(date +%s) >> $(BUILD_TIMES); \
 	  tail -1 $(SIGNOFF_OUT)_bfp_lane.log
@@ -22,7 +25,7 @@ top-full: lane-gds lane-views top-gds
 SIGNOFF_TOP_JOBS = 12
 
 signoff-top: top-full
-	-start=$$(date +%s); signoff run signoff/bfp_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/bfp_top \
+	-start=$$(date +%s); signoff run signoff/bfp_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/bfp_top \
 	  > $(SIGNOFF_OUT)_bfp_top.log 2>&1; \
 	  printf 'signoff/bfp_top\t%s\t%s\n' $$start $$(date +%s) >> $(BUILD_TIMES); \
 	  tail -1 $(SIGNOFF_OUT)_bfp_top.log
