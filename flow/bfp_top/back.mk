@@ -44,15 +44,23 @@ top-route: top-grt
 
 # Slew ECO on the routed database (flow/bfp_top/wire_eco.tcl): the supply-via rule, buffers where
 # a pin's slew passes its limit, incremental routing. It takes the place of the flow's fill step,
-# which only copies the routed database on this platform.
+# which only copies the routed database on this platform. Later rounds extract the result again
+# and repair what the routing left over the limit, until a round finds nothing (at most four).
+WIRE_ECO_ROUNDS = 2 3 4
 top-wire-eco: top-route
 	$(call stage,$(TOP_STAMPS)/wire_eco,$(TOP_STAMPS)/route $(TOP_SHARED) $(TOP_BACKEND) \
 	  flow/bfp_top/wire_eco.tcl flow/bfp_top/wire_eco_route.tcl flow/bfp_top/supply_vias.tcl \
 	  flow/common/extract_spef.tcl \
-	  $(TOP_SDC_FILES),route_cores=$(ROUTE_CORES),\
+	  $(TOP_SDC_FILES),route_cores=$(ROUTE_CORES) rounds=$(WIRE_ECO_ROUNDS),\
 	  $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc,\
 	  $(call top_back_make,NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_top/wire_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_wire_eco) && test -s $(TOP_RESULTS)/6_1_fill.sdc)
+	    RUN_LOG_NAME_STEM=5_4_wire_eco) && \
+	  for round in $(WIRE_ECO_ROUNDS); do \
+	    $(call top_back_make,NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(BFP_ROOT)/flow/bfp_top/wire_eco.tcl \
+	      RUN_LOG_NAME_STEM=5_4_wire_eco_$$round BFP_WIRE_ECO_ROUND=$$round \
+	      BFP_WIRE_ECO_LAST_ROUND=$(lastword $(WIRE_ECO_ROUNDS))) || exit 1; \
+	    grep -q "no input pins over" $(TOP_LOGS)/5_4_wire_eco_$$round.log && break; \
+	  done && test -s $(TOP_RESULTS)/6_1_fill.sdc)
 
 # Finishing, with the timing ECO of flow/bfp_top/final_eco.tcl before the final reports
 top-final: top-wire-eco

@@ -1,12 +1,29 @@
 # Slew ECO on the routed top: buffers on long wires, then incremental routing. It writes
 # 6_1_fill.odb, which the final stage reads.
+#
+# It runs in rounds (BFP_WIRE_ECO_ROUND, 1 by default). Round 1 starts from the routed database;
+# each later round reads the one before's 6_1_fill.odb, extracts it afresh and repairs only what
+# routing left over the limit. The routing of round 1 moves nets that it did not buffer: on
+# release 1.1's first build, place12462/A read 331.6 ps at SS in sign-off (320 allowed) after
+# that routing, with no pin over the limit before it. A later round that finds no pin over the
+# limit leaves 6_1_fill.odb as it is, and the last round (BFP_WIRE_ECO_LAST_ROUND) stops the
+# stage if it still finds one.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set eco_round [expr { [info exists ::env(BFP_WIRE_ECO_ROUND)] ? $::env(BFP_WIRE_ECO_ROUND) : 1 }]
+set eco_last_round [expr { [info exists ::env(BFP_WIRE_ECO_LAST_ROUND)] ? $::env(BFP_WIRE_ECO_LAST_ROUND) : 4 }]
+if { $eco_round == 1 } {
+  load_design 5_route.odb 5_route.sdc
+} else {
+  load_design 6_1_fill.odb 6_1_fill.sdc
+}
 set eco_start [clock seconds]
-file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "wire eco: round $eco_round"
 
-# Supply vias off the west pins, ahead of any routing here
-source $::env(BFP_ROOT)/flow/bfp_top/supply_vias.tcl
+if { $eco_round == 1 } {
+  file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
+  # Supply vias off the west pins, ahead of any routing here
+  source $::env(BFP_ROOT)/flow/bfp_top/supply_vias.tcl
+}
 
 # Extraction in a session of its own, on a copy (OpenRCX rewrites the wires it extracts)
 set eco_odb $::env(RESULTS_DIR)/5_wire_eco_in.odb
@@ -59,6 +76,16 @@ foreach entry $over_before {
   puts [format "wire eco: before, %s %.1f ps" {*}$entry]
 }
 puts "wire eco: [llength $over_before] input pins over $slew_limit ps before"
+if { $eco_round > 1 } {
+  if { [llength $over_before] == 0 } {
+    puts "wire eco: round $eco_round: no input pins over $slew_limit ps, 6_1_fill.odb stands"
+    exit
+  }
+  if { $eco_round >= $eco_last_round } {
+    utl::error FLW 987 "wire eco: round $eco_round still finds [llength $over_before] input pins over $slew_limit ps"
+  }
+  file delete -force $::env(RESULTS_DIR)/6_1_fill.odb
+}
 
 # Buffering on the placed design, with the routing kept
 set block [ord::get_db_block]
@@ -145,13 +172,13 @@ dict for {name net} $nets {
 puts "wire eco: [dict size $nets] nets on $neighbours changed or neighbouring cells to route again"
 global_route -end_incremental
 
-# Scan enable nets are routed again from their guides as well. On the routed top the detailed
-# router found no access point at the SE pin of a scan flop that no edit touched, once before
-# routing and once in its fourth iteration, 40 minutes in, and each time a net whose own old
-# wire was taken off routed clean.
+# Scan enable nets are routed again from their guides as well, in round 1. On the routed top the
+# detailed router found no access point at the SE pin of a scan flop that no edit touched, once
+# before routing and once in its fourth iteration, 40 minutes in, and each time a net whose own
+# old wire was taken off routed clean. Later rounds leave them to the retries below.
 set scan_enable_nets 0
 foreach net [$block getNets] {
-  if { [$net getWire] == "NULL" } {
+  if { [$net getWire] == "NULL" || $eco_round > 1 } {
     continue
   }
   foreach iterm [$net getITerms] {
