@@ -50,7 +50,10 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
     set comma [string first , $key]
     set clock [string range $key 0 [expr {$comma - 1}]]
     set pin [string range $key [expr {$comma + 1}] end]
-    if {[string match u_lane_* $pin]} {
+    # a pin of a lane copy's own register (u_lane_se/...); the top's lane port registers
+    # (u_lane_port_se.lane_cfg_data[54], the ff_func choice of release 1.1's first build) are the
+    # top's own, and the plain prefix u_lane_* took them for lane registers
+    if {[regexp {^u_lane_(nw|ne|sw|se)/} $pin]} {
         reference_fail "the register chosen for $clock lies inside a lane: $pin"
     }
     puts "FLAT REFERENCE $clock $pin"
