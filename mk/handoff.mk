@@ -49,12 +49,14 @@ handoff_session = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	|| { tail -40 $(call handoff_log,$(strip $(2)),$(strip $(11))); exit 1; }
 
 # readback(design, library list variable, other libraries, corner, mode): the handed-off netlist,
-# SPEF and SDC in sta alone, one corner loaded
+# SPEF and SDC in sta alone, one corner loaded, with the arrival at the reference registers of
+# sign-off's effective SDC of the same mode and corner
 handoff_readback = libraries=`$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(BFP_ROOT)/$(TOP_CONFIG) WORK_HOME=$(abspath $(HANDOFF_WORK))/libraries print-$(2) \
 	| sed -n 's/^$(2): //p'` && test -n "$$libraries" && \
 	READBACK_LIBS="$$libraries $(3)" READBACK_DESIGN=$(1) READBACK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	READBACK_SPEF=$(HANDOFF)/$(1)/$(1).spef READBACK_SDC=$(HANDOFF)/$(1)/$(1)_$(5).sdc \
+	READBACK_SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/$(1)/timing/$(5)/$(4)/effective.sdc \
 	READBACK_MODE=$(5) READBACK_CORNER=$(4) sta -no_splash -threads $(HANDOFF_CORES) -exit \
 	flow/handoff/readback.tcl >> $(HANDOFF_WORK)/readback_$(1).log 2>&1
 

@@ -46,10 +46,14 @@ def read_record(path):
 
 
 def read_back(path):
-    """Worst slacks from the read-back sessions, {(mode, corner): (setup, hold)} in ns, and the clock
-    arrival at each budget reference register, [(mode, corner, clock, pin, ps)]."""
+    """Worst slacks from the read-back sessions, {(mode, corner): (setup, hold)} in ns, the clock
+    arrival at each budget reference register, [(mode, corner, clock, pin, ps)], and the arrival, in
+    the same session, at the register that sign-off's own session chose for each clock's budgets,
+    [(mode, corner, clock, pin, ps)]."""
     slacks = {}
     references = []
+    windows = []
+    signoff_references = []
     for line in pathlib.Path(path).read_text().splitlines():
         if not line.startswith("readback:"):
             continue
@@ -57,6 +61,12 @@ def read_back(path):
         try:
             if len(words) == 8 and words[1] == "reference" and words[7] == "ps":
                 references.append((words[2], words[3], words[4], words[5], float(words[6])))
+            elif len(words) == 8 and words[1] == "signoff_reference" and words[7] == "ps":
+                pass
+            elif len(words) == 9 and words[1] in ("reference_window", "signoff_reference_window") \
+                    and words[8] == "ps":
+                entry = (words[2], words[3], words[4], words[5], float(words[6]), float(words[7]))
+                (windows if words[1] == "reference_window" else signoff_references).append(entry)
             elif len(words) == 7 and words[3] == "setup" and words[5] == "hold":
                 slacks[(words[1], words[2])] = (float(words[4]) * 1e9, float(words[6]) * 1e9)
             else:
@@ -68,7 +78,24 @@ def read_back(path):
     for mode, corner in slacks:
         if not any(reference[:2] == (mode, corner) for reference in references):
             raise ManifestError(f"{path}: no reference arrival for mode {mode} at {corner}")
-    return slacks, references
+    return slacks, references, windows, signoff_references
+
+
+def reference_offset(windows, signoff_references, mode, corner):
+    """Largest difference in ps, over the clocks, between the derated clock arrival at the hand-off's
+    reference register and at sign-off's, both read in the read-back session: early arrivals for
+    hold, late ones for setup; 0 where sign-off's are not read. A clock that the hand-off references and sign-off's
+    SDC does not, or the reverse, stops the check."""
+    ours = {clock: (early, late) for m, c, clock, _, early, late in windows if (m, c) == (mode, corner)}
+    theirs = {clock: (early, late) for m, c, clock, _, early, late in signoff_references
+              if (m, c) == (mode, corner)}
+    if not theirs:
+        return {"setup": 0.0, "hold": 0.0}
+    if set(ours) != set(theirs):
+        raise ManifestError(f"{mode} {corner}: the hand-off's budgets name clocks {sorted(ours)}, "
+                            f"sign-off's {sorted(theirs)}")
+    return {"hold": max(abs(ours[clock][0] - theirs[clock][0]) for clock in ours),
+            "setup": max(abs(ours[clock][1] - theirs[clock][1]) for clock in ours)}
 
 
 def same(first, second):
@@ -169,12 +196,24 @@ def main():
         # The SDCs are written in an SS session, and sign-off picks each budget's reference register
         # anew at every corner and adds a hold reading with scan_en at 0 in mode scan. So only mode
         # func at SS must give sign-off's worst slacks, to 0.5 ps; the other readings are listed.
+        # Where sign-off's SS session chose another register near the mean than the hand-off's
+        # (release 1.1's first build: g_context[11].u_context.hash0[22] against
+        # g_bank[4].u_bank.read_bits[2] in the lane), the paths through the ports move by the
+        # difference of the two registers' early or late arrivals, read in the read-back session,
+        # and the bound grows by it.
         readback_rows = []
         reference_rows = []
+        choice_rows = []
         for name, log in args.readback:
             if name not in levels:
                 raise ManifestError(f"read-back of {name}, which is no level")
-            slacks_by_reading, references = read_back(log)
+            slacks_by_reading, references, windows, signoff_references = read_back(log)
+            ours = {(m, c, clock): (pin, early, late) for m, c, clock, pin, early, late in windows}
+            for m, c, clock, pin, early, late in signoff_references:
+                if (m, c, clock) in ours and ours[(m, c, clock)][0] != pin:
+                    own_pin, own_early, own_late = ours[(m, c, clock)]
+                    choice_rows.append([name, m, c, clock, own_pin, pin, f"{own_early - early:+.2f}",
+                                        f"{own_late - late:+.2f}"])
             reference_rows += [[name, mode, corner, clock, pin, f"{arrival:.1f}"]
                                for mode, corner, clock, pin, arrival in references]
             if ("func", "SS") not in slacks_by_reading:
@@ -186,9 +225,12 @@ def main():
                     if figure not in levels[name].figures:
                         raise ManifestError(f"sign-off of {name} has no figure {figure}")
                     judged.append(levels[name].figures[figure])
-                    if (mode, corner) == ("func", "SS") and abs(value - judged[-1]) > 0.0005:
-                        raise ManifestError(f"{name} {mode} {corner}: {kind} reads {value * 1000:.2f} ps from the "
-                                            f"hand-off and {judged[-1] * 1000:.2f} ps in sign-off")
+                    if (mode, corner) == ("func", "SS"):
+                        bound = 0.0005 + reference_offset(windows, signoff_references, mode, corner)[kind] / 1000
+                        if abs(value - judged[-1]) > bound:
+                            raise ManifestError(f"{name} {mode} {corner}: {kind} reads {value * 1000:.2f} ps from the "
+                                                f"hand-off and {judged[-1] * 1000:.2f} ps in sign-off "
+                                                f"(bound {bound * 1000:.2f} ps)")
                 readback_rows.append([name, mode, corner] +
                                      [f"{value * 1000:.2f}" for value in slacks + tuple(judged)] +
                                      [f"{round((new - old) * 1000, 2) + 0.0:+.2f}"
@@ -256,10 +298,21 @@ def main():
     writer.writerows(readback_rows)
     lines += ["Read back",
               "Each level's netlist, SPEF and SDC of this hand-off were read in sta alone, one corner at a time. "
-              "The SDCs were written at SS, so mode func at SS must give sign-off's worst slacks, and does. At FF "
+              "The SDCs were written at SS, so mode func at SS must give sign-off's worst slacks, to 0.5 ps, and "
+              "does. Where sign-off's own SS session chose another register near the mean as a budget's "
+              "reference (table below), the paths through the ports move by the difference of the two "
+              "registers' early (hold) or late (setup) arrivals, read in the same read-back session, and the "
+              "bound grows by it. At FF "
               "sign-off counts each port budget from the register nearest that corner's mean clock arrival, and "
               "in mode scan it adds a hold reading with scan_en at 0, so those rows differ.",
               "", table.getvalue()]
+    table = io.StringIO()
+    writer = csv.writer(table, lineterminator="\n")
+    writer.writerow(["level", "mode", "corner", "clock", "handoff_reference_pin", "signoff_reference_pin",
+                     "early_difference_ps", "late_difference_ps"])
+    writer.writerows(choice_rows)
+    lines += ["Reference registers that sign-off chose otherwise (mode func at SS)",
+              "none" if not choice_rows else table.getvalue()]
 
     table = io.StringIO()
     writer = csv.writer(table, lineterminator="\n")
