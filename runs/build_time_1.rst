@@ -75,5 +75,6 @@ route's parasitics with enough margin that the ECO finds nothing, is the next ch
 Not run
 -------
 
-No clean-checkout ``make signoff`` has run with these changes, so the build's total time at
-release 1.1 is not known yet.
+No clean-checkout ``make signoff`` had run with these changes when this record was written. The
+first one (``runs/release_1_1_build_1.rst``, 66d4bc3) took 2 h 39 min from its first stage to its
+last, against release 1.0's 6 h 18 min; its stage times are in that record.

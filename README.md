@@ -26,27 +26,43 @@ Open in the release, none of which fails a check: the top's clock tree is the tr
 
 ## Work toward release 1.1
 
-Release 1.1 redesigns the top's clock trees on the same RTL, outline, constraints and targets, to recover hold buffers and clock power. It is not yet built or signed off. The flow now holds these changes, each judged on a candidate build and recorded in `runs/`:
+Release 1.1 redesigns the top's clock trees on the same RTL, outline, constraints and targets, to recover hold buffers and clock power. It is not released yet. Its first clean-checkout build (`make signoff SIGNOFF_ARGS=--record` from a clone of 66d4bc3 with an empty build folder, one pass, 2 h 39 min against release 1.0's 6 h 18 min) signed off the lane and failed in three places: the top's sign-off on one pin's slew (331.6 ps against 320, made by the wire ECO's own routing), flat timing on a fault of the check itself, and the hand-off's manifest on a reference register that sign-off chose differently (`runs/release_1_1_build_1.rst`). Each is changed in the flow; @@VERIFY@@
+
+The flow now holds these changes, each judged on a build and recorded in `runs/`:
 
 - a core clock trunk up the spine with equal branches to the four lane clock pins, a delay line that carries the top's registers to the lanes' own insertion delay, and a branch from the line to each clock gate, placed beside its registers, with no delay buffer ahead of a gate (`flow/bfp_top/clock_trunk.tcl`, `flow/bfp_top/clock_balance.tcl`, record `runs/bfp_top_trees_1.rst`);
 - a fabric clock trunk down the spine to station 2, with station 1 clocked 70 ps before it inside the port-register window and the fabric reset synchronizer at the fabric mean as the bus budgets' reference (same record);
 - hold repair in mode `scan` after the clock tree (`flow/bfp_top/scan_hold.tcl`);
+- registers more than 30 um from their leaf clock buffer moved to a nearer leaf buffer of their group, and 15 ps more hold margin on the west row captures in the global route stage, the final ECO's hold margin at 6 ps (`runs/bfp_top_trees_2.rst`, which also reads where the clock tree stage's estimate and the routed tree part);
+- the wire ECO in rounds, each later round extracting the routed result again (`runs/release_1_1_build_1.rst`);
 - the lane's H3 parity trees mapped to XOR cells before ABC, which lets the `rtl` check prove the 404 lane points that release 1.0 left to random runs (record `runs/rtl_proof_points.rst`), and a delay buffer on any lane port register that the lane's tree leaves more than 30 ps ahead of the mean;
-- detailed routing at 14 threads, the top's sign-off at 12, and a log of each stage's time in `build/build_times.tsv`, which `make signoff` prints as a table at its end (`scripts/build_times.py`).
+- detailed routing at 14 threads, the top's sign-off at 12, and a log of each stage's time in `build/build_times.tsv`, which `make signoff` prints as a table at its end (`scripts/build_times.py`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` at a release build.
 
-Figures so far, all from `make report-clock-groups` on two builds (release 1.0's design rebuilt at 98a10b7, and the release 1.1 candidate, built with the flow of 81562a0 before three later changes: the removal of idle clock buffers, and the lane's port-register fix and repair margins); none is a sign-off figure:
+Figures of the first release 1.1 build against release 1.0. The hold buffers, trees and credit are from `make report-clock-groups` (release 1.0: on its release build, or on its design rebuilt at 98a10b7 where a line says "clock tree stage"); sign-off and flat figures from the runs named.
 
-| figure | release 1.0 design, clock tree stage | candidate, clock tree stage | candidate, routed (before its ECOs) |
-|---|---|---|---|
-| top hold buffers | 3,840 | 1,960 | 2,969 |
-| of them bus inputs, west inputs, scan shift, functional | 2,068, 459, 757, 547 | 599, 413, 728, 213 | 857, 1,164, 728, 213 |
-| common-path credit, gated against ungated groups, SS | 3.9 ps | 26.4 ps | 28.7 ps |
-| core insertion mean SS / FF | 465.9 / 283.8 ps | 417.5 / 259.1 ps | 450.8 / 285.4 ps |
-| core group means SS | 453.7 to 480.4 ps | 406.4 to 427.7 ps | 424.8 to 475.4 ps |
-| fabric insertion mean SS / FF | 263.5 / 171.0 ps | 279.8 / 172.3 ps | 270.1 / 166.0 ps |
-| clock tree power, own TT estimate | 6.76 mW | 6.57 mW | 6.69 mW |
+| figure | release 1.0 | release 1.1, first build (66d4bc3) |
+|---|---|---|
+| top hold buffers (goal at most 2,000) | 4,167: 3,840 at the clock tree, 327 at global route | 3,099: 1,878 at the clock tree, 1,221 at global route; none later |
+| of them by endpoint kind | bus inputs 2,068, west inputs 785, scan shift 758, other 556 | bus inputs 857, west inputs 1,123, scan shift 930, functional 182, other inputs 7 |
+| of them by the largest part of the requirement (SS) | derate 3,294, library check 730, skew 142 | derate 2,175, library check 916, skew 7 |
+| common-path credit, gated against ungated groups, SS / FF | 3.4 ps at SS, every pair of groups | 24.5 / 15.3 ps (split at `bfp_line_4/Y`); lane pins 12.0 / 7.9 ps |
+| core insertion mean, SS / FF | 471.1 / 286.5 ps; clock tree stage 465.9 / 283.8 ps | 411.4 / 254.6 ps; clock tree stage 395.3 / 242.4 ps |
+| core skew over the top's registers, SS / FF | not read at the final stage; clock tree stage 29.2 / 21.1 ps | 57.9 / 41.2 ps (groups 394.3 to 442.8 ps at SS); clock tree stage 32.9 / 25.3 ps |
+| core levels to registers | 13 to 17 (clock tree stage) | 11 to 13 |
+| fabric insertion mean and skew, SS / FF | clock tree stage: 263.5 / 171.0 ps, skew 19.4 / 17.7 ps, stations balanced | 269.0 / 165.2 ps, skew 59.6 / 48.3 ps (station 1 led by design); clock tree stage 279.8 / 172.3 ps |
+| clock tree power, own TT estimate at the clock tree stage | 6.76 mW | 6.27 mW |
+| hold buffer power, same estimate | 0.60 mW | 0.37 mW |
+| clock trees and hold buffers with sign-off's activity (final) | not read | 4.73 mW and 1.21 mW |
+| top power (each lane at its own run's figure) | 236.46 mW (lanes 51.78 mW) | 235.86 mW (lanes 51.80 mW), of which sign-off's clock power 4.73 mW |
+| worst top hold at FF, sign-off | +2.1 ps (`scan`, `row_data[261]`) | +6.2 ps (`func` and `scan`, `u_west_io.beat_data[217]` into `u_distributor.g_entry[2]`) |
+| worst hold at the west ports at FF | +2.1 ps sign-off, +0.6 ps flat | func +16.9 ps (`row_data` into `u_west_io.beat_data[123]`, a session of our own with sign-off's FF parasitics); in `scan` that session cannot time the gated west registers (OpenSTA passes no edge through a gate whose enable is held), and sign-off's and flat timing's worst `scan` hold, +6.2 ps, lies on another path |
+| worst hold at FF, flat timing | +0.6 ps (`scan`) | +6.2 ps in `scan`; `func` not read (the check's fault) |
+| setup, top and lane sign-off | +11.5 ps, +15.5 ps | +21.8 ps, +27.6 ps |
+| forwarded clock, edge minus A, SS / FF | -18.5 / +14.1 ps | -4.5 / -0.8 ps |
+| `make signoff` from a clean checkout | 6 h 18 min | 2 h 39 min |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (27 groups, lock not compared); top SIGNOFF FAIL, 27 groups pass, `electrical` fails on one pin |
 
-The trunk gives the credit it was built for, but the groups that hang on the longest branches drift apart from the estimate to the extraction, and the global route stage repairs the west inputs against that drift. On the finished candidate, flat timing misses hold by 4.3 ps at FF in mode `scan` on west inputs (setup +20.8 ps, the forwarded clock +4.4 ps at SS and +8.4 ps at FF), and its top sign-off run fails on that hold (-1.1 ps) and on one register's clock slew (91.8 ps at TT against 60), with 25 groups passing, 235.85 mW of power (4.78 mW of it clock) against release 1.0's 236.46 mW, and `drc` in 1,472 s at `-j 10` against 4,032 s at `-j 8`. That is the next step (`runs/bfp_top_trees_1.rst`, "Open for the next build"). The 2,000-buffer goal is not met yet, and the candidate's lane was built before the lane's port-register fix and repair margins. With both, a lane build signs off (SIGNOFF PASS, 28 groups, lock not compared: setup +27.6 ps, hold +1.5 ps, 51.80 mW, `rtl` with every point proved; `runs/rtl_proof_points.rst`).
+The trunk keeps its common-path credit after routing (24.5 ps at SS), the hold buffers fell by a quarter and the west input hold is no longer the top's worst, but the gated groups still drift apart from the clock tree stage's estimate once routed (group means 394.3 to 442.8 ps at SS), and the global route stage repairs against that drift: the goal of 2,000 hold buffers is missed, after three attempts: the first candidate (2,969 at its final stage, the best value), a 25 ps lead for the west group (judged at the clock tree stage and dropped) and this build (3,099). `runs/bfp_top_trees_1.rst` and `runs/bfp_top_trees_2.rst` give the causes, and the second also weighs a balance on global-route parasitics, not built.
 
 ## Targets and measured results
 
@@ -146,15 +162,18 @@ Every stage restarts only when the content of its inputs changed. The `build/` f
 
 ## Open items
 
-Nothing fails at release 1.0, and `signoff/pending` is empty. These are the known weaknesses, each with its figure and run.
+Nothing fails at release 1.0, and `signoff/pending` is empty. These are the known weaknesses, each with its figure and run, with those of the release 1.1 work.
 
-- Release 1.0's top clock tree is the tree builder's: every clock gate hangs off the root and gated branches are balanced by delay buffers ahead of the gates, so paths between groups get 3.4 ps of common-path credit at SS. The flow now builds a shared trunk (section "Work toward release 1.1"), which is not yet signed off, and whose group balance does not yet hold after routing.
+- Release 1.0's top clock tree is the tree builder's: every clock gate hangs off the root and gated branches are balanced by delay buffers ahead of the gates, so paths between groups get 3.4 ps of common-path credit at SS. The flow now builds a shared trunk (section "Work toward release 1.1"), not yet in a release. Its credit holds after routing (24.5 ps at SS), its group balance does not: the gated groups' branches and subtrees route slower than the clock tree stage estimates them (the west group 49 ps from the line down against 12 for the ungated one, `runs/bfp_top_trees_2.rst`), and no single clock wire RC fits both the trunk and the builder's subtrees.
 - The `rtl` check leaves 6 of 16,535 top points (`u_distributor.due_row[0]` to `[5]`) to its random runs: those bits load 0 at every load, which synthesis folds and the check's proof budget at the top does not show, and only an RTL change would remove them (`runs/rtl_proof_points.rst`). The 404 lane points of release 1.0 are proved with the lane's H3 mapping.
-- Most of the 4,167 hold buffers sit on input-port paths into the first station and the west beat registers, whose budgets count from a register's clock arrival with no common-path credit (`runs/bfp_top_build_3.rst`; the count is unchanged in the release build, `make report-clock-groups`).
-- Hold at the west input ports is thin: +2.1 ps at FF in `scan` on `row_data[261]` is the top's worst hold in top sign-off run 8, +0.6 ps on the same path in flat timing, and `pll_bandwidth[1]` holds by 12.1 ps at FF in the PLL interface check.
+- Most of the 4,167 hold buffers sit on input-port paths into the first station and the west beat registers, whose budgets count from a register's clock arrival with no common-path credit (`runs/bfp_top_build_3.rst`; the count is unchanged in the release build, `make report-clock-groups`). The first release 1.1 build has 3,099 (bus inputs 857, west inputs 1,123, scan shift 930), against the job's goal of 2,000: missed after three attempts, best value 2,969 (section "Work toward release 1.1").
+- Hold at the west input ports is thin in release 1.0: +2.1 ps at FF in `scan` on `row_data[261]` is the top's worst hold in top sign-off run 8, +0.6 ps on the same path in flat timing, and `pll_bandwidth[1]` holds by 12.1 ps at FF in the PLL interface check. On the first release 1.1 build the top's worst hold is +6.2 ps, on a path between the west beat registers and a distributor entry, and the PLL control ports hold by 12.4 ps at FF (`pll_trim[1]`, PLL interface check).
+- Our own timing sessions in mode `scan` (the west-port reading above, `make report-clock-groups`) do not time registers behind a clock gate, since OpenSTA passes no edge through a gate whose enable the scan constraints hold at 1. Sign-off and flat timing time them.
+- The lane's worst hold in sign-off is +1.5 ps at FF on the `scan_in[0]` input port path (release 1.0: +4.7 ps), after the lane's port-register fix and repair margins (`runs/rtl_proof_points.rst`).
 - Flat timing takes the top's port-budget reference registers from a session of the top alone, one corner at a time, so its choice can differ from top sign-off's multi-corner one. That is why the same path reads +0.6 ps there and +2.1 ps in sign-off.
 - Mutant survivors (`tb/README.rst`): the sign-off mutant runs leave 1 of 30 and 2 of 20 at the top and 4 and 3 at the lane. The selectivity loop bench's grant order check catches five of the six that move only the cycle of verdict beats, replayed by hand on copies of the RTL (one of them through the lane's own assertion). `retire_above[14]` is caught by no check, because the specification lets results leave a lane in any order. Four more change nothing at the top's ports, with the argument written for each.
-- The slew ECO's `repair_design` runs without estimated parasitics (`EST-0027`) and sizes on pin loads. Its detailed route works over the whole die (57 minutes at 8 threads), and it reroutes every scan enable net because the router finds no access point at some scan enable pins that no edit touched (DRT-1231).
+- The slew ECO's `repair_design` runs without estimated parasitics (`EST-0027`) and sizes on pin loads. Its detailed route works over the whole die (34.8 minutes at 14 threads on the first release 1.1 build, three routes of which two stopped on DRT-1231 at scan input pins that no edit touched), and it reroutes every scan enable net in its first round because the router finds no access point at some scan enable pins that no edit touched (DRT-1231). It now runs in rounds, since its own routing can leave a net slower than its bound; the lanes' `scan_mode` inputs stay over its 280 ps bound in every round, since the constraints hold them constant and neither the repair nor sign-off acts on them.
+- Where sign-off's own session chooses another register near the mean as a budget's reference than the hand-off's SDC names, the hand-off's worst slack in mode `func` at SS differs from sign-off's by the two registers' arrival difference (the lane, first release 1.1 build: hold 25.77 against 24.85 ps, registers 0.92 ps apart early). The manifest allows for that difference and lists the registers; why the two sessions choose differently was not read.
 - The top's Liberty model in the hand-off has no arcs on the ports of the core clock domain, since `core_clk` starts at the PLL inside the block (*Chip integration*, section "Estimates and approximations", says how the chip times that interface instead).
 - Icarus cannot read the RTL's H3 table package, so the four-state reset simulation runs on the synthesized netlists.
 - The SRAMs have a typical view only, and sign-off's IR run loads each SRAM and the PLL with their Liberty power plus the specification's figure, so SS and FF timing through the SRAMs are estimates and the drops lean high.
