@@ -113,3 +113,24 @@ Causes and changes
   and lists the two registers; with the lane's read-back hold planted at 27.77 ps it failed.
   Reading the SPEF a second time after the SDC in the read-back was tried first and changed
   nothing (25.77 ps).
+
+Checks of the changes
+---------------------
+
+* Flat timing with the corrected reference test, on this build's final databases (run in a copy
+  of the build folder at 0760611, whose final databases were still this build's): ``FLAT TIMING
+  PASS``. Setup +21.8 ps (SS ``func``), hold +22.6 ps (SS ``func`` and ``scan``), +6.2 ps (FF
+  ``func`` and ``scan``, ``u_west_io.beat_data[217]`` into ``u_distributor.g_entry[2]``);
+  ``core_clk_out`` -4.5 ps at SS and -0.9 ps at FF from the top registers' mean; the lane copies
+  keep at least 54.5 ps of setup (MY) and 22.2 ps of hold (R0) at their pins.
+* Hand-off manifest with the new bound, on this build: passed, 27 files (above).
+* Wire ECO rounds, in the same copy from the routed database: round 1 did as in this build (38
+  pins over 280 ps, 36 cells, three detailed routes); round 2 found 8 pins over, among them
+  ``place12462/A`` at 342.0 ps and the four lanes' ``scan_mode`` inputs, put in 4 cells and routed
+  525 nets again (two detailed routes, the first stopped on DRT-1231 at an SE pin), 881 s. That
+  session then stopped with a Tcl error after its last command, because the script file was
+  replaced while the session was still reading it (the session reads the file as it goes); the
+  stage failed, and ``make signoff`` began the wire ECO again from round 1 with the new script.
+  Whether the result passes the top's ``electrical`` group was not known when this record was
+  written (see the README section "Work toward release 1.1").
+

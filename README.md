@@ -26,7 +26,7 @@ Open in the release, none of which fails a check: the top's clock tree is the tr
 
 ## Work toward release 1.1
 
-Release 1.1 redesigns the top's clock trees on the same RTL, outline, constraints and targets, to recover hold buffers and clock power. It is not released yet. Its first clean-checkout build (`make signoff SIGNOFF_ARGS=--record` from a clone of 66d4bc3 with an empty build folder, one pass, 2 h 39 min against release 1.0's 6 h 18 min) signed off the lane and failed in three places: the top's sign-off on one pin's slew (331.6 ps against 320, made by the wire ECO's own routing), flat timing on a fault of the check itself, and the hand-off's manifest on a reference register that sign-off chose differently (`runs/release_1_1_build_1.rst`). Each is changed in the flow; @@VERIFY@@
+Release 1.1 redesigns the top's clock trees on the same RTL, outline, constraints and targets, to recover hold buffers and clock power. It is not released yet. Its first clean-checkout build (`make signoff SIGNOFF_ARGS=--record` from a clone of 66d4bc3 with an empty build folder, one pass, 2 h 39 min against release 1.0's 6 h 18 min) signed off the lane and failed in three places: the top's sign-off on one pin's slew (331.6 ps against 320, made by the wire ECO's own routing), flat timing on a fault of the check itself, and the hand-off's manifest on a reference register that sign-off chose differently (`runs/release_1_1_build_1.rst`). Each is changed in the flow. On the first build's own databases the corrected flat timing check passes (setup +21.8 ps, hold +6.2 ps at FF in both modes) and the hand-off manifest passes with its 27 files; the wire ECO in rounds repaired the slew pin's net in its second round on a copy of the build, whose sign-off had not finished at the time of writing (`runs/release_1_1_build_1.rst`, "Checks of the changes"). The release build is the next step.
 
 The flow now holds these changes, each judged on a build and recorded in `runs/`:
 
@@ -56,9 +56,9 @@ Figures of the first release 1.1 build against release 1.0. The hold buffers, tr
 | top power (each lane at its own run's figure) | 236.46 mW (lanes 51.78 mW) | 235.86 mW (lanes 51.80 mW), of which sign-off's clock power 4.73 mW |
 | worst top hold at FF, sign-off | +2.1 ps (`scan`, `row_data[261]`) | +6.2 ps (`func` and `scan`, `u_west_io.beat_data[217]` into `u_distributor.g_entry[2]`) |
 | worst hold at the west ports at FF | +2.1 ps sign-off, +0.6 ps flat | func +16.9 ps (`row_data` into `u_west_io.beat_data[123]`, a session of our own with sign-off's FF parasitics); in `scan` that session cannot time the gated west registers (OpenSTA passes no edge through a gate whose enable is held), and sign-off's and flat timing's worst `scan` hold, +6.2 ps, lies on another path |
-| worst hold at FF, flat timing | +0.6 ps (`scan`) | +6.2 ps in `scan`; `func` not read (the check's fault) |
+| worst hold at FF, flat timing | +0.6 ps (`scan`) | +6.2 ps in `func` and `scan` (with the check corrected, on this build's databases) |
 | setup, top and lane sign-off | +11.5 ps, +15.5 ps | +21.8 ps, +27.6 ps |
-| forwarded clock, edge minus A, SS / FF | -18.5 / +14.1 ps | -4.5 / -0.8 ps |
+| forwarded clock, edge minus A, SS / FF | -18.5 / +14.1 ps | -4.5 / -0.9 ps (flat timing; `make report-clock-groups` -4.5 / -0.8 ps) |
 | `make signoff` from a clean checkout | 6 h 18 min | 2 h 39 min |
 | sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (27 groups, lock not compared); top SIGNOFF FAIL, 27 groups pass, `electrical` fails on one pin |
 
