@@ -87,9 +87,10 @@ Causes and changes
   routed again 2,304 nets on or beside the 36 new or resized cells and every scan enable net, and
   the net from ``place12463`` (153 um of repeater chain) came out slower. The final ECO found the
   pin over 320 ps on its own extraction, swapped the driver to SLVT, and left it over, since the
-  wire dominates. Change (9fa4922, 9403bd9): the wire ECO runs in rounds; each later round
-  extracts the routed result again, repairs what is still over 280 ps and routes again only if
-  its repair changed a cell, and the stage stops if the fourth round still changes cells. The
+  wire dominates. Change (9fa4922, 9403bd9 and the commit after this record's first version): the wire ECO runs in rounds; each later round
+  extracts the routed result again, repairs what is over 300 ps (280 ps in round 1) and routes
+  again only if its repair changed a cell; the fourth round warns if it still changes cells, and
+  sign-off's ``electrical`` group judges the result (see "Checks of the changes"). The
   lanes' ``scan_mode`` inputs (about 330 to 480 ps) stay over the bound in every round: the
   constraints hold them constant in both modes, ``repair_design`` leaves such nets alone and
   sign-off does not judge their slew.
