@@ -87,7 +87,7 @@ Causes and changes
   routed again 2,304 nets on or beside the 36 new or resized cells and every scan enable net, and
   the net from ``place12463`` (153 um of repeater chain) came out slower. The final ECO found the
   pin over 320 ps on its own extraction, swapped the driver to SLVT, and left it over, since the
-  wire dominates. Change (9fa4922, 9403bd9 and the commit after this record's first version): the wire ECO runs in rounds; each later round
+  wire dominates. Change (9fa4922, 9403bd9, 8e77a20): the wire ECO runs in rounds; each later round
   extracts the routed result again, repairs what is over 300 ps (280 ps in round 1) and routes
   again only if its repair changed a cell; the fourth round warns if it still changes cells, and
   sign-off's ``electrical`` group judges the result (see "Checks of the changes"). The
@@ -131,7 +131,13 @@ Checks of the changes
   525 nets again (two detailed routes, the first stopped on DRT-1231 at an SE pin), 881 s. That
   session then stopped with a Tcl error after its last command, because the script file was
   replaced while the session was still reading it (the session reads the file as it goes); the
-  stage failed, and ``make signoff`` began the wire ECO again from round 1 with the new script.
-  Whether the result passes the top's ``electrical`` group was not known when this record was
-  written (see the README section "Work toward release 1.1").
+  stage failed, and ``make signoff`` began the wire ECO again from round 1 with the script of
+  9403bd9 (every round at 280 ps). Rounds 1 and 2 did as before (2,116 s and about 16 min);
+  round 3 found ``place12402/A`` at 286.9 ps after round 2's routing and put in one cell; round 4
+  found only the four lanes' ``scan_mode`` pins (330 to 480 ps, held constant) and left the
+  database as it stood. The stage took 66 min in all. The final ECO then found no pin over the
+  slew limit (setup +21.54 ps, hold +6.26 ps at FF), and the top's sign-off run on that database
+  gave ``PASS electrical 13 of 13 items passed``. The rest of that run had not ended when this
+  record was written. From this, 8e77a20 repairs only pins over 300 ps after round 1 and lets the
+  last round warn instead of stopping the stage.
 
