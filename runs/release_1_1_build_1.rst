@@ -137,7 +137,10 @@ Checks of the changes
   found only the four lanes' ``scan_mode`` pins (330 to 480 ps, held constant) and left the
   database as it stood. The stage took 66 min in all. The final ECO then found no pin over the
   slew limit (setup +21.54 ps, hold +6.26 ps at FF), and the top's sign-off run on that database
-  gave ``PASS electrical 13 of 13 items passed``. The rest of that run had not ended when this
-  record was written. From this, 8e77a20 repairs only pins over 300 ps after round 1 and lets the
+  gave ``PASS electrical 13 of 13 items passed`` and ended
+  ``SIGNOFF PASS bfp_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults,
+  record`` (setup +21.5 ps, hold +6.3 ps, 235.85 mW; ``drc`` 1,174 s). This copy is not a
+  release build: it reused the first build's folder from the routed database on, and its own
+  checks and hand-off had not ended when this record was written. From this, 8e77a20 repairs only pins over 300 ps after round 1 and lets the
   last round warn instead of stopping the stage.
 
