@@ -140,7 +140,10 @@ Checks of the changes
   gave ``PASS electrical 13 of 13 items passed`` and ended
   ``SIGNOFF PASS bfp_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults,
   record`` (setup +21.5 ps, hold +6.3 ps, 235.85 mW; ``drc`` 1,174 s). This copy is not a
-  release build: it reused the first build's folder from the routed database on, and its own
-  checks and hand-off had not ended when this record was written. From this, 8e77a20 repairs only pins over 300 ps after round 1 and lets the
+  release build: it reused the first build's folder from the routed database on. Its
+  ``make handoff`` then passed the manifest (27 files, both levels SIGNED OFF), and the PLL IR,
+  PLL interface and IR sum checks passed on it; its layout checks (flat timing among them) had run
+  on the first build's final databases while the wire ECO ran again, and its ``make signoff``
+  ended with status 1 for the failed first wire ECO attempt. From this, 8e77a20 repairs only pins over 300 ps after round 1 and lets the
   last round warn instead of stopping the stage.
 

@@ -26,7 +26,7 @@ Open in the release, none of which fails a check: the top's clock tree is the tr
 
 ## Work toward release 1.1
 
-Release 1.1 redesigns the top's clock trees on the same RTL, outline, constraints and targets, to recover hold buffers and clock power. It is not released yet. Its first clean-checkout build (`make signoff SIGNOFF_ARGS=--record` from a clone of 66d4bc3 with an empty build folder, one pass, 2 h 39 min against release 1.0's 6 h 18 min) signed off the lane and failed in three places: the top's sign-off on one pin's slew (331.6 ps against 320, made by the wire ECO's own routing), flat timing on a fault of the check itself, and the hand-off's manifest on a reference register that sign-off chose differently (`runs/release_1_1_build_1.rst`). Each is changed in the flow. On the first build's own databases the corrected flat timing check passes (setup +21.8 ps, hold +6.2 ps at FF in both modes) and the hand-off manifest passes with its 27 files; on a copy of the build, the wire ECO in rounds repaired the slew pin's net in its second round and one more net in its third, and the top's sign-off run on the result gives SIGNOFF PASS, 28 groups (lock not compared; setup +21.5 ps, hold +6.3 ps, 235.85 mW); that copy is no release build, and its own checks and hand-off had not ended at the time of writing (`runs/release_1_1_build_1.rst`, "Checks of the changes"). The release build is the next step.
+Release 1.1 redesigns the top's clock trees on the same RTL, outline, constraints and targets, to recover hold buffers and clock power. It is not released yet. Its first clean-checkout build (`make signoff SIGNOFF_ARGS=--record` from a clone of 66d4bc3 with an empty build folder, one pass, 2 h 39 min against release 1.0's 6 h 18 min) signed off the lane and failed in three places: the top's sign-off on one pin's slew (331.6 ps against 320, made by the wire ECO's own routing), flat timing on a fault of the check itself, and the hand-off's manifest on a reference register that sign-off chose differently (`runs/release_1_1_build_1.rst`). Each is changed in the flow. On the first build's own databases the corrected flat timing check passes (setup +21.8 ps, hold +6.2 ps at FF in both modes) and the hand-off manifest passes with its 27 files; on a copy of the build, the wire ECO in rounds repaired the slew pin's net in its second round and one more net in its third, and the top's sign-off run on the result gives SIGNOFF PASS, 28 groups (lock not compared; setup +21.5 ps, hold +6.3 ps, 235.85 mW); its hand-off manifest passes too; that copy is no release build (`runs/release_1_1_build_1.rst`, "Checks of the changes"). The release build is the next step.
 
 The flow now holds these changes, each judged on a build and recorded in `runs/`:
 
