@@ -82,8 +82,11 @@ handoff-views:
 	# top: timing model at each corner, abstract and SDC of each mode
 	$(call handoff_session,$(TOP_CONFIG),bfp_top,SS,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_SPEF),\
 	  constraints/bfp_top_func.sdc,$(call top_libraries,ss),$(HANDOFF)/bfp_top/bfp_top_ss.lib,\
-	  $(HANDOFF)/bfp_top/bfp_top.lef,$(HANDOFF)/bfp_top/bfp_top_func.sdc,views_ss_func)
+	  $(HANDOFF)/bfp_top/bfp_top.lef,,views_ss_func)
 	@$(call handoff_step,top_ss)
+	$(call handoff_session,$(TOP_CONFIG),bfp_top,SS,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_SPEF),\
+	  constraints/bfp_top_func.sdc,$(call top_libraries,ss),,,$(HANDOFF)/bfp_top/bfp_top_func.sdc,views_ss_func_sdc)
+	@$(call handoff_step,top_func_sdc)
 	$(call handoff_session,$(TOP_CONFIG),bfp_top,TT,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_SPEF),\
 	  constraints/bfp_top_func.sdc,$(call top_libraries,tt),$(HANDOFF)/bfp_top/bfp_top_tt.lib,,,views_tt_func)
 	@$(call handoff_step,top_tt)

@@ -30,18 +30,27 @@ read_spef $::env(HANDOFF_SPEF)
 
 # Constraints as sign-off reads them
 # The parasitics are read first and the tree counts as built, so that the port budgets count from
-# the mean register arrival of the routed clock tree. set_driving_cell is held back until the
-# model is written, because write_timing_model counts a port's driving cell into every arc.
+# the mean register arrival of the routed clock tree. For a timing model, set_driving_cell is left
+# out, because write_timing_model counts a port's driving cell into every arc. The SDC out is
+# written from a session of its own with the driving cells read, since they reach the clock
+# ports too: without them every register's clock arrival is earlier (28.3 ps at the lane at SS)
+# and the register nearest the mean, which each budget counts from, can be another one than
+# sign-off chooses (the lane at SS in mode func: g_bank[4].u_bank.read_bits[2] against
+# g_context[11].u_context.hash0[22] on the first release 1.1 build).
+if { $::env(HANDOFF_MODEL) != "" && $::env(HANDOFF_SDC_OUT) != "" } {
+  utl::error FLW 948 "handoff: a timing model and an SDC out need sessions of their own"
+}
 set ::SIGNOFF_MODE 1
 set ::clock_tree_built 1
-set held_drivers {}
-rename set_driving_cell bfp_set_driving_cell
-proc set_driving_cell { args } {
-  lappend ::held_drivers $args
+if { $::env(HANDOFF_MODEL) != "" } {
+  rename set_driving_cell bfp_set_driving_cell
+  proc set_driving_cell { args } { }
+  read_sdc $::env(HANDOFF_SDC)
+  rename set_driving_cell {}
+  rename bfp_set_driving_cell set_driving_cell
+} else {
+  read_sdc $::env(HANDOFF_SDC)
 }
-read_sdc $::env(HANDOFF_SDC)
-rename set_driving_cell {}
-rename bfp_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 proc bfp_prepend_header { path line } {
@@ -77,9 +86,6 @@ if { $abstract != "" } {
 # Constraints with every procedure and reference pin resolved
 set sdc $::env(HANDOFF_SDC_OUT)
 if { $sdc != "" } {
-  foreach arguments $held_drivers {
-    set_driving_cell {*}$arguments
-  }
   file mkdir [file dirname $sdc]
   write_sdc -no_timestamp $sdc
   set mode_sdc [file tail $::env(HANDOFF_SDC)]
