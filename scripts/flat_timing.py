@@ -139,7 +139,8 @@ def reference_session(folder, environment, timeout, threads):
 
 
 def read_figures(folder, log_text):
-    figures = {"paths": {"setup": [], "hold": []}, "latency": {}, "drivers": {}, "cells": {}, "ports": {}}
+    figures = {"paths": {"setup": [], "hold": []}, "latency": {}, "drivers": {}, "cells": {}, "ports": {},
+               "west": {}}
     lines = (folder / "figures.txt").read_text().splitlines()
     if not lines or lines[-1] != "complete":
         raise CheckError(f"{folder / 'figures.txt'} is incomplete")
@@ -165,6 +166,12 @@ def read_figures(folder, log_text):
                     figures["ports"][lane, check, direction] = (float(words[4]), words[5], words[6])
                 else:
                     raise ValueError
+            elif key == "west_slack":
+                if words[1] not in ("setup", "hold") or len(words) != 5:
+                    raise ValueError
+                found = (float(words[2]), words[3], words[4])
+                if words[1] not in figures["west"] or found[0] < figures["west"][words[1]][0]:
+                    figures["west"][words[1]] = found
             elif key == "core_clock":
                 figures[key] = words[1]
             elif key == "reference":
@@ -185,6 +192,7 @@ def read_figures(folder, log_text):
     missing += [f"latency {level}" for level in ["top", "lanes", *LANES] if level not in figures["latency"]]
     missing += [f"drivers {level}" for level in ["top", *LANES] if level not in figures["drivers"]]
     missing += [f"port_slack {' '.join(key)}" for key in port_keys() if key not in figures["ports"]]
+    missing += [f"west_slack {check}" for check in ("setup", "hold") if check not in figures["west"]]
     if missing:
         raise CheckError(f"{folder / 'figures.txt'} lacks {', '.join(missing)}")
     figures["spef_warnings"] = len(re.findall(r"^Warning \d+: .*\.spef", log_text, re.M))
@@ -309,6 +317,12 @@ def summary_text(results, inputs, share):
         for check in ("setup", "hold"):
             for slack, start, end in figures["paths"][check]:
                 lines.append(f"  {session:8} {check:5} {slack:9.1f}  {start} -> {end}")
+    lines.append("")
+    lines.append("West input ports (row_valid, row_data, verdict_ready): worst path from them (slack in ps)")
+    for session, figures in results.items():
+        for check in ("setup", "hold"):
+            slack, start, end = figures["west"][check]
+            lines.append(f"  {session:8} {check:5} {slack:9.1f}  {start} -> {end}")
     lines.append("")
     ports_complete = all(all(figures["ports"].get(key) for key in port_keys()) for figures in results.values())
     if ports_complete:

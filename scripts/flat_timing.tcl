@@ -234,6 +234,16 @@ foreach {check side} {setup max hold min} {
         > $out/$check.rpt
 }
 
+# worst slack from the west input ports (row_valid, row_data, verdict_ready), whose hold the
+# top's clock tree and hold repair pay for; with no path the line is missing, and the check fails
+set west_ports [get_ports {row_valid row_data[*] verdict_ready}]
+foreach {check side} {setup max hold min} {
+    foreach path [find_timing_paths -path_delay $side -from $west_ports -group_path_count 1 -sort_by_slack] {
+        figure west_slack $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+    }
+}
+
 # worst slack through each lane copy's pins, into the lane and out of it
 foreach lane $lanes {
     foreach direction {input output} {
