@@ -27,7 +27,7 @@ The decoders and the writer must run on ``core_clk_out`` and take ``core_rst_n_o
 Checked figures
 ---------------
 
-The figures are from release 1.0 (commit d76b273, ``runs/release_1.rst``). There is no PLL GDS, so DRC and LVS see only the abstract. The IR run loads each lane with its own sign-off power and the PLL with 6.0 mW (its Liberty's 3 mW plus the 3 mW that sign-off adds), so the pin drop leans high.
+The figures are from release 1.1 (commit 8049e98, ``runs/release_1_1.rst``), with release 1.0's (d76b273) beside where they moved. There is no PLL GDS, so DRC and LVS see only the abstract. The IR run loads each lane with its own sign-off power and the PLL with 6.0 mW (its Liberty's 3 mW plus the 3 mW that sign-off adds), so the pin drop leans high.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ The figures are from release 1.0 (commit d76b273, ``runs/release_1.rst``). There
      - Run
    * - cell halo
      - no instance within 5 um
-     - nearest instance 5.022 um from the body (a tap cell)
+     - nearest instance 5.028 um from the body (a tap cell; release 1.0: 5.022 um)
      - ``make check-pll-keepout``, release build
    * - wiring over the PLL
      - no signal or clock wire on M1 to M7
@@ -46,25 +46,25 @@ The figures are from release 1.0 (commit d76b273, ``runs/release_1.rst``). There
      - ``make check-pll-keepout``, release build
    * - pin IR
      - within 1% (7 mV)
-     - VDD 1.86 mV (0.266%), VSS 5.32 mV (0.760%)
-     - ``make check-pll-ir`` on top sign-off run 8
+     - VDD 1.88 mV (0.269%), VSS 5.33 mV (0.762%); release 1.0: 0.266% and 0.760%
+     - ``make check-pll-ir`` on the release build's top sign-off run
    * - control window, SS and FF
      - 150 ps setup and hold
-     - worst setup slack 3403.5 ps (SS), hold 3877.2 ps (FF)
-     - ``make check-pll-interface``, SPEF of top sign-off run 8
+     - worst setup slack 3425.3 ps (SS), hold 3878.1 ps (FF); release 1.0: 3403.5 and 3877.2 ps
+     - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - ``pll_*`` ports
      - 3.2 ns outside
-     - worst setup slack 4385.7 ps (SS), hold 12.1 ps (FF, ``pll_bandwidth[1]``)
-     - ``make check-pll-interface``, SPEF of top sign-off run 8
+     - worst setup slack 4404.6 ps (SS, ``pll_locked``), hold 12.4 ps (FF, ``pll_trim[1]``); release 1.0: 4385.7 and 12.1 ps
+     - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - lock
      - only into synchronizers
      - one first stage on ``ref_clk``, one on ``core_clk``, no other load
-     - ``make check-pll-interface``, SPEF of top sign-off run 8
+     - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - reset on lock loss
      - core reset, ``core_rst_n_out`` falls
      - three PLL drops in traffic, each a core reset, every later verdict checked; RTL and final netlist
-     - bench and gate-level simulation, top sign-off run 8
+     - bench and gate-level simulation, the release build's top sign-off run
    * - reset held until lock
      - ``core_rst_n_out`` rises only with lock high, 16 or more core cycles after it
      - every rise in every bench run checked (58 in twelve runs, 34 of them in ``resets``), the earliest 20 core cycles after lock
-     - bench and gate-level simulation, top sign-off run 8
+     - bench and gate-level simulation, the release build's top sign-off run

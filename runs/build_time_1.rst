@@ -78,3 +78,13 @@ Not run
 No clean-checkout ``make signoff`` had run with these changes when this record was written. The
 first one (``runs/release_1_1_build_1.rst``, 66d4bc3) took 2 h 39 min from its first stage to its
 last, against release 1.0's 6 h 18 min; its stage times are in that record.
+
+Release 1.1
+-----------
+
+The release build (``runs/release_1_1.rst``, 8049e98, one pass from a clean checkout on the idle
+machine) took 3 h 11 min. The wire ECO in three rounds was its longest step (63.8 min: 42.7, 18.7
+and about 2 min), then the top's sign-off (25.4 min, ``drc`` 1,515 s), the top's detailed route
+(25.2 min) and the lane's (22.8 min). Against the first release 1.1 build (2 h 39 min) the extra
+time is the wire ECO's second and third rounds (about 21 min), which repaired the slew pin that the
+first round's own routing had made, and a top sign-off 6 min longer.

@@ -22,3 +22,5 @@ bfp_top_release_1,bfp_top,7,final,11.5,0.0,2.1,0 (global route),0 (router; slew 
 bfp_top_trees_1,bfp_top,7,final (flow's final ECO),30.4,0.0,2.3,0 (global route),not read,not read,runs/bfp_top_trees_1.rst
 bfp_lane_release_1_1_build_1,bfp_lane,7,final,27.6,0.0,1.5,0 (global route),0 (router; sign-off drc pass),not read,runs/release_1_1_build_1.rst
 bfp_top_release_1_1_build_1,bfp_top,7,final,21.8,0.0,6.2,0 (global route),0 (router; sign-off drc pass; sign-off electrical fail: one slew pin),not read,runs/release_1_1_build_1.rst
+bfp_lane_release_1_1,bfp_lane,7,final,27.6,0.0,1.5,0 (global route),0 (router; sign-off drc pass),not read,runs/release_1_1.rst
+bfp_top_release_1_1,bfp_top,7,final,21.9,0.0,6.2,0 (global route),0 (router; wire ECO 0; sign-off drc pass),not read,runs/release_1_1.rst
