@@ -50,7 +50,7 @@ Figures of release 1.1 against release 1.0. The hold buffers, trees, credit and 
 | clock tree power, own TT estimate at the clock tree stage | 6.76 mW | 6.27 mW |
 | hold buffer power, same estimate | 0.60 mW | 0.37 mW |
 | clock trees and hold buffers with sign-off's activity (final) | not read | 4.73 mW and 1.21 mW |
-| top power (each lane at its own run's figure) | 236.46 mW (lanes 51.78 mW) | 235.85 mW (lanes 51.80 mW), of which sign-off's clock power 4.73 mW |
+| top power (each lane at its own run's figure) | 236.46 mW (lanes 51.78 mW; the top's own cells and the PLL 29.34 mW) | 235.85 mW (lanes 51.80 mW; the top's own cells and the PLL 28.65 mW), of which sign-off's clock power 4.73 mW |
 | worst top hold at FF, sign-off | +2.1 ps (`scan`, `row_data[261]`) | +6.2 ps (`func` and `scan`, `u_west_io.beat_data[217]` into `u_distributor.g_entry[2]`) |
 | worst hold at FF, flat timing | +0.6 ps (`scan`) | +6.2 ps in `func` and `scan` (the same path) |
 | worst hold at the west input ports at FF | +2.1 ps sign-off, +0.6 ps flat | `func`: +17.7 ps flat, +18.0 ps in a session of our own on sign-off's database, FF parasitics and constraints, whose worst hold equals sign-off's 6.19 ps (`row_data[123]` into `u_west_io.beat_data[123]`); `scan`: +9.2 ps flat on the same path; sign-off's worst `scan` hold over all paths is +6.2 ps, so its west port paths hold by at least that (flat timing with the west port lines of 116d4d5, run on the release build's databases) |
