@@ -66,3 +66,22 @@ check-pll-interface:
 check-pll-interface-self-test:
 	@mkdir -p $(CHECKS_OUT) && { $(pll_interface_run) --self-test > $(CHECKS_OUT)/pll_interface_self_test.log 2>&1; \
 	  status=$$?; cat $(CHECKS_OUT)/pll_interface_self_test.log; exit $$status; }
+
+# Power of each sign-off run by kind, unit and clock gate. The top's lanes count at the lane run's own figure.
+POWER_LANE_RUN ?= build/signoff/bfp_lane
+POWER_TOP_RUN ?= build/signoff/bfp_top
+POWER_OUT = build/power
+power_table = $(PYTHON) scripts/power_table.py
+
+.PHONY: report-power report-power-self-test
+
+report-power:
+	@mkdir -p $(POWER_OUT)
+	@$(power_table) $(POWER_LANE_RUN) --tsv $(POWER_OUT)/bfp_lane.tsv > $(POWER_OUT)/bfp_lane.rst \
+	  || { rm -f $(POWER_OUT)/bfp_lane.rst; exit 1; }
+	@$(power_table) $(POWER_TOP_RUN) --block bfp_lane=$(POWER_LANE_RUN) --tsv $(POWER_OUT)/bfp_top.tsv > $(POWER_OUT)/bfp_top.rst \
+	  || { rm -f $(POWER_OUT)/bfp_top.rst; exit 1; }
+
+# small planted runs: a cut line, a missing clock-pin activity, missing figures and totals that do not add up
+report-power-self-test:
+	@$(call check_run,scripts/power_table.py --self-test,$(CHECKS_OUT)/power_self_test.log)
