@@ -3,6 +3,8 @@ Ditchling-BFP design review
 
 The plan was reviewed before design work, by reading and arithmetic against the requirements. Each fault below was reported with a concrete failing case and has been fixed in the plan or in *Ditchling-BFP interface*. Rows DR-1 to DR-8 come from the first review. Rows R2-1 to R2-5 come from a second reading of the plan after those fixes, and nothing was run for either review.
 
+Rows PW-1 to PW-4 come from a third reading, of the release 1.2 change that gives each SRAM a clock gate of its own and keeps the distributor's due row as its window number, made against the requirements and the plan by reading and arithmetic before any run of the change.
+
 The first review also recomputed lane area and utilization, die size and aspect, pin counts, channel and PLL-side tracks, SRAM and port timing, the PLL control window, the IR split, scan chain lengths and sorting depths, and found them closing. It could not check two long single-cycle wires, which stay open (rows LW-1 and LW-2) until the first placement shows them.
 
 The status gives the outcome of the covering test or run, and each status names the run it comes from. Bench results are from ``signoff run --only lock,design,bench,mutants`` at commit e8e8c99 (``build/verif2/mutants_top``) unless a status names a later sign-off run; the loop figures from ``make check-loop`` (``tests/loop/run_loop.sh``) on the RTL of commit 2bbcf7a, which the RTL freeze has kept since; the scan figures from the project's scan shift check (``runs/own_checks.rst``); and the long-wire slacks from the top placement recorded in ``runs/bfp_top_place_1.rst`` and from the routed top's sign-off runs. Rows whose status reads "release 1.0" come from the ``make signoff`` build of commit d76b273, with lane sign-off run 11 and top sign-off run 8 (``runs/release_1.rst``).
@@ -95,6 +97,30 @@ The status gives the outcome of the covering test or run, and each status names 
      - In the top IR run each ``bfp_lane`` carries its measured total power, including its 20 mW of SRAMs, at its M6 supply pins, and the run fails if any lane has no load (*Ditchling-BFP plan*, "Power grid and IR drop").
      - top IR run
      - passed: the ir group of top sign-off run 8 (release 1.0), with each lane loaded at its measured power; 0.27% on VDD and 0.76% on VSS at the PLL's supply pins (``make check-pll-ir``, ``runs/release_1.rst``); the lane's and the top's drops summed are 1.64% on VDD and 1.75% on VSS against 2.5% (``make check-ir-summary``)
+   * - PW-1
+     - high
+     - The SRAM clock gate (an ICGx1 in ``bfp_clock_gate``) drives the SRAM's 25 fF clock pin alone. At SS with a 40 ps input edge its Liberty gives about 357 ps of output edge into 25 fF, over the 320 ps limit and past the 227 ps to which the SRAM's view is characterised. Nothing in the flow would repair it, since clock gates are on the cells not to use and repair leaves clock nets alone.
+     - The lane's floorplan script puts each SRAM's gate at the x4 drive (``ICGx4_ASAP7_75t_R``, about 110 ps into 30 fF at SS) before placement.
+     - lane sign-off electrical group, and the gate list the clock tree stage writes (``4_sram_clocks.txt``)
+     - pending the release 1.2 build
+   * - PW-2
+     - low
+     - The plan and the flow said that the SRAM gate is a sink of the register tree. The tree builder takes every clock gate as a sink of its macro tree, so the SRAM clock and the clocks of its address and read-data registers, which have buffers below their gates, do not arrive together.
+     - The plan states the difference, and hold repair on the SRAM inputs takes it up, as it did for the 50 ps SRAM hold before.
+     - lane sign-off hold at FF, and the SRAM input hold read in a session of our own
+     - pending the release 1.2 build
+   * - PW-3
+     - low
+     - With every SRAM behind a gate, the flow's old path that hung an SRAM clock pin on a buffer beside the nearest leaf of the ungated tree could only be reached if the tree builder put a buffer between a gate and its SRAM, and it would then have moved that SRAM onto the ungated tree without a word, at about 2.7 mW a bank.
+     - The old path is gone. The flow stops (FLW-925) if an SRAM clock pin is not below a clock gate through buffers only, at the floorplan and after the clock tree.
+     - the lane's clock tree stage
+     - pending the release 1.2 build
+   * - PW-4
+     - low
+     - The comment in ``bfp_bank_ram`` said that the macro drives X after an idle cycle. With the clock gated the macro holds its last read word. It drives X only after an edge without chip enable, which the gate lets through in reset and in scan shift.
+     - Comment corrected.
+     - none needed
+     - done
    * - LW-1
      - open
      - Station 1 to station 2 is a single-cycle wire of about 320 um at 1 GHz, which the plan's arithmetic cannot close by itself.

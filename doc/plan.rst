@@ -85,7 +85,7 @@ A lane accepts at most one row a cycle and returns results out of order, tagged 
    * - bank grant
      - Requests wait in request slots. Each cycle the grant picks up to two requests for different banks, one for each probe port, by rotating priority, and clears the granted slots in the same cycle.
    * - bank unit
-     - One beside each SRAM, with the address register, the SRAM, the read-data register and the bit test (three 64-to-1 selects and an AND). It returns one pass bit to the row slot.
+     - One beside each SRAM, with the address register, the SRAM and its clock gate, the read-data register and the bit test (three 64-to-1 selects and an AND). It returns one pass bit to the row slot.
    * - result
      - A failed probe ends an ordinary row with keep 0. A row that passes every filter enabled for it, or has none enabled, leaves with keep 1. Finished rows leave through a result queue, one a cycle. A finished sampled row overtakes the queue, because the selectivity loop counts from it.
 
@@ -106,7 +106,7 @@ The reorder buffer has 256 entries, one a row. The four result ports write it by
 
 A configuration beat stops the dealing until every dealt row's result has reached the reorder buffer and any sort has ended. It is then broadcast to the four lanes on their configuration credits, and dealing resumes only when every lane has returned every configuration credit.
 
-The statistics count the sampled results in windows of W samples. Each pushed filter has two pass counters, chosen by the parity of the window number, because results return out of order and the next window's first samples can arrive before this window's last. When a window's last result arrives, the counts are sorted with the lowest pass count first and ties by slot, and filters whose count exceeds T are disabled. The order goes to every lane at once. The new enable vector applies from the row 512 after the window's last sampled row, and the distributor waits at that row if the vector is late. W is at least 8, so windows close at least 512 rows apart and at most one vector is ever scheduled. Verdicts depend on the input stream alone, which lets the reference model be untimed. A push, a clear, or a write of W or T restarts the window and cancels the scheduled vector (a write of W below 8 is ignored). Push and clear also put the pushed mask in force from the next row, while a write of W or T leaves the enable vector and the order as they are.
+The statistics count the sampled results in windows of W samples. Each pushed filter has two pass counters, chosen by the parity of the window number, because results return out of order and the next window's first samples can arrive before this window's last. When a window's last result arrives, the counts are sorted with the lowest pass count first and ties by slot, and filters whose count exceeds T are disabled. The order goes to every lane at once. The new enable vector applies from the row 512 after the window's last sampled row, and the distributor waits at that row if the vector is late. That due row is a sampled row plus eight sample intervals, so its low six bits are always 0 and the distributor keeps only its upper bits. W is at least 8, so windows close at least 512 rows apart and at most one vector is ever scheduled. Verdicts depend on the input stream alone, which lets the reference model be untimed. A push, a clear, or a write of W or T restarts the window and cancels the scheduled vector (a write of W below 8 is ignored). Push and clear also put the pushed mask in force from the next row, while a write of W or T leaves the enable vector and the order as they are.
 
 The two bus stations are registers of all 544 bits on ``fab_clk``. Station 1 is placed near the north pins and station 2 just north of the PLL. A fabric reset clears the sideband bits, and the data bits have no reset. The stations are not clock-gated, because the bus has no idle qualifier that we own.
 
@@ -429,14 +429,14 @@ Each lane has M1 and M2 rails, M5 and M6 straps and M6 supply pins, and its SRAM
 
 The requirements allow 2.5% of static drop on each rail. We give 1.0% to the lane grid and 1.5% to the top grid, because a lane's drop adds to the top's drop at its pins. The drop at the PLL pins must stay within 1%, which the project's own check reads from the top run's voltage files.
 
-Each SRAM counts at 2.5 mW and the PLL at 3 mW. The SRAMs alone put 20 mW in each lane and 80 mW in the four, which is most of the load the top grid carries. In the top IR run every ``bfp_lane`` is therefore loaded with its measured total power from its own run, SRAMs included, at its M6 supply pins. The run fails if any of the four lanes has no load.
+Each SRAM counts at 2.5 mW and the PLL at 3 mW. The SRAMs alone put 20 mW in each lane and 80 mW in the four, which is most of the load the top grid carries. The SRAM's Liberty adds 1.345 pJ on each edge of its clock pin, whatever the chip enable, which is 3.0 mW a bank at 1.125 GHz on an ungated clock. The workload enables a bank's SRAM in 10.5% to 11.4% of its cycles, so each SRAM is clocked through a clock gate of its own that is open only in the cycles that read or write it. The gate drives the SRAM's clock pin alone, at the x4 drive, because an ICGx1 gives about 360 ps of edge into the pin at SS. At release 1.1, without those gates, the SRAM clock pins were 24.0 mW of the lane's 51.80 mW (*Power at release 1.1*, in the run records). In the top IR run every ``bfp_lane`` is therefore loaded with its measured total power from its own run, SRAMs included, at its M6 supply pins. The run fails if any of the four lanes has no load.
 
 Clock trees
 -----------
 
 ``core_clk`` leaves ``u_pll/clk_out`` on a trunk up the spine centre to a tap at mid-height, in the middle of the mid channel. From the tap, one buffer at each row's pin height drives the two lane ``clk`` pins of that row, so the four lanes are reached through equal paths. A delay line beside the tap carries the top's registers on until they sit at the lanes' own insertion delay over their pins, which the lane's view stage writes beside each view. The ungated registers hang on one root taken from the line, and each clock gate sits at the centre of its registers with a branch of its own from the line, so gated and ungated groups share the trunk and the line up to their tap. No delay buffer sits ahead of a gate. Flat timing is the judge of the balance. ``core_clk_out`` leaves from the trunk or line stage whose edge at the west pin comes nearest its aim, through the west channel. The trunk, the row buffers and the line are placed by ``flow/bfp_top/clock_trunk.tcl`` ahead of the tree builder, which builds only the trees below the roots (record ``runs/bfp_top_trees_1.rst``).
 
-``fab_clk`` runs from its north pin on a trunk down the spine to station 2, just north of the PLL, and on a short delay line to station 1 under the north pins. Station 1 is clocked 70 ps before station 2, each 35 ps from the fabric mean, which the port-register window allows and which the bus inputs' hold takes as margin. The fabric reset synchronizer has a root of its own at the fabric mean, so that it is the bus budgets' reference register. Station 2 cannot move north, because its output path would then cross the spine inside the 500 ps output budget. ``ref_clk`` stays in the PLL corner. Inside each lane the SRAM clock pins hang on the register tree rather than on a separate macro tree, so that the SRAMs and the flops around them are clocked together. An SRAM clock pin is 25 fF, the load of about fifty flop clock pins, so each SRAM gets a buffer of its own at its pin, driven from the net that drives the nearest leaf, at the depth of that leaf. A lane port register that the lane's tree leaves more than 30 ps ahead of the mean at the slow corner gets a delay buffer on its clock pin, since the tree builder does not know the port-register window.
+``fab_clk`` runs from its north pin on a trunk down the spine to station 2, just north of the PLL, and on a short delay line to station 1 under the north pins. Station 1 is clocked 70 ps before station 2, each 35 ps from the fabric mean, which the port-register window allows and which the bus inputs' hold takes as margin. The fabric reset synchronizer has a root of its own at the fabric mean, so that it is the bus budgets' reference register. Station 2 cannot move north, because its output path would then cross the spine inside the 500 ps output budget. ``ref_clk`` stays in the PLL corner. Inside each lane the SRAM clock pins hang on the register tree rather than on a separate macro tree, so that the SRAMs and the flops around them are clocked together. Each SRAM's clock gate is a sink of the tree like the other gates, and drives the SRAM's 25 fF clock pin alone. The address and read-data registers beside it sit behind gates of their own, with the builder's buffers below them, so the SRAM's clock and theirs differ by about those buffers and the SRAM gate's own delay. Hold repair on the SRAM inputs takes up the difference. A lane port register that the lane's tree leaves more than 30 ps ahead of the mean at the slow corner gets a delay buffer on its clock pin, since the tree builder does not know the port-register window.
 
 Scan and clock gating
 ---------------------

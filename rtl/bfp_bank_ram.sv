@@ -8,7 +8,8 @@ module bfp_bank_ram (
   output logic [63:0] read_data
 );
 
-  // Read data is valid only in the cycle after a read; the macro drives X after an idle cycle.
+  // Read data is valid only in the cycle after a read. The macro drives X after a clock edge
+  // without chip enable, which its clock gate lets through only in reset and scan shift.
   fakeram_256x64 u_ram (
     .clk(clk),
     .ce_in(chip_enable),

@@ -56,12 +56,28 @@ module bfp_lane_bank
     end
   end
 
-  // SRAM
+  // SRAM, clocked only in the cycles that access it. The macro's clock pin draws its full
+  // energy on every edge whatever the chip enable, and a bank is accessed in about one cycle
+  // of eight, so an ungated clock spent about 3.0 mW a bank on idle cycles (release 1.1
+  // lane sign-off power, macro clock pin).
+  logic ram_clk;
+  logic accessing;
+
+  assign accessing = reading || writing;
+
+  bfp_clock_gate u_ram_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(accessing),
+    .test_enable(scan_en),
+    .gated_clk(ram_clk)
+  );
+
   logic [WORD_BITS-1:0] read_data;
 
   bfp_bank_ram u_ram (
-    .clk(clk),
-    .chip_enable(reading || writing),
+    .clk(ram_clk),
+    .chip_enable(accessing),
     .write_enable(writing),
     .address(address),
     .write_data(write_data),

@@ -104,7 +104,7 @@ module bfp_top_distributor
   logic [FILTER_SLOTS-1:0]    next_vector;
   logic                       scheduled;
   logic                       vector_ready;
-  logic [ROW_NUMBER_BITS-1:0] due_row;
+  logic [ROW_NUMBER_BITS-1:SAMPLE_BITS] due_window;
   logic                       due_row0;
   logic                       due_row1;
   logic                       due_hit;
@@ -196,8 +196,8 @@ module bfp_top_distributor
   assign take_row1 = second_choice;
 
   // deal decision
-  assign due_row0 = scheduled && row_number == due_row;
-  assign due_row1 = scheduled && row_number_plus1 == due_row;
+  assign due_row0 = scheduled && row_number == {due_window, SAMPLE_BITS'(0)};
+  assign due_row1 = scheduled && row_number_plus1 == {due_window, SAMPLE_BITS'(0)};
   assign due_hit = due_row0 | (head_pair & due_row1);
 
   assign rob_room = head_pair ? free_rows[ROWS_BITS-1:1] != '0 : free_rows != '0;
@@ -279,9 +279,12 @@ module bfp_top_distributor
     end
   end
 
+  // The due row is a sampled row, whose low SAMPLE_BITS are zero, plus the due distance, a
+  // whole number of sample intervals: only its window number is stored, and the compare
+  // supplies the zero bits.
   always_ff @(posedge clk) begin
     if (sampled_dealt && window_end) begin
-      due_row <= sampled_row + ROW_NUMBER_BITS'(DUE_DISTANCE);
+      due_window <= sampled_row[ROW_NUMBER_BITS-1:SAMPLE_BITS] + (ROW_NUMBER_BITS - SAMPLE_BITS)'(DUE_DISTANCE / SAMPLE_INTERVAL);
     end
   end
 
@@ -327,5 +330,7 @@ module bfp_top_distributor
   end
   assert property (@(posedge clk) disable iff (core_reset || !reset_seen) !(dealing && free_rows < ROWS_BITS'(dealt_rows)));
   assert property (@(posedge clk) disable iff (core_reset || !reset_seen) !(vector_valid && (!scheduled || vector_ready)));
+  assert property (@(posedge clk) disable iff (core_reset || !reset_seen) !(sampled_dealt && sampled_row[SAMPLE_BITS-1:0] != '0));
+  assert property (@(posedge clk) DUE_DISTANCE % SAMPLE_INTERVAL == 0);
 
 endmodule

@@ -48,7 +48,7 @@ lane-plan: lane-synth
 lane-floorplan: lane-plan
 	$(call stage,$(LANE_STAMPS)/floorplan,$(LANE_STAMPS)/plan $(LANE_SHARED) \
 	  flow/bfp_lane/pre_floorplan.tcl flow/bfp_lane/post_floorplan.tcl flow/bfp_lane/pdn.tcl \
-	  flow/common/scan.tcl,,\
+	  flow/common/scan.tcl flow/common/sram_clock.tcl,,\
 	  $(LANE_RESULTS)/2_floorplan.odb,\
 	  $(call lane_make,do-floorplan))
 

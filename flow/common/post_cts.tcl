@@ -1,5 +1,5 @@
-# SRAMs back on the tree, then the port budgets against the built tree
-bfp_attach_sram_clocks
+# SRAM gates, then the port budgets against the built tree
+bfp_check_sram_clocks
 
 # The SDC places the port budgets at the mean register arrival, known only now.
 set ::clock_tree_built 1

@@ -2,4 +2,3 @@
 set_wire_rc -clock -layer M5
 
 source $::env(COMMON_FLOW_DIR)/sram_clock.tcl
-bfp_detach_sram_clocks

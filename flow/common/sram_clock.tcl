@@ -1,12 +1,10 @@
-# SRAM clock pins on the register tree
+# SRAM clock gates
 #
-# The tree builder puts macros on a tree of their own, which clocked the SRAMs well ahead of the
-# flops beside them. We take their clock pins off before the tree and afterwards give each SRAM a
-# clock buffer of its own, at the SRAM's pin, driven from the net that drives the leaf of the
-# ungated tree with the pin nearest to the SRAM: a sibling of that leaf, at the same depth.
-# An SRAM clock pin is 25 fF, fifty flop clock pins; hung straight on a leaf, two SRAMs on one
-# leaf gave 90 ps of slew at the leaf's flops (SS, estimated at the clock tree), and a leaf
-# 56.6 um away gave 80 ps (TT, sign-off).
+# Each SRAM is clocked through a clock gate of its own (u_ram_gate in the bank unit), which the
+# tree builder takes as a sink like a flop. The gate drives the SRAM's 25 fF clock pin, the load
+# of about fifty flop clock pins: an ICGx1 gives about 360 ps of edge into it at SS, over the
+# 320 ps limit, so the gate goes to the x4 drive (about 110 ps) before placement, since the
+# repair tools leave clock gates alone.
 
 proc bfp_sram_clock_pins {} {
   set pins {}
@@ -19,65 +17,6 @@ proc bfp_sram_clock_pins {} {
   return $pins
 }
 
-proc bfp_detach_sram_clocks {} {
-  set ::bfp_sram_clock_roots {}
-  foreach pin [bfp_sram_clock_pins] {
-    set net [$pin getNet]
-    if { $net == "NULL" } {
-      utl::error FLW 920 "SRAM [[$pin getInst] getName] has no clock net"
-    }
-    dict set ::bfp_sram_clock_roots [[$pin getInst] getName] [$net getName]
-    $pin disconnect
-  }
-  utl::info FLW 921 "took [dict size $::bfp_sram_clock_roots] SRAM clock pins off the tree"
-}
-
-# Nets below the root through clock buffers only, which drive at least one flop
-proc bfp_tree_leaves { root } {
-  set leaves {}
-  set queue [list $root]
-  while { [llength $queue] > 0 } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set flops 0
-    foreach term [$net getITerms] {
-      if { [$term getIoType] != "INPUT" } {
-        continue
-      }
-      set master [[$term getInst] getMaster]
-      if { [$master isSequential] } {
-        incr flops
-      } elseif { [string match BUFx* [$master getName]] } {
-        foreach out [[$term getInst] getITerms] {
-          if { [$out getIoType] == "OUTPUT" && [$out getNet] != "NULL" } {
-            lappend queue [$out getNet]
-          }
-        }
-      }
-    }
-    if { $flops > 0 } {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# Shortest Manhattan distance from a point to a pin of the net, its driver or a sink: the SRAM
-# clock pin joins the leaf's route there, so this is the wire the SRAM adds to the leaf.
-proc bfp_net_distance { net x y } {
-  set best -1
-  foreach term [$net getITerms] {
-    set box [$term getBBox]
-    set tx [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set ty [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    set distance [expr { abs($tx - $x) + abs($ty - $y) }]
-    if { $best < 0 || $distance < $best } {
-      set best $distance
-    }
-  }
-  return $best
-}
-
 # Instance that drives a net, or NULL
 proc bfp_net_driver { net } {
   foreach term [$net getITerms] {
@@ -88,70 +27,67 @@ proc bfp_net_driver { net } {
   return "NULL"
 }
 
-proc bfp_attach_sram_clocks {} {
+# The clock gate above an SRAM clock pin, through any buffers that the tree builder put between
+# them; an SRAM on the ungated tree would draw its full clock power in every cycle, so it stops
+# the flow.
+proc bfp_sram_clock_gate { pin } {
+  set name [[$pin getInst] getName]
+  set net [$pin getNet]
+  set buffers {}
+  while { 1 } {
+    if { $net == "NULL" } {
+      utl::error FLW 920 "SRAM $name has no clock net"
+    }
+    set driver [bfp_net_driver $net]
+    if { $driver == "NULL" && [llength [$net getBTerms]] > 0 } {
+      utl::error FLW 925 "SRAM $name is clocked from a port, not from a clock gate of its own"
+    }
+    if { $driver == "NULL" } {
+      utl::error FLW 923 "SRAM $name clock pin is not on a driven net"
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return [list $driver $buffers]
+    }
+    if { ![string match BUF* $master] && ![string match CKINV* $master] && ![string match INV* $master] } {
+      utl::error FLW 925 "SRAM $name is clocked from $master [$driver getName], not from a clock gate of its own"
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc bfp_size_sram_clock_gates {} {
+  set master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  set count 0
+  foreach pin [bfp_sram_clock_pins] {
+    lassign [bfp_sram_clock_gate $pin] gate buffers
+    set net [$pin getNet]
+    if { [llength $buffers] > 0 || [llength [$net getITerms]] != 2 } {
+      utl::error FLW 924 "SRAM [[$pin getInst] getName] shares its clock gate's output with other pins"
+    }
+    $gate swapMaster $master
+    incr count
+  }
+  utl::info FLW 921 "$count SRAM clock gates at [$master getName]"
+}
+
+# After the tree: each SRAM still below its own gate, with the gate's distance from the pin
+proc bfp_check_sram_clocks {} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set report [open $::env(REPORTS_DIR)/4_sram_clocks.txt w]
-  puts $report "sram net distance_um how"
-  dict for {name root_name} $::bfp_sram_clock_roots {
-    set inst [$block findInst $name]
-    set pin [$inst findITerm clk]
-    set root [$block findNet $root_name]
-    set box [$pin getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    set best $root
-    set best_distance -1
-    foreach leaf [bfp_tree_leaves $root] {
-      set distance [bfp_net_distance $leaf $x $y]
-      if { $distance < 0 } {
-        continue
-      }
-      if { $best_distance < 0 || $distance < $best_distance } {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set driver [bfp_net_driver $best]
-    if { $driver != "NULL" && [string match BUF* [[$driver getMaster] getName]] } {
-      # A buffer of the leaf driver's size on the leaf driver's input net, at the SRAM's pin.
-      # The edit goes straight to the database: made through the timer's make_net and
-      # connect_pin, the buffer output and the SRAM pin were left unconnected in the database.
-      set parent [[$driver findITerm A] getNet]
-      set buffer_name [string map {[ _ ] _ \\ {} . _} "${name}_clk_buffer"]
-      set master [$driver getMaster]
-      set buffer [odb::dbInst_create $block $master $buffer_name]
-      set out [odb::dbNet_create $block "${buffer_name}_out"]
-      $out setSigType CLOCK
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm Y] connect $out
-      $pin connect $out
-      $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
-      $buffer setPlacementStatus PLACED
-      puts $report "$name [$parent getName] [expr { $best_distance / double($dbu) }] own_buffer"
-    } else {
-      # no buffer drives the nearest leaf (the root itself): the pin goes on that net
-      $pin connect $best
-      puts $report "$name [$best getName] [expr { $best_distance / double($dbu) }] leaf"
-    }
+  puts $report "sram gate master buffers distance_um"
+  set count 0
+  foreach pin [bfp_sram_clock_pins] {
+    lassign [bfp_sram_clock_gate $pin] gate buffers
+    set pin_box [$pin getBBox]
+    set gate_box [[$gate findITerm GCLK] getBBox]
+    set distance [expr { abs([$pin_box xCenter] - [$gate_box xCenter]) + abs([$pin_box yCenter] - [$gate_box yCenter]) }]
+    puts $report [format "%s %s %s %d %.2f" [[$pin getInst] getName] [$gate getName] \
+      [[$gate getMaster] getName] [llength $buffers] [expr { $distance / double($dbu) }]]
+    incr count
   }
   close $report
-  global_connect
-
-  # every SRAM clock pin on a driven net
-  foreach pin [bfp_sram_clock_pins] {
-    set net [$pin getNet]
-    set driven 0
-    if { $net != "NULL" } {
-      foreach term [$net getITerms] {
-        if { [$term getIoType] == "OUTPUT" } {
-          set driven 1
-        }
-      }
-    }
-    if { !$driven } {
-      utl::error FLW 923 "SRAM [[$pin getInst] getName] clock pin is not on a driven net"
-    }
-  }
-  utl::info FLW 922 "hung [dict size $::bfp_sram_clock_roots] SRAM clock pins on the register tree"
+  utl::info FLW 922 "$count SRAM clock pins below clock gates of their own"
 }
