@@ -112,7 +112,7 @@ The status gives the outcome of the covering test or run, and each status names 
    * - PW-3
      - low
      - With every SRAM behind a gate, the flow's old path that hung an SRAM clock pin on a buffer beside the nearest leaf of the ungated tree could only be reached if the tree builder put a buffer between a gate and its SRAM, and it would then have moved that SRAM onto the ungated tree without a word, at about 2.7 mW a bank.
-     - The old path is gone. The flow stops (FLW-925) if an SRAM clock pin is not below a clock gate through buffers only, at the floorplan and after the clock tree.
+     - The old path is gone. The flow stops (FLW-927) if an SRAM clock pin is not below a clock gate through buffers only, at the floorplan and after the clock tree.
      - the lane's clock tree stage
      - pending the release 1.2 build
    * - PW-4

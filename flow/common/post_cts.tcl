@@ -126,6 +126,32 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 }
 utl::info FLW 926 "[llength $port_registers] port registers, $delayed delay buffers on their clock pins"
 
+# Clock gate enables beside their gates. Each gate's enable is ORed with the reset port, so the
+# reset reaches every gate on the port's budget, and a placed build left the OR gate 14.5 fF of
+# wire from its clock gate: 115 ps of edge at the gate's enable, which raised the gate's setup
+# time to 81 ps at SS and failed the path by 6.4 ps. An enable driver that drives its gate alone
+# moves next to the gate, so the long wire is on its inputs, which strong buffers drive.
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm ENA] getNet]
+  if { $net == "NULL" || [llength [$net getITerms]] != 2 } {
+    continue
+  }
+  set driver [bfp_net_driver $net]
+  if { $driver == "NULL" || [[$driver getMaster] isSequential] || [$driver isFixed] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 928 "$moved clock gate enable drivers moved beside their gates"
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

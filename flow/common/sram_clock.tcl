@@ -40,7 +40,7 @@ proc bfp_sram_clock_gate { pin } {
     }
     set driver [bfp_net_driver $net]
     if { $driver == "NULL" && [llength [$net getBTerms]] > 0 } {
-      utl::error FLW 925 "SRAM $name is clocked from a port, not from a clock gate of its own"
+      utl::error FLW 927 "SRAM $name is clocked from a port, not from a clock gate of its own"
     }
     if { $driver == "NULL" } {
       utl::error FLW 923 "SRAM $name clock pin is not on a driven net"
@@ -50,7 +50,7 @@ proc bfp_sram_clock_gate { pin } {
       return [list $driver $buffers]
     }
     if { ![string match BUF* $master] && ![string match CKINV* $master] && ![string match INV* $master] } {
-      utl::error FLW 925 "SRAM $name is clocked from $master [$driver getName], not from a clock gate of its own"
+      utl::error FLW 927 "SRAM $name is clocked from $master [$driver getName], not from a clock gate of its own"
     }
     lappend buffers $driver
     set net [[$driver findITerm A] getNet]
