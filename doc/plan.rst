@@ -174,7 +174,7 @@ We take a mean cell area of 0.14 um² for the planned netlist. That is about one
      - 52.2%
      - planned
 
-The height is set by the SRAM columns, so a larger netlist widens the lane. Every 1,000 cells more add about 1.5 um of width.
+The height is set by the SRAM columns, so a larger netlist widens the lane. Every 1,000 cells more add about 1.5 um of width. Since release 1.2 the width stays at release 1.1's 100.332 um, because the outline was fixed at RTL freeze. The release 1.2 netlist is 1% larger (3,150 against 3,119 um² of cells after synthesis), so it starts at 52.2%, and at 52% it would have made the die 17,149 um², over the goal of 17,110 um².
 
 The first synthesis at 7 slots gave 22,474 cells (20,825 without buffers and ties), and the floorplan script made the core 100.386 x 168.210 um inside a die of 100.386 x 169.290 um, at a measured starting utilization of 51.9%. The height was four SRAMs with no gap, and the bank channel came out at 16.2 um, because rows narrower than 14 um get no taps (runs ``bfp_lane_place_2`` and ``bfp_lane_place_3``).
 

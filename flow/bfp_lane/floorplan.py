@@ -12,6 +12,12 @@ ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 START_UTILIZATION = 0.52
 
+# The outline is fixed since release 1.1, whose netlist gave this width at 52%. A later netlist
+# keeps it, so the top's floorplan and both die area goals stay as they are, and the floorplan
+# check holds its starting utilization within a point of 52%. The release 1.2 netlist came out
+# 1% larger and would otherwise have widened the lane past its 17,110 um2 goal (17,149 um2).
+OUTLINE_WIDTH = 100.332
+
 # The core sits two rows inside the die at the north and south. On the die edge, pdngen drops
 # the vias of the outer rail (PDN-0195) and leaves it floating.
 CORE_MARGIN_Y = 2 * ROW_HEIGHT
@@ -148,7 +154,10 @@ def main():
         channel_taps = 2
         tap_area = rows * (east_taps + channel_taps) * TAP_AREA
         width = (cell_area + sram_area + tap_area) / START_UTILIZATION / height
-    width = snap_up(width, SITE_WIDTH)
+    width_at_start = snap_up(width, SITE_WIDTH)
+    width = OUTLINE_WIDTH
+    east_row = width - inner_x - sram_width - SRAM_HALO_X
+    tap_area = rows * (2 + math.floor(east_row / TAP_DISTANCE) + 2) * TAP_AREA
     utilization = (cell_area + sram_area + tap_area) / (width * height)
 
     # SRAM sites, north to south, outer column at MY and inner at R0
@@ -230,6 +239,7 @@ def main():
         "sram_area_um2": round(sram_area, 2),
         "tap_area_estimate_um2": round(tap_area, 2),
         "start_utilization": round(utilization, 4),
+        "width_at_start_utilization_um": round(width_at_start, 3),
         "channel_fill_um": round(channel_fill, 3),
         "channel_um": round(inner_x - sram_width, 3),
         "bank_unit_area_um2": {str(k): round(v, 2) for k, v in sorted(unit_area.items())},
