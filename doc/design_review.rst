@@ -3,7 +3,7 @@ Ditchling-BFP design review
 
 The plan was reviewed before design work, by reading and arithmetic against the requirements. Each fault below was reported with a concrete failing case and has been fixed in the plan or in *Ditchling-BFP interface*. Rows DR-1 to DR-8 come from the first review. Rows R2-1 to R2-5 come from a second reading of the plan after those fixes, and nothing was run for either review.
 
-Rows PW-1 to PW-4 come from a third reading, of the release 1.2 change that gives each SRAM a clock gate of its own and keeps the distributor's due row as its window number, made against the requirements and the plan by reading and arithmetic before any run of the change.
+Rows PW-1 to PW-4 come from a third reading, of the release 1.2 change that gives each SRAM a clock gate of its own and keeps the distributor's due row as its window number, made against the requirements and the plan by reading and arithmetic before any run of the change. Row PW-5 comes from the power table of the change's first build.
 
 The first review also recomputed lane area and utilization, die size and aspect, pin counts, channel and PLL-side tracks, SRAM and port timing, the PLL control window, the IR split, scan chain lengths and sorting depths, and found them closing. It could not check two long single-cycle wires, which stay open (rows LW-1 and LW-2) until the first placement shows them.
 
@@ -121,6 +121,12 @@ The status gives the outcome of the covering test or run, and each status names 
      - Comment corrected.
      - none needed
      - done
+   * - PW-5
+     - low
+     - The SRAM gate, like every ``bfp_clock_gate``, opened in reset. The workload holds ``rst_n`` low in 3.8% of its cycles, so each SRAM clock pin still saw 2.995 mW times 3.8%, 0.9 mW a lane, in the first build of the change (SRAM gates open in 13.7% of the cycles against a chip enable of 10.8%).
+     - The SRAM gate's reset input is tied off, so it opens only for an access. The SRAM has no reset, and the registers around it keep their own gates' reset term.
+     - lane sign-off power, bench and gate-level simulation from all-ones and random starts
+     - pending the release 1.2 build
    * - LW-1
      - open
      - Station 1 to station 2 is a single-cycle wire of about 320 um at 1 GHz, which the plan's arithmetic cannot close by itself.

@@ -429,7 +429,7 @@ Each lane has M1 and M2 rails, M5 and M6 straps and M6 supply pins, and its SRAM
 
 The requirements allow 2.5% of static drop on each rail. We give 1.0% to the lane grid and 1.5% to the top grid, because a lane's drop adds to the top's drop at its pins. The drop at the PLL pins must stay within 1%, which the project's own check reads from the top run's voltage files.
 
-Each SRAM counts at 2.5 mW and the PLL at 3 mW. The SRAMs alone put 20 mW in each lane and 80 mW in the four, which is most of the load the top grid carries. The SRAM's Liberty adds 1.345 pJ on each edge of its clock pin, whatever the chip enable, which is 3.0 mW a bank at 1.125 GHz on an ungated clock. The workload enables a bank's SRAM in 10.5% to 11.4% of its cycles, so each SRAM is clocked through a clock gate of its own that is open only in the cycles that read or write it. The gate drives the SRAM's clock pin alone, at the x4 drive, because an ICGx1 gives about 360 ps of edge into the pin at SS. At release 1.1, without those gates, the SRAM clock pins were 24.0 mW of the lane's 51.80 mW (*Power at release 1.1*, in the run records). In the top IR run every ``bfp_lane`` is therefore loaded with its measured total power from its own run, SRAMs included, at its M6 supply pins. The run fails if any of the four lanes has no load.
+Each SRAM counts at 2.5 mW and the PLL at 3 mW. The SRAMs alone put 20 mW in each lane and 80 mW in the four, which is most of the load the top grid carries. The SRAM's Liberty adds 1.345 pJ on each edge of its clock pin, whatever the chip enable, which is 3.0 mW a bank at 1.125 GHz on an ungated clock. The workload enables a bank's SRAM in 10.5% to 11.4% of its cycles, so each SRAM is clocked through a clock gate of its own that is open only in the cycles that read or write it. The gate drives the SRAM's clock pin alone, at the x4 drive, because an ICGx1 gives about 360 ps of edge into the pin at SS. Unlike every other gate it stays shut in reset, because the SRAM has no reset to see, and opened in reset it would spend 0.9 mW a lane in the workload's reset cycles (3.8% of them). At release 1.1, without those gates, the SRAM clock pins were 24.0 mW of the lane's 51.80 mW (*Power at release 1.1*, in the run records). In the top IR run every ``bfp_lane`` is therefore loaded with its measured total power from its own run, SRAMs included, at its M6 supply pins. The run fails if any of the four lanes has no load.
 
 Clock trees
 -----------

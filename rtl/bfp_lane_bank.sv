@@ -58,8 +58,9 @@ module bfp_lane_bank
 
   // SRAM, clocked only in the cycles that access it. The macro's clock pin draws its full
   // energy on every edge whatever the chip enable, and a bank is accessed in about one cycle
-  // of eight, so an ungated clock spent about 3.0 mW a bank on idle cycles (release 1.1
-  // lane sign-off power, macro clock pin).
+  // of nine, so an ungated clock spent about 3.0 mW a bank on idle cycles (release 1.1
+  // lane sign-off power, macro clock pin). The SRAM has no reset, so its gate stays shut in
+  // reset too: opened there, it spent 0.9 mW a lane in the workload's reset cycles.
   logic ram_clk;
   logic accessing;
 
@@ -67,7 +68,7 @@ module bfp_lane_bank
 
   bfp_clock_gate u_ram_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .enable(accessing),
     .test_enable(scan_en),
     .gated_clk(ram_clk)
