@@ -85,3 +85,19 @@ report-power:
 # small planted runs: a cut line, a missing clock-pin activity, missing figures and totals that do not add up
 report-power-self-test:
 	@$(call check_run,scripts/power_table.py --self-test,$(CHECKS_OUT)/power_self_test.log)
+
+# Clock arrival of the lane's gated groups and its hold buffers on a lane sign-off run, at SS
+# and FF. A report, not a check: it fails only when it can't read the run.
+LANE_CLOCK_GROUPS_RUN ?= $(SIGNOFF_OUT)/bfp_lane
+
+.PHONY: report-lane-clock-groups
+
+report-lane-clock-groups:
+	@mkdir -p $(POWER_OUT)
+	@for corner in SS FF; do \
+	  RUN=$(LANE_CLOCK_GROUPS_RUN) CORNER=$$corner FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit \
+	    scripts/lane_clock_groups.tcl > $(POWER_OUT)/lane_clock_groups_$$corner.log 2>&1; \
+	  grep -q '^hold buffers' $(POWER_OUT)/lane_clock_groups_$$corner.log \
+	    || { grep 'FAIL' $(POWER_OUT)/lane_clock_groups_$$corner.log; tail -3 $(POWER_OUT)/lane_clock_groups_$$corner.log; exit 1; }; \
+	  sed -n '/^lane clock groups/,$$p' $(POWER_OUT)/lane_clock_groups_$$corner.log; \
+	done
