@@ -102,19 +102,19 @@ The status gives the outcome of the covering test or run, and each status names 
      - The SRAM clock gate (an ICGx1 in ``bfp_clock_gate``) drives the SRAM's 25 fF clock pin alone. At SS with a 40 ps input edge its Liberty gives about 357 ps of output edge into 25 fF, over the 320 ps limit and past the 227 ps to which the SRAM's view is characterised. Nothing in the flow would repair it, since clock gates are on the cells not to use and repair leaves clock nets alone.
      - The lane's floorplan script puts each SRAM's gate at the x4 drive (``ICGx4_ASAP7_75t_R``, about 110 ps into 30 fF at SS) before placement.
      - lane sign-off electrical group, and the gate list the clock tree stage writes (``4_sram_clocks.txt``)
-     - pending the release 1.2 build
+     - passed in the release 1.2 build (f9c6ee6): lane sign-off ``electrical`` 13 of 13 items, worst slew 253.4 ps at SS on another net; the clock tree stage lists each SRAM gate as ``ICGx4_ASAP7_75t_R`` with no buffer below it, 1.9 to 23.7 um from its SRAM (first build, ff89daf)
    * - PW-2
      - low
      - The plan and the flow said that the SRAM gate is a sink of the register tree. The tree builder takes every clock gate as a sink of its macro tree, so the SRAM clock and the clocks of its address and read-data registers, which have buffers below their gates, do not arrive together.
      - The plan states the difference, and hold repair on the SRAM inputs takes it up, as it did for the 50 ps SRAM hold before.
      - lane sign-off hold at FF, and the SRAM input hold read in a session of our own
-     - pending the release 1.2 build
+     - passed in the release 1.2 build: lane hold +6.7 ps at FF in sign-off; worst SRAM input hold +21.8 ps at FF in a session of our own; the SRAM gates' group mean 262.2 ps at SS against 273.6 ps over all sinks (``make report-lane-clock-groups``, ``runs/release_1_2.rst``)
    * - PW-3
      - low
      - With every SRAM behind a gate, the flow's old path that hung an SRAM clock pin on a buffer beside the nearest leaf of the ungated tree could only be reached if the tree builder put a buffer between a gate and its SRAM, and it would then have moved that SRAM onto the ungated tree without a word, at about 2.7 mW a bank.
      - The old path is gone. The flow stops (FLW-927) if an SRAM clock pin is not below a clock gate through buffers only, at the floorplan and after the clock tree.
      - the lane's clock tree stage
-     - pending the release 1.2 build
+     - passed: the clock tree stage reads FLW-922, 8 SRAM clock pins below gates of their own, in both builds of the change; FLW-927 seen stopping on the release 1.1 databases
    * - PW-4
      - low
      - The comment in ``bfp_bank_ram`` said that the macro drives X after an idle cycle. With the clock gated the macro holds its last read word. It drives X only after an edge without chip enable, which the gate lets through in reset and in scan shift.
@@ -126,7 +126,7 @@ The status gives the outcome of the covering test or run, and each status names 
      - The SRAM gate, like every ``bfp_clock_gate``, opened in reset. The workload holds ``rst_n`` low in 3.8% of its cycles, so each SRAM clock pin still saw 2.995 mW times 3.8%, 0.9 mW a lane, in the first build of the change (SRAM gates open in 13.7% of the cycles against a chip enable of 10.8%).
      - The SRAM gate's reset input is tied off, so it opens only for an access. The SRAM has no reset, and the registers around it keep their own gates' reset term.
      - lane sign-off power, bench and gate-level simulation from all-ones and random starts
-     - pending the release 1.2 build
+     - passed in the release 1.2 build: SRAM gates open in 10.6% to 11.5% of the cycles, each within 0.1 of its chip enable share; SRAM clock pins 2.63 mW a lane (first build: 3.28 mW); gate-level simulation 24 of 24 at both levels (``runs/power_1_2.rst``)
    * - LW-1
      - open
      - Station 1 to station 2 is a single-cycle wire of about 320 um at 1 GHz, which the plan's arithmetic cannot close by itself.

@@ -3,7 +3,7 @@ Chip integration
 
 Ditchling-BFP goes into the chip as one hardened block, ``bfp_top``, with its four probe lanes and the PLL inside. The chip team places it, connects its M9 supply straps and its ports, and times the boundary against the budgets below. ``make handoff`` writes every view under ``build/handoff`` from the routed databases, together with a ``MANIFEST`` that names each file and the run that made it. The manifest is the list of record. This note says what the files are for and gives the figures that the chip needs around them.
 
-The figures are from release 1.1, the ``make signoff`` build of commit 8049e98 from a clean checkout (``runs/release_1_1.rst``), in which the lane's and the top's sign-off runs both read SIGNOFF PASS; where a figure moved from release 1.0 (d76b273, ``runs/release_1.rst``), the old one is given beside it. How to place and supply the PLL is in *PLL integration*.
+The figures are from release 1.2, the ``make signoff`` build of commit f9c6ee6 from a clean checkout (``runs/release_1_2.rst``), in which the lane's and the top's sign-off runs both read SIGNOFF PASS; where a figure moved from release 1.1 (8049e98, ``runs/release_1_1.rst``), the old one is given beside it. How to place and supply the PLL is in *PLL integration*.
 
 Views
 -----
@@ -159,7 +159,7 @@ Clocks and resets at the boundary
 
 The core, reference and fabric clocks are asynchronous to each other, and only the resets and the PLL lock cross between them inside. The core clock is made by the PLL from ``ref_clk``, so the chip sees it only as ``core_clk_out``. ``core_rst_n_out`` falls when our core domain enters reset, and the decoders and the writer must drop their batch then. Note that when the PLL loses lock, ``core_clk_out`` stops at once and ``core_rst_n_out`` falls only after the clock returns. The minimum length of each reset and what it does alone are given in *Ditchling-BFP interface*, section "Resets".
 
-Every budget counts from the mean clock arrival at our registers of its clock (A), not from the clock pin. Our constraints find the register nearest the mean in the layout when they are read, and the hand-off SDCs name it as the reference pin of each budget. For a chip tool that takes the budgets as plain numbers, the hand-off's read-back gives the arrival at those reference registers, one corner a session, as the ``MANIFEST`` lists it (release 1.1, in ps; ``core_clk``, ``fab_clk`` and ``ref_clk`` in mode ``func``, ``scan_clk`` in mode ``scan``):
+Every budget counts from the mean clock arrival at our registers of its clock (A), not from the clock pin. Our constraints find the register nearest the mean in the layout when they are read, and the hand-off SDCs name it as the reference pin of each budget. For a chip tool that takes the budgets as plain numbers, the hand-off's read-back gives the arrival at those reference registers, one corner a session, as the ``MANIFEST`` lists it (release 1.2, in ps; ``core_clk``, ``fab_clk`` and ``ref_clk`` in mode ``func``, ``scan_clk`` in mode ``scan``):
 
 .. list-table::
    :header-rows: 1
@@ -169,25 +169,25 @@ Every budget counts from the mean clock arrival at our registers of its clock (A
      - TT
      - FF
    * - ``core_clk``, mode ``func``
-     - 411.3
-     - 311.4
-     - 255.0
+     - 398.6
+     - 300.7
+     - 245.4
    * - ``scan_clk``, mode ``scan``
-     - 480.6
-     - 355.1
-     - 286.8
+     - 484.4
+     - 358.0
+     - 289.6
    * - ``fab_clk``
-     - 279.5
-     - 207.6
-     - 167.2
+     - 279.6
+     - 207.7
+     - 167.3
    * - ``ref_clk``
-     - 100.3
-     - 73.4
-     - 59.0
+     - 101.5
+     - 74.0
+     - 59.5
 
-The SDCs are written in an SS session, so each names the register that session chose, and at TT and FF the table gives the arrival at that same register. The mean over all the top's ``core_clk`` registers is 411.3 ps at SS and 254.5 ps at FF (``make report-clock-groups``), and sign-off, which chooses the register anew at every corner, counts from one near that mean. Release 1.0 read 471.1, 351.0 and 282.9 ps for ``core_clk``, 545.3, 401.3 and 322.9 ps for ``scan_clk``, 251.4, 195.8 and 165.1 ps for ``fab_clk`` and 100.9, 73.5 and 58.8 ps for ``ref_clk``: the core tree of release 1.1 is 60 ps shorter at SS, and its ``fab_clk`` reference, the fabric reset synchronizer, sits at the fabric mean with station 1 clocked ahead of station 2 by design (the two stations' means 243.7 and 294.0 ps at SS, ``make report-clock-groups``). In release 1.1 the lane's SDC in mode ``func`` names ``g_bank[4].u_bank.read_bits[2]`` where the lane's sign-off chose ``g_context[11].u_context.hash0[22]``, 0.92 ps apart early, because the hand-off session read the constraints without their driving cells; the ``MANIFEST`` lists both, and the flow after release 1.1 writes the SDCs with the driving cells read.
+The SDCs are written in an SS session, so each names the register that session chose, and at TT and FF the table gives the arrival at that same register. The mean over all the top's ``core_clk`` registers is 398.6 ps at SS and 245.5 ps at FF (``make report-clock-groups``), and sign-off, which chooses the register anew at every corner, counts from one near that mean. Release 1.1 read 411.3, 311.4 and 255.0 ps for ``core_clk``, 480.6, 355.1 and 286.8 ps for ``scan_clk``, 279.5, 207.6 and 167.2 ps for ``fab_clk`` and 100.3, 73.4 and 59.0 ps for ``ref_clk``. The ``fab_clk`` reference, the fabric reset synchronizer, sits at the fabric mean with station 1 clocked ahead of station 2 by design (``make report-clock-groups``). Since release 1.2 the hand-off SDCs are written with the driving cells read, and each names the register that sign-off chose (the ``MANIFEST`` lists none chosen otherwise).
 
-The rising edge of ``core_clk_out`` leaves our pin within 30 ps of A of ``core_clk`` at every corner. The release build reads -4.4 ps at SS and -0.8 ps at FF (``make check-flat``; release 1.0: -18.5 and +14.1 ps). The SDC defines the generated clock on the pin but cannot constrain this window, since the timer takes no path constraint on a clock pin. The flow therefore places the pin's buffer on the tree by the window, and our flat timing check reports it.
+The rising edge of ``core_clk_out`` leaves our pin within 30 ps of A of ``core_clk`` at every corner. The release build reads +1.4 ps at SS and +6.0 ps at FF (``make check-flat``; release 1.1: -4.4 and -0.8 ps). The SDC defines the generated clock on the pin but cannot constrain this window, since the timer takes no path constraint on a clock pin. The flow therefore places the pin's buffer on the tree by the window, and our flat timing check reports it.
 
 Our 355 ps row and verdict budgets describe the outside logic only under four conditions on L, the insertion delay from our ``core_clk_out`` pin to the decoder and writer registers. *Timing constraints*, section "Forwarded clock", gives them. With the outside tree balanced to our pin (L = 0), the decoder needs at least 30 ps of clock-to-output and wire at its fast corner, the writer needs at least 30 ps of wire plus its hold time, and each side keeps 325 ps of the 355 ps for its setup paths. Every picosecond of L helps the input hold and the output setup and costs the input setup and the output hold as much. These conditions are checked neither by our sign-off nor by our flat timing, because the outside logic is not ours. The chip team closes them in its own timing.
 
@@ -294,14 +294,19 @@ The three resets enter a synchronizer each, so their hold check is dropped and t
 
 The PLL's ``enable``, ``bandwidth`` and ``trim`` pins need 150 ps of setup and hold against its ``ref_clk`` pin. They are driven by our falling-edge registers, so the chip sees only the 3200 ps budget of the ``pll_*`` ports.
 
+Power
+-----
+
+On the workload of our testbench at TT and 1.125 GHz the block draws 150.14 mW in top sign-off (release 1.1: 235.85 mW), which is the figure the chip should budget for it. The four lanes take 30.39 mW each, from the lane's own sign-off run, and the top's own cells and the PLL 28.58 mW. Each SRAM counts at the specification's 2.5 mW plus what its Liberty gives on the workload, and the PLL at 6.0 mW, its Liberty's 3 mW plus the specification's 3 mW. The SRAMs are clocked only in the cycles that read or write them, so the lanes' power follows the probe rate: the workload reads each bank in about 11% of the cycles. The breakdown by kind, unit and clock gate is in the run records (*Power at release 1.2*).
+
 Static IR drop
 --------------
 
-Each level's sign-off run solves its own grid with ideal supplies at its pins. The lane is fed at its M6 supply pins, and the top at its M9 straps with each lane drawing the 51.80 mW of the lane's sign-off run. The top's worst point lies at a lane on both rails (``u_lane_sw`` on VDD and ``u_lane_nw`` on VSS). Because the grid is linear, the drop at a point inside a lane is the lane's own drop plus a weighted mean of the drops at its pins. The sum of the two worst drops is therefore a bound for each rail, as far as the top's run spreads each lane's current over its pins the way the lane's own grid draws it, and we hold the sum to the 2.5% of the specification. The split between the levels (1.0% lane, 1.5% top) is derived in *Ditchling-BFP plan*, section "Power grid and IR drop".
+Each level's sign-off run solves its own grid with ideal supplies at its pins. The lane is fed at its M6 supply pins, and the top at its M9 straps with each lane drawing the 30.39 mW of the lane's sign-off run. With the lanes drawing less since release 1.2, the top's worst points lie in the spine (VDD, at a clock buffer of the west beat gate) and at the north edge (VSS, at a hold buffer), no longer at a lane. Because the grid is linear, the drop at a point inside a lane is the lane's own drop plus a weighted mean of the drops at its pins. The sum of the two worst drops is therefore a bound for each rail, as far as the top's run spreads each lane's current over its pins the way the lane's own grid draws it, and we hold the sum to the 2.5% of the specification. The split between the levels (1.0% lane, 1.5% top) is derived in *Ditchling-BFP plan*, section "Power grid and IR drop".
 
 The table is printed by ``scripts/ir_summary.py`` from the two run folders. It reads the ``Worstcase IR drop`` line of the IR report in ``ir/VDD.log`` and ``ir/VSS.log`` of each run, with the 0.7 V supply from ``ir/VDD.log``.
 
-.. list-table:: The lane's and the top's sign-off runs of the release 1.1 build (release 1.0: VDD 1.641%, VSS 1.746%)
+.. list-table:: The lane's and the top's sign-off runs of the release 1.2 build (release 1.1: VDD 1.786%, VSS 1.757%)
    :header-rows: 1
 
    * - Rail
@@ -311,32 +316,32 @@ The table is printed by ``scripts/ir_summary.py`` from the two run folders. It r
      - Limit
      - Result
    * - VDD
-     - 4.85 mV (0.693%)
-     - 7.65 mV (1.093%)
-     - 12.50 mV (1.786%)
+     - 4.49 mV (0.641%)
+     - 5.42 mV (0.774%)
+     - 9.91 mV (1.416%)
      - 2.5%
      - pass
    * - VSS
-     - 4.15 mV (0.593%)
-     - 8.15 mV (1.164%)
-     - 12.30 mV (1.757%)
+     - 3.11 mV (0.444%)
+     - 6.59 mV (0.941%)
+     - 9.70 mV (1.386%)
      - 2.5%
      - pass
 
-The PLL's pins sit on the top's grid alone and have a 1% limit of their own. ``make check-pll-ir`` on the release build's top sign-off run reads 1.88 mV (0.269%) on VDD and 5.33 mV (0.762%) on VSS (release 1.0: 0.266% and 0.760%). The solver's voltage file holds one point for each of the PLL's supply nets, so this is the drop at that point and not the worst along its M7 stripes.
+The PLL's pins sit on the top's grid alone and have a 1% limit of their own. ``make check-pll-ir`` on the release build's top sign-off run reads 1.89 mV (0.270%) on VDD and 5.33 mV (0.762%) on VSS (release 1.1: 0.269% and 0.762%). The solver's voltage file holds one point for each of the PLL's supply nets, so this is the drop at that point and not the worst along its M7 stripes.
 
 Estimates and approximations
 ----------------------------
 
 The SRAM (``fakeram_256x64``) has a typical view only, so every figure that depends on it is an estimate:
 
-* Timing at SS and FF. The lane's constraints derate the SRAM's typical delays by 10% each way instead of the usual 5%. Lane sign-off slack and our flat timing rest on that reading wherever a path touches an SRAM. On the release build the worst hold into an SRAM is +12.6 ps at FF in mode ``func`` (``wd_in[26]``, in a session of our own on the lane's sign-off database and parasitics, whose worst hold equals sign-off's 1.46 ps; release 1.0: +12.1 ps).
-* Power. Sign-off adds the 2.5 mW of the specification to what the SRAM's Liberty gives on the workload (3.13 mW), so each SRAM draws 5.63 mW and the eight take 45.03 mW of the lane's 51.80 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
-* IR drop. The drops above follow from that power, which counts each SRAM at more than twice the specification's figure, so they lean high.
+* Timing at SS and FF. The lane's constraints derate the SRAM's typical delays by 10% each way instead of the usual 5%. Lane sign-off slack and our flat timing rest on that reading wherever a path touches an SRAM. On the release build the worst hold into an SRAM is +21.8 ps at FF in mode ``func`` (``ce_in`` of bank 4, in a session of our own on the lane's sign-off database and parasitics; release 1.1: +12.6 ps).
+* Power. Sign-off adds the 2.5 mW of the specification to what the SRAM's Liberty gives on the workload (0.45 to 0.48 mW, since each SRAM is clocked only in the cycles that access it), so each SRAM draws 2.95 to 2.98 mW and the eight take 23.69 mW of the lane's 30.39 mW (release 1.1: 5.63 mW each, 45.03 of 51.80 mW). The activity comes from a simulation without cell delays, so glitch power is left out.
+* IR drop. The drops above follow from that power, which counts each SRAM at more than the specification's figure (2.95 to 2.98 mW against 2.5 mW), so they lean high.
 
 Other parts of the views are approximations too:
 
-* The lane's Liberty views are written by OpenROAD's ``write_timing_model`` from the routed lane with its extracted parasitics, one corner a session, and each session reads the SRAM's typical Liberty. They hold the port arcs and the clock insertion delay, not the paths inside. Our top sign-off times the lanes through them, and only flat timing reads both levels' netlists and parasitics together. On the release build flat timing passes in both modes at SS and FF, with a worst setup slack of +21.9 ps and a worst hold slack of +6.2 ps (``u_west_io.beat_data[217]`` into ``u_distributor.g_entry[2].data[217]`` at FF in both modes), as top sign-off reads on the same path. The lane copies keep at least 51.6 ps of setup and 21.8 ps of hold at their pins in both orientations (release 1.0: +10.9 ps, +0.6 ps, 66.6 ps and 12.1 ps).
+* The lane's Liberty views are written by OpenROAD's ``write_timing_model`` from the routed lane with its extracted parasitics, one corner a session, and each session reads the SRAM's typical Liberty. They hold the port arcs and the clock insertion delay, not the paths inside. Our top sign-off times the lanes through them, and only flat timing reads both levels' netlists and parasitics together. On the release build flat timing passes in both modes at SS and FF, with a worst setup slack of +15.5 ps (inside a lane copy, from a row context to the grant, as the lane's own sign-off reads +16.0 ps) and a worst hold slack of +6.6 ps (``u_west_io.beat_data[98]`` into ``u_distributor.g_entry[0].data[98]`` at FF in both modes), as top sign-off reads +6.6 ps. The lane copies keep at least 58.3 ps of setup and 15.0 ps of hold at their pins in both orientations (release 1.1: +21.9 ps, +6.2 ps, 51.6 ps and 21.8 ps).
 * The top's Liberty views are timing models of the same kind, made by ``make handoff`` from the routed top. ``core_clk`` is created on the PLL's output inside the block, so the model has no arcs on the ports of the core clock domain (``row_*``, ``verdict_*``, ``rst_n``, ``core_rst_n_out``, the scan ports of chains 0 to 19, ``scan_en`` and ``scan_mode``), and its arcs on ``core_clk_out`` are dropped by OpenSTA on reading (STA-1212). The chip must time the west interface from the netlist, the SPEF and the SDC of each mode, with the budgets below.
 * The PLL's LEF, Liberty and model are written by the project from the figures of the specification, not characterized. Its Liberty books 3 mW at TT, and the top's IR run loads the PLL with 6.0 mW, its Liberty's figure plus the 3 mW of the specification, so the drop at its pins leans high as well.
 * One set of RC rules serves every corner in extraction, so the SPEF files carry no corner of their own.

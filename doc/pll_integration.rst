@@ -27,7 +27,7 @@ The decoders and the writer must run on ``core_clk_out`` and take ``core_rst_n_o
 Checked figures
 ---------------
 
-The figures are from release 1.1 (commit 8049e98, ``runs/release_1_1.rst``), with release 1.0's (d76b273) beside where they moved. There is no PLL GDS, so DRC and LVS see only the abstract. The IR run loads each lane with its own sign-off power and the PLL with 6.0 mW (its Liberty's 3 mW plus the 3 mW that sign-off adds), so the pin drop leans high.
+The figures are from release 1.2 (commit f9c6ee6, ``runs/release_1_2.rst``), with release 1.1's (8049e98) beside where they moved. There is no PLL GDS, so DRC and LVS see only the abstract. The IR run loads each lane with its own sign-off power and the PLL with 6.0 mW (its Liberty's 3 mW plus the 3 mW that sign-off adds), so the pin drop leans high.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ The figures are from release 1.1 (commit 8049e98, ``runs/release_1_1.rst``), wit
      - Run
    * - cell halo
      - no instance within 5 um
-     - nearest instance 5.028 um from the body (a tap cell; release 1.0: 5.022 um)
+     - nearest instance 5.028 um from the body (a tap cell; release 1.1 the same)
      - ``make check-pll-keepout``, release build
    * - wiring over the PLL
      - no signal or clock wire on M1 to M7
@@ -46,15 +46,15 @@ The figures are from release 1.1 (commit 8049e98, ``runs/release_1_1.rst``), wit
      - ``make check-pll-keepout``, release build
    * - pin IR
      - within 1% (7 mV)
-     - VDD 1.88 mV (0.269%), VSS 5.33 mV (0.762%); release 1.0: 0.266% and 0.760%
+     - VDD 1.89 mV (0.270%), VSS 5.33 mV (0.762%); release 1.1: 0.269% and 0.762%
      - ``make check-pll-ir`` on the release build's top sign-off run
    * - control window, SS and FF
      - 150 ps setup and hold
-     - worst setup slack 3425.3 ps (SS), hold 3878.1 ps (FF); release 1.0: 3403.5 and 3877.2 ps
+     - worst setup slack 3429.1 ps (SS), hold 3880.4 ps (FF); release 1.1: 3425.3 and 3878.1 ps
      - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - ``pll_*`` ports
      - 3.2 ns outside
-     - worst setup slack 4404.6 ps (SS, ``pll_locked``), hold 12.4 ps (FF, ``pll_trim[1]``); release 1.0: 4385.7 and 12.1 ps
+     - worst setup slack 4368.7 ps (SS, ``pll_locked``), hold 13.3 ps (FF, ``pll_trim[2]``); release 1.1: 4404.6 and 12.4 ps
      - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - lock
      - only into synchronizers

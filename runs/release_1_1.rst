@@ -109,7 +109,7 @@ Results
   power in the README's table.
 
 Excerpts of ``make report-clock-groups``
----------------------------------------
+----------------------------------------
 
 On the release build, final stage, with sign-off's instance power
 (``build/checks/clock_groups/final``)::
@@ -188,3 +188,89 @@ timing session (116d4d5). Run on this build's databases (in a separate output fo
 ``u_west_io.beat_data[123]`` (at SS +57.3 and +41.3 ps, on ``row_valid``). A session of our own
 on the top sign-off run's database, FF parasitics and constraints, whose worst hold equals
 sign-off's 6.19 ps, reads +18.0 ps on the same path in mode ``func``.
+
+Against release 1.0
+-------------------
+
+This section stood in the README at release 1.1.
+
+
+The flow of release 1.1 holds these changes, each judged on a build and recorded in ``runs/``:
+
+* a core clock trunk up the spine with equal branches to the four lane clock pins, a delay line that carries the top's registers to the lanes' own insertion delay, and a branch from the line to each clock gate, placed beside its registers, with no delay buffer ahead of a gate (``flow/bfp_top/clock_trunk.tcl``, ``flow/bfp_top/clock_balance.tcl``, record ``runs/bfp_top_trees_1.rst``);
+* a fabric clock trunk down the spine to station 2, with station 1 clocked 70 ps before it inside the port-register window and the fabric reset synchronizer at the fabric mean as the bus budgets' reference (same record);
+* hold repair in mode ``scan`` after the clock tree (``flow/bfp_top/scan_hold.tcl``);
+* registers more than 30 um from their leaf clock buffer moved to a nearer leaf buffer of their group, and 15 ps more hold margin on the west row captures in the global route stage, the final ECO's hold margin at 6 ps (``runs/bfp_top_trees_2.rst``, which also reads where the clock tree stage's estimate and the routed tree part);
+* the wire ECO in rounds, each later round extracting the routed result again (``runs/release_1_1_build_1.rst``);
+* the lane's H3 parity trees mapped to XOR cells before ABC, which lets the ``rtl`` check prove the 404 lane points that release 1.0 left to random runs (record ``runs/rtl_proof_points.rst``), and a delay buffer on any lane port register that the lane's tree leaves more than 30 ps ahead of the mean;
+* detailed routing at 14 threads, the top's sign-off at 12, and a log of each stage's time in ``build/build_times.tsv``, which ``make signoff`` prints as a table at its end (``scripts/build_times.py``); ``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv`` at a release build.
+
+Figures of release 1.1 against release 1.0. The hold buffers, trees, credit and clock power are from ``make report-clock-groups`` (release 1.1: ``make report-clock-groups CLOCK_GROUPS_SIGNOFF=build/signoff/bfp_top`` on the release build; release 1.0: on its release build, or on its design rebuilt at 98a10b7 where a line says "clock tree stage"); "clock tree stage" figures of release 1.1 are from the first release 1.1 build, whose clock tree and detailed route databases (before the wire ECO) are the same bytes as the release build's; sign-off and flat figures from the runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 (8049e98, release build)
+   * - top hold buffers (goal at most 2,000)
+     - 4,167: 3,840 at the clock tree, 327 at global route
+     - 3,099: 1,878 at the clock tree, 1,221 at global route; none later
+   * - of them by endpoint kind
+     - bus inputs 2,068, west inputs 785, scan shift 758, other 556
+     - bus inputs 857, west inputs 1,123, scan shift 930, functional 182, other inputs 7
+   * - of them by the largest part of the requirement (SS)
+     - derate 3,294, library check 730, skew 142
+     - derate 2,175, library check 916, skew 7
+   * - common-path credit, gated against ungated groups, SS / FF
+     - 3.4 ps at SS, every pair of groups
+     - 24.5 / 15.3 ps (split at ``bfp_line_4/Y``); lane pins 12.0 / 7.9 ps
+   * - core insertion mean, SS / FF
+     - 471.1 / 286.5 ps; clock tree stage 465.9 / 283.8 ps
+     - 411.3 / 254.5 ps; clock tree stage 395.3 / 242.4 ps
+   * - core skew over the top's registers, SS / FF
+     - not read at the final stage; clock tree stage 29.2 / 21.1 ps
+     - 59.2 / 42.5 ps (group means 394.5 to 443.2 ps at SS); clock tree stage 32.9 / 25.3 ps
+   * - core levels to registers
+     - 13 to 17 (clock tree stage)
+     - 11 to 13
+   * - fabric insertion mean and skew, SS / FF
+     - clock tree stage: 263.5 / 171.0 ps, skew 19.4 / 17.7 ps, stations balanced
+     - 268.9 / 165.2 ps, skew 59.5 / 48.1 ps (station 1 led by design: 243.7 against 294.0 ps at SS); clock tree stage 279.8 / 172.3 ps
+   * - clock tree power, own TT estimate at the clock tree stage
+     - 6.76 mW
+     - 6.27 mW
+   * - hold buffer power, same estimate
+     - 0.60 mW
+     - 0.37 mW
+   * - clock trees and hold buffers with sign-off's activity (final)
+     - not read
+     - 4.73 mW and 1.21 mW
+   * - top power (each lane at its own run's figure)
+     - 236.46 mW (lanes 51.78 mW; the top's own cells and the PLL 29.34 mW)
+     - 235.85 mW (lanes 51.80 mW; the top's own cells and the PLL 28.65 mW), of which sign-off's clock power 4.73 mW
+   * - worst top hold at FF, sign-off
+     - +2.1 ps (``scan``, ``row_data[261]``)
+     - +6.2 ps (``func`` and ``scan``, ``u_west_io.beat_data[217]`` into ``u_distributor.g_entry[2]``)
+   * - worst hold at FF, flat timing
+     - +0.6 ps (``scan``)
+     - +6.2 ps in ``func`` and ``scan`` (the same path)
+   * - worst hold at the west input ports at FF
+     - +2.1 ps sign-off, +0.6 ps flat
+     - ``func``: +17.7 ps flat, +18.0 ps in a session of our own on sign-off's database, FF parasitics and constraints, whose worst hold equals sign-off's 6.19 ps (``row_data[123]`` into ``u_west_io.beat_data[123]``); ``scan``: +9.2 ps flat on the same path; sign-off's worst ``scan`` hold over all paths is +6.2 ps, so its west port paths hold by at least that (flat timing with the west port lines of 116d4d5, run on the release build's databases)
+   * - setup, top and lane sign-off
+     - +11.5 ps, +15.5 ps
+     - +21.9 ps, +27.6 ps
+   * - forwarded clock, edge minus A, SS / FF
+     - -18.5 / +14.1 ps
+     - -4.4 / -0.8 ps (flat timing; ``make report-clock-groups`` -4.4 / -0.8 ps)
+   * - ``make signoff`` from a clean checkout
+     - 6 h 18 min (the design rebuilt at 98a10b7)
+     - 3 h 11 min
+   * - sign-off
+     - SIGNOFF PASS at both levels
+     - SIGNOFF PASS at both levels, and with ``--release``
+
+
+The trunk keeps its common-path credit after routing (24.5 ps at SS), the hold buffers fell by a quarter, the worst top hold rose from +2.1 to +6.2 ps and the west input hold is no longer the top's worst, but the gated groups still drift apart from the clock tree stage's estimate once routed (group means 394.5 to 443.2 ps at SS), and the global route stage repairs against that drift: the goal of 2,000 hold buffers is missed after three attempts: the first candidate (2,969 at its final stage, the best value), a 25 ps lead for the west group (judged at the clock tree stage and dropped) and the release flow (3,099). ``runs/bfp_top_trees_1.rst`` and ``runs/bfp_top_trees_2.rst`` give the causes, and the second also weighs a balance on global-route parasitics, not built.
+

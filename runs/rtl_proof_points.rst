@@ -128,7 +128,7 @@ Before repair the seed path (configuration queue, column 0 select, hash, seed re
 worst path of the placed lane. Repair at the clock tree brings it back above the lane's worst.
 
 Lane builds with the change
---------------------------
+---------------------------
 
 The lane was then built to GDS three times with the change and signed off each time (without
 the lock, outside the main checkout):
@@ -156,3 +156,15 @@ the lock, outside the main checkout):
 The first build's ``equiv``, ``gatesim``, ``bench`` and ``mutants`` passed as well. The lane's hold
 margin is thinner than release 1.0's (+1.5 against +4.7 ps), and flat timing has not been run
 with the last of these lanes.
+
+Release 1.2
+-----------
+
+Release 1.2 removed the cause of the six top points in the RTL (ff89daf). The distributor keeps
+only the window number of its due row, ``due_window``, bits 9 to 6, and supplies the six zero bits
+in the compare. The function is unchanged: the due row is a sampled row, whose low six bits are 0,
+plus 512, a whole number of 64-row sample intervals. Two assertions hold it: a dealt sampled row has
+its low six bits at 0, and the due distance is a multiple of the sample interval. In the release
+1.2 build the top's ``rtl`` group proves all 4,996 registers' next states, 551 outputs and 1,062
+macro inputs, and its notes list no point left to the random runs. The lane's proves all of its
+registers, as in release 1.1.

@@ -24,3 +24,6 @@ bfp_lane_release_1_1_build_1,bfp_lane,7,final,27.6,0.0,1.5,0 (global route),0 (r
 bfp_top_release_1_1_build_1,bfp_top,7,final,21.8,0.0,6.2,0 (global route),0 (router; sign-off drc pass; sign-off electrical fail: one slew pin),not read,runs/release_1_1_build_1.rst
 bfp_lane_release_1_1,bfp_lane,7,final,27.6,0.0,1.5,0 (global route),0 (router; sign-off drc pass),not read,runs/release_1_1.rst
 bfp_top_release_1_1,bfp_top,7,final,21.9,0.0,6.2,0 (global route),0 (router; wire ECO 0; sign-off drc pass),not read,runs/release_1_1.rst
+bfp_lane_release_1_2_build_1,bfp_lane,7,final,-6.7,-10.8,7.3,0 (global route),0 (router; sign-off drc pass; sign-off goals fail: die 17149 um2),not read,runs/power_recovery_1.rst
+bfp_lane_release_1_2,bfp_lane,7,final,16.0,0.0,6.7,0 (global route),0 (router; sign-off drc pass),not read,runs/release_1_2.rst
+bfp_top_release_1_2,bfp_top,7,final,36.9,0.0,6.6,0 (global route),0 (router; wire ECO 0; sign-off drc pass),not read,runs/release_1_2.rst
