@@ -126,7 +126,7 @@ The status gives the outcome of the covering test or run, and each status names 
      - The SRAM gate, like every ``bfp_clock_gate``, opened in reset. The workload holds ``rst_n`` low in 3.8% of its cycles, so each SRAM clock pin still saw 2.995 mW times 3.8%, 0.9 mW a lane, in the first build of the change (SRAM gates open in 13.7% of the cycles against a chip enable of 10.8%).
      - The SRAM gate's reset input is tied off, so it opens only for an access. The SRAM has no reset, and the registers around it keep their own gates' reset term.
      - lane sign-off power, bench and gate-level simulation from all-ones and random starts
-     - passed in the release 1.2 build: SRAM gates open in 10.6% to 11.5% of the cycles, each within 0.1 of its chip enable share; SRAM clock pins 2.63 mW a lane (first build: 3.28 mW); gate-level simulation 24 of 24 at both levels (``runs/power_1_2.rst``)
+     - passed in the release 1.2 build: SRAM gates open in 10.6% to 11.5% of the cycles, each within 0.1 points of its chip enable share; SRAM clock pins 2.63 mW a lane (first build: 3.28 mW); gate-level simulation 24 of 24 at both levels (``runs/power_1_2.rst``)
    * - LW-1
      - open
      - Station 1 to station 2 is a single-cycle wire of about 320 um at 1 GHz, which the plan's arithmetic cannot close by itself.

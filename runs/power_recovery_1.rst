@@ -90,8 +90,8 @@ The release build
 
 The release 1.2 build (``make signoff`` on a clean clone of f9c6ee6, with the SRAM gate shut in
 reset as well, PW-5 in the design review table) gave the lane SIGNOFF PASS at 30.39 mW: SRAM
-clock pins 2.625 mW, their gates now open in 10.6% to 11.5% of the cycles, each within 0.1 of
-its chip enable's share. Setup is +16.0 ps at SS (``g_context[5].u_context.sampled`` into
+clock pins 2.625 mW, their gates now open in 10.6% to 11.5% of the cycles, each within 0.1 points
+of its chip enable's share. Setup is +16.0 ps at SS (``g_context[5].u_context.sampled`` into
 ``u_grant.context_mask[117]``), and the row gate enables, which failed in the first build, are
 no longer the worst paths. Hold is +6.7 ps at FF (the ``scan_in[0]`` input port path; release
 1.1: +1.5 ps), and the worst hold into an SRAM is +21.8 ps at FF in mode ``func`` (``ce_in`` of
