@@ -123,7 +123,7 @@ Each figure names the commit it was measured at and the run that made it; releas
 | PLL keep-out | 5 um cell halo, no top signal or clock wire over the PLL on M1 to M7 | nearest cell 5.028 um from the body; supply only as M8 and M9 straps and M7-to-M8 vias onto its own stripes | f9c6ee6, release 1.2 build, `make check-pll-keepout` |
 | PLL control window and `pll_*` ports, SS and FF, extracted | 150 ps setup and hold against `ref_clk`; 40% of the reference period outside | control pins: worst setup slack 3429.1 ps (SS), hold 3880.4 ps (FF); ports: worst setup slack 4368.7 ps (SS, `pll_locked`), hold 13.3 ps (FF, `pll_trim[2]`); `lock` reaches one synchronizer first stage in each domain and nothing else | f9c6ee6, release 1.2 build, `make check-pll-interface` with the top sign-off run's parasitics |
 | reset held until lock, lock loss | core reset until lock; a lock loss resets the core and drops `core_rst_n_out` | every rise of `core_rst_n_out` in every bench run checked against the lock: 58 rises in the twelve runs (34 in `resets`, 5 in `pll`, 5 in `resets_alone`), the earliest 20 core cycles after lock, against 16; three PLL drops in traffic in `pll`, each a core reset | f9c6ee6, release 1.2: lane and top sign-off runs of the release build (bench, gatesim) |
-| CI time | toward 20 minutes | 625 s in CI at the landing of release 1.1's records; `.ci/run` at f9c6ee6 from an empty build folder and `HOME`: 662 s beside the release build at lower priority, exit 0 | CI of the landing of 1f60615; `.ci/run` at f9c6ee6 |
+| CI time | toward 20 minutes | 625 s in CI at the landing of release 1.1's records; `.ci/run` from an empty build folder and `HOME`: 662 s at f9c6ee6 beside the release build at lower priority, 473 s at 8aa3d2d on an otherwise idle machine, exit 0 both | CI of the landing of 1f60615; `.ci/run` at f9c6ee6 and 8aa3d2d |
 | power on the workload | (SRAMs at 2.5 mW each) | lane 30.39 mW (release 1.1: 51.80 mW, goal at most 41.4 mW); top 150.14 mW, each lane counted at its own run's figure (release 1.1: 235.85 mW; goal at most 4 x 30.39 + 28.65 = 150.21 mW), its own share 28.58 mW (28.65) | f9c6ee6, release 1.2: lane and top sign-off runs of the release build |
 | sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS, and PASS with `--release` at both (releases 1.1 and 1.0: PASS) | f9c6ee6, release 1.2: lane and top sign-off runs of the release build, `--release` runs (`runs/release_1_2.rst`) |
 Figures from placement rest on ideal clocks and placement parasitics, and the top's on a lane abstract from the placed lane, so they are estimates. The top's sign-off times the lanes through their Liberty views; flat timing reads both levels' netlists and extracted parasitics. The SRAMs have a typical view only.
