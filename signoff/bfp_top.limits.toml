@@ -14,10 +14,6 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# the PLL draws 3 mW
-[power.macro_mw]
-bfp_pll = 3.0
-
 # clocks
 [[timing.clock]]
 name = ["core_clk"]
