@@ -290,10 +290,16 @@ def check_scan(block, settings, findings, figures):
             findings.miss(f"scan: chain {chain} spans clock roots {sorted(map(str, domains))}")
         if sync_pattern and fnmatch.fnmatch(members[-1].getName(), sync_pattern):
             findings.miss(f"scan: chain {chain} ends on synchronizer stage {members[-1].getName()}")
-    missing = [inst.getName() for inst in flops if inst.getName() not in on_chain]
+    # spare flops of the metal-only ECOs stay off the chains and are counted apart
+    spares = {inst.getName() for inst in flops if inst.getName().startswith("spare_")}
+    chained_spares = sorted(spares & on_chain)
+    if chained_spares:
+        findings.miss(f"scan: {len(chained_spares)} spare flops are on a chain, such as {chained_spares[0]}")
+    missing = [inst.getName() for inst in flops if inst.getName() not in on_chain and inst.getName() not in spares]
     if missing:
         findings.miss(f"scan: {len(missing)} flops are on no chain, such as {missing[0]}")
     figures["chains"] = " ".join(str(length) for length in lengths)
+    figures["spare_flops_off_chains"] = str(len(spares))
 
 
 def run_checks(placed, synthesized, config):
@@ -338,6 +344,27 @@ def self_test(arguments, placed, config):
         bad_db = pathlib.Path(folder) / "turned.odb"
         odb.write_db(block.getDataBase(), str(bad_db))
         cases.append(("orientation", ["--placed", str(bad_db)], f"{turned.getName()} is at"))
+
+        # a spare flop stitched into chain 0 after its first flop
+        block = read_block(placed)
+        spare = next((inst for inst in block.getInsts()
+                      if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("SDF")), None)
+        if spare is None:
+            raise SystemExit("check_floorplan: self-test cannot plant a chained spare, the database has no spare flop")
+        first = next(iterm.getInst() for iterm in fanout(chain_start(block, "scan_in[0]"))[0]
+                     if iterm.getMTerm().getName() == "SI")
+        output = first.findITerm("QN").getNet()
+        following = next(iterm for iterm in fanout(output)[0] if iterm.getMTerm().getName() == "SI")
+        spare.findITerm("SI").getNet().setDoNotTouch(False)
+        spare.findITerm("SI").disconnect()
+        spare.findITerm("SI").connect(output)
+        spare_output = odb.dbNet_create(block, "self_test_spare_qn")
+        spare.findITerm("QN").connect(spare_output)
+        following.disconnect()
+        following.connect(spare_output)
+        bad_db = pathlib.Path(folder) / "spare_chained.odb"
+        odb.write_db(block.getDataBase(), str(bad_db))
+        cases.append(("spare", ["--placed", str(bad_db)], "spare flops are on a chain"))
 
         failed_to_fail = []
         for name, extra, expected in cases:

@@ -23,6 +23,8 @@ SRAM_MODEL = FLOW_HOME / "platforms/asap7/verilog/fakeram_256x64.v"
 PLL_MODEL = ROOT / "views/bfp_pll_model.sv"
 FLAVOURS = ["R", "L", "SL"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
+# spare flops of the metal-only ECOs, which stay off the chains
+SPARE = re.compile(r"^\\?spare_")
 
 LEVELS = {
     "lane": {"module": "bfp_lane", "chains": 4, "clocks": ["clk"]},
@@ -201,16 +203,20 @@ class Level:
         self.blocks = blocks
         self.drivers = {}
         self.scan_flops = 0
+        self.spare_flops = 0
         self.plain_flops = []
         for cell, name, pins in module.instances:
             if PHYSICAL.match(cell):
                 continue
-            if re.match(r"SDF[HL]", cell):
+            if re.match(r"SDF[HL]", cell) and SPARE.match(name):
+                self.spare_flops += 1
+            elif re.match(r"SDF[HL]", cell):
                 self.scan_flops += 1
             elif re.match(r"DFF", cell):
                 self.plain_flops.append(name)
             elif cell in blocks:
                 self.scan_flops += blocks[cell].scan_flops
+                self.spare_flops += blocks[cell].spare_flops
                 self.plain_flops += [f"{name}/{flop}" for flop in blocks[cell].plain_flops]
             if cell in blocks:
                 cell_outputs = {port for port, kind in blocks[cell].module.ports.items() if kind == "output"}
@@ -567,8 +573,14 @@ def run_check(netlist, level, chains, lane_netlist, stand_in, work, timeout):
         failures += 1
     if len(chains) == LEVELS[level]["chains"] and not problems:
         on_chains = sum(len(flops) for flops, _ in found.values())
+        spares_on_chains = [flop for flops, _ in found.values() for flop in flops
+                            if SPARE.match(flop.split("/")[-1])]
         print(f"scan flops in the netlist {level_view.scan_flops}, on the chains {on_chains}")
-        if on_chains != level_view.scan_flops:
+        print(f"spare flops, counted apart and kept off the chains: {level_view.spare_flops}")
+        if spares_on_chains:
+            print(f"FAIL: {len(spares_on_chains)} spare flops are on a chain, such as {spares_on_chains[0]}")
+            failures += 1
+        elif on_chains != level_view.scan_flops:
             print(f"FAIL: {level_view.scan_flops - on_chains} scan flops are on no chain")
             failures += 1
     return failures

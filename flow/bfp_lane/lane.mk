@@ -54,7 +54,8 @@ lane-floorplan: lane-plan
 
 lane-place: lane-floorplan
 	$(call stage,$(LANE_STAMPS)/place,$(LANE_STAMPS)/floorplan $(LANE_SHARED) \
-	  flow/bfp_lane/post_global_place.tcl flow/common/scan.tcl flow/common/connect_supplies.tcl,,\
+	  flow/bfp_lane/post_global_place.tcl flow/common/scan.tcl flow/common/spares.tcl \
+	  flow/common/connect_supplies.tcl,,\
 	  $(LANE_RESULTS)/3_place.odb,\
 	  $(call lane_make,do-place))
 

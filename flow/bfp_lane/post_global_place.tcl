@@ -20,3 +20,8 @@ foreach length $lengths {
   incr chain
 }
 close $report
+
+# Spare cells, denser by the control units, once the chains are stitched
+source $::env(COMMON_FLOW_DIR)/spares.tcl
+set block [ord::get_db_block]
+spare_place bfp_lane [[$block findBTerm clk] getNet] $::env(REPORTS_DIR)/3_spares.txt

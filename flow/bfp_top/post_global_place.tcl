@@ -32,3 +32,8 @@ dict for {domain chains} $chain_plan {
   }
 }
 close $report
+
+# Spare cells, denser by the control units, once the chains are stitched
+source $::env(COMMON_FLOW_DIR)/spares.tcl
+set block [ord::get_db_block]
+spare_place bfp_top [[[$block findInst u_pll] findITerm clk_out] getNet] $::env(REPORTS_DIR)/3_spares.txt

@@ -32,7 +32,9 @@ proc scan_order_tree { net position_name visited_name } {
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if { [string match SDF* $master] && $pin == "CLK" } {
-      lappend loads [list flop $inst]
+      if { ![string match spare_* [$inst getName]] } {
+        lappend loads [list flop $inst]
+      }
     } elseif { [string match ICG* $master] && $pin == "CLK" } {
       lappend loads [list tree $inst [[$inst findITerm GCLK] getNet]]
     } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
@@ -93,7 +95,7 @@ proc scan_order_remove_dead_buffers { net } {
 proc scan_order_length {} {
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match SDF* [[$inst getMaster] getName]] } {
+    if { ![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
       continue
     }
     set net [[$inst findITerm SI] getNet]
@@ -115,9 +117,10 @@ proc scan_order_chains { plan sync_pattern } {
   set block [ord::get_db_block]
   set before [scan_order_length]
 
+  # spare flops stay off the chains, with their scan inputs tied
   set flops {}
   foreach inst [$block getInsts] {
-    if { [string match SDF* [[$inst getMaster] getName]] } {
+    if { [string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
       lappend flops $inst
     }
   }

@@ -88,7 +88,7 @@ top-floorplan: top-plan
 
 top-place: top-floorplan
 	$(call stage,$(TOP_STAMPS)/place,$(TOP_STAMPS)/floorplan $(TOP_SHARED) \
-	  flow/bfp_top/post_global_place.tcl flow/bfp_top/pre_detail_place.tcl flow/common/scan.tcl \
+	  flow/bfp_top/post_global_place.tcl flow/bfp_top/pre_detail_place.tcl flow/common/scan.tcl flow/common/spares.tcl \
 	  flow/common/connect_supplies.tcl,,\
 	  $(TOP_RESULTS)/3_place.odb,\
 	  $(call top_make,do-place))
