@@ -321,7 +321,7 @@ The registers are written only by configuration beats. "Reset" is the value afte
    * - disable threshold T
      - top
      - 16
-     - 65535
+     - 48 (release 1.3), 65535 (releases 1.0 to 1.2)
      - ``SET_THRESHOLD``
    * - enable vector
      - top
@@ -335,6 +335,8 @@ The registers are written only by configuration beats. "Reset" is the value afte
      - ``PUSH``, ``CLEAR``, window close
 
 Filter words keep their contents through every reset. A filter word must be written before a pushed filter probes it. The seeds, descriptors, pushed mask, enable vector and order are reset.
+
+Release 1.3 changes only the reset value of T, to three quarters of the default window, so that the disable rule acts from reset without a ``SET_THRESHOLD`` write. With the reset value of the earlier releases no count can exceed T, and no filter is disabled until T is written.
 
 Hash and probe
 --------------

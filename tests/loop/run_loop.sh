@@ -2,7 +2,9 @@
 # Builds and runs the selectivity loop measurement under build/loop
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-out=build/loop
+# LOOP_DESIGN picks another design.json, such as the ECO's patched copy
+design=${LOOP_DESIGN:-design.json}
+out=${LOOP_OUT:-build/loop}
 mkdir -p "$out"
 
 # The kit's SRAM model ORs a write into the old word, so the run uses a corrected copy.
@@ -10,10 +12,11 @@ sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
   "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v" > "$out/fakeram_256x64.v"
 grep -q 'mem\[addr_in\] <= wd_in;' "$out/fakeram_256x64.v"
 
-files=$(python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if f != 'rtl/bfp_pll.sv'))")
+files=$(python3 -c "import json, sys; print(' '.join(f for f in json.load(open(sys.argv[1]))['files'] if not f.endswith('/bfp_pll.sv')))" "$design")
+rtl=$(dirname "${files%% *}")
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-  -y rtl --top-module loop_tb -Mdir "$out/obj" \
+  -y "$rtl" --top-module loop_tb -Mdir "$out/obj" \
   $files views/bfp_pll_model.sv "$out/fakeram_256x64.v" tests/loop/ICGx1_ASAP7_75t_R.sv tests/loop/loop_tb.sv \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
