@@ -1,7 +1,7 @@
 # The project's own checks on the netlists: scan shift, four-state reset and SLVT share
 
 PYTHON ?= python3
-CHECKS_OUT = build/checks
+CHECKS_OUT ?= build/checks
 
 # final netlists by default; override on the command line, for example
 # make check-scan-lane CHECK_LANE_NETLIST=build/checks/netlists/lane_3_place.v

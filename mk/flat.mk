@@ -1,6 +1,6 @@
 # Flat timing across both levels, the top's clock groups, and IR at the PLL's supply pins
 
-FLAT_OUT = build/checks/flat
+FLAT_OUT ?= build/checks/flat
 FLAT_BUILD ?= build
 CLOCK_GROUPS_STAGE ?= final
 CLOCK_GROUPS_OUT ?= build/checks/clock_groups/$(CLOCK_GROUPS_STAGE)
@@ -12,8 +12,11 @@ PLL_IR_LAYOUT ?= build/bfp_top/results/asap7/bfp_top/base/6_final.odb
 
 # Both levels' final netlists and SPEF, four sessions. Exit 2 is a timing miss with every
 # session run, which make signoff records and goes on from.
+FLAT_TOP_RESULTS ?=
+
 check-flat:
-	$(PYTHON) scripts/flat_timing.py --build $(FLAT_BUILD) --out $(FLAT_OUT)
+	$(PYTHON) scripts/flat_timing.py --build $(FLAT_BUILD) --out $(FLAT_OUT) \
+	  $(if $(FLAT_TOP_RESULTS),--top-results $(FLAT_TOP_RESULTS))
 
 check-flat-self-test:
 	$(PYTHON) scripts/flat_timing.py --build $(FLAT_BUILD) --out $(FLAT_OUT) --self-test

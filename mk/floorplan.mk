@@ -3,7 +3,7 @@
 PYTHON ?= python3
 TOP_FLOORPLAN_ODB ?= build/bfp_top/results/asap7/bfp_top/base/6_final.odb
 TOP_FLOORPLAN_CONFIG = flow/bfp_top/config.mk
-TOP_FLOORPLAN_OUT = build/checks/top_floorplan
+TOP_FLOORPLAN_OUT ?= build/checks/top_floorplan
 
 # top_floorplan_run(arguments, log): runs the check into its log, prints the log and keeps the exit status
 top_floorplan_run = mkdir -p $(TOP_FLOORPLAN_OUT) && { $(PYTHON) scripts/check_top_floorplan.py \

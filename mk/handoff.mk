@@ -18,6 +18,8 @@ HANDOFF_LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
 HANDOFF_LANE_VIEWS ?= $(LANE_WORK)/views
 HANDOFF_PLL_VIEWS ?= views
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_SIGNOFF_bfp_top ?= $(HANDOFF_SIGNOFF)/bfp_top
+HANDOFF_SIGNOFF_bfp_lane ?= $(HANDOFF_SIGNOFF)/bfp_lane
 HANDOFF_RECORD ?= runs/signoff.csv
 HANDOFF_TOP_STAMPS ?= $(TOP_STAMPS)
 HANDOFF_LANE_STAMPS ?= $(LANE_STAMPS)
@@ -26,7 +28,7 @@ HANDOFF_INPUTS = $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_NETLIST) $(
 	$(HANDOFF_LANE_ODB) $(HANDOFF_LANE_GDS) $(HANDOFF_LANE_NETLIST) $(HANDOFF_LANE_SPEF) \
 	$(foreach view,bfp_lane.lef bfp_lane_ss.lib bfp_lane_tt.lib bfp_lane_ff.lib,$(HANDOFF_LANE_VIEWS)/$(view)) \
 	$(foreach view,bfp_pll.lef bfp_pll_ss.lib bfp_pll_tt.lib bfp_pll_ff.lib bfp_pll_model.sv,$(HANDOFF_PLL_VIEWS)/$(view)) \
-	$(HANDOFF_SIGNOFF)/bfp_top/report.json $(HANDOFF_SIGNOFF)/bfp_lane/report.json $(HANDOFF_RECORD) \
+	$(HANDOFF_SIGNOFF_bfp_top)/report.json $(HANDOFF_SIGNOFF_bfp_lane)/report.json $(HANDOFF_RECORD) \
 	$(foreach stage,final gds,$(HANDOFF_TOP_STAMPS)/$(stage)) \
 	$(foreach stage,final gds views,$(HANDOFF_LANE_STAMPS)/$(stage))
 
@@ -56,7 +58,7 @@ handoff_readback = libraries=`$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	| sed -n 's/^$(2): //p'` && test -n "$$libraries" && \
 	READBACK_LIBS="$$libraries $(3)" READBACK_DESIGN=$(1) READBACK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	READBACK_SPEF=$(HANDOFF)/$(1)/$(1).spef READBACK_SDC=$(HANDOFF)/$(1)/$(1)_$(5).sdc \
-	READBACK_SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/$(1)/timing/$(5)/$(4)/effective.sdc \
+	READBACK_SIGNOFF_SDC=$(HANDOFF_SIGNOFF_$(1))/timing/$(5)/$(4)/effective.sdc \
 	READBACK_MODE=$(5) READBACK_CORNER=$(4) sta -no_splash -threads $(HANDOFF_CORES) -exit \
 	flow/handoff/readback.tcl >> $(HANDOFF_WORK)/readback_$(1).log 2>&1
 
@@ -65,8 +67,12 @@ readback_libraries = $(HANDOFF)/bfp_pll/bfp_pll_$(1).lib $(HANDOFF)/bfp_lane/bfp
 
 .PHONY: handoff handoff-views handoff-image
 
-handoff: top-full
-	$(MAKE) --no-print-directory handoff-views HANDOFF_STAGES=built
+# From release 1.3 the top is handed off as its metal-only ECO leaves it, with that sign-off run.
+handoff: eco-full
+	$(MAKE) --no-print-directory handoff-views HANDOFF_STAGES=built \
+	  HANDOFF_TOP_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_TOP_GDS=$(ECO_RESULTS)/6_final.gds \
+	  HANDOFF_TOP_NETLIST=$(ECO_RESULTS)/6_final.v HANDOFF_TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  HANDOFF_TOP_STAMPS=$(ECO_STAMPS) HANDOFF_SIGNOFF_bfp_top=$(SIGNOFF_OUT)/bfp_top_eco
 
 # Timestamps go to the work folder's log, one line a step.
 handoff_step = echo "$(1) `date +%s`" >> $(HANDOFF_WORK)/steps.log
@@ -131,6 +137,16 @@ handoff-views:
 	cat $(HANDOFF_WORK)/readback_bfp_top.log $(HANDOFF_WORK)/readback_bfp_lane.log | grep '^readback:'
 	@$(call handoff_step,readback)
 
+	# spare cells of both levels, with the spare plan's distance rule
+	BFP_ROOT=$(BFP_ROOT) SPARE_DB=$(HANDOFF_LANE_ODB) SPARE_LEVEL=bfp_lane \
+	  SPARE_LIST=$(HANDOFF)/bfp_lane/bfp_lane_spares.csv openroad -no_splash -exit scripts/spare_list.tcl \
+	  > $(HANDOFF_WORK)/spares_bfp_lane.log 2>&1 || { cat $(HANDOFF_WORK)/spares_bfp_lane.log; exit 1; }
+	BFP_ROOT=$(BFP_ROOT) SPARE_DB=$(HANDOFF_TOP_ODB) SPARE_LEVEL=bfp_top \
+	  SPARE_LIST=$(HANDOFF)/bfp_top/bfp_top_spares.csv openroad -no_splash -exit scripts/spare_list.tcl \
+	  > $(HANDOFF_WORK)/spares_bfp_top.log 2>&1 || { cat $(HANDOFF_WORK)/spares_bfp_top.log; exit 1; }
+	grep -h 'spares\|control registers\|spare list' $(HANDOFF_WORK)/spares_bfp_lane.log $(HANDOFF_WORK)/spares_bfp_top.log
+	@$(call handoff_step,spares)
+
 	# lanes' layout in the top's GDS
 	klayout -zz -r flow/handoff/merged_gds.py -rd top=$(HANDOFF)/bfp_top/bfp_top.gds \
 	  -rd block=$(HANDOFF)/bfp_lane/bfp_lane.gds -rd cell=bfp_lane -rd copies=4 \
@@ -157,8 +173,8 @@ handoff-views:
 	  --readback bfp_top $(HANDOFF_WORK)/readback_bfp_top.log \
 	  --readback bfp_lane $(HANDOFF_WORK)/readback_bfp_lane.log \
 	  --stages $(or $(HANDOFF_STAGES),unchecked) \
-	  --level bfp_top $(HANDOFF_TOP_STAMPS) $(HANDOFF_SIGNOFF)/bfp_top $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) \
-	  --level bfp_lane $(HANDOFF_LANE_STAMPS) $(HANDOFF_SIGNOFF)/bfp_lane $(HANDOFF_LANE_ODB) $(HANDOFF_LANE_GDS) \
+	  --level bfp_top $(HANDOFF_TOP_STAMPS) $(HANDOFF_SIGNOFF_bfp_top) $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) \
+	  --level bfp_lane $(HANDOFF_LANE_STAMPS) $(HANDOFF_SIGNOFF_bfp_lane) $(HANDOFF_LANE_ODB) $(HANDOFF_LANE_GDS) \
 	  --file bfp_top/bfp_top.gds $(HANDOFF_TOP_GDS) copy bfp_top:gds \
 	  --file bfp_top/bfp_top.v $(HANDOFF_TOP_NETLIST) copy bfp_top:final \
 	  --file bfp_top/bfp_top.spef $(HANDOFF_TOP_SPEF) copy bfp_top:final \
@@ -170,6 +186,7 @@ handoff-views:
 	    flow/handoff/views.tcl bfp_top:final \
 	  --file bfp_top/bfp_top_scan.sdc constraints/bfp_top_scan.sdc,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_SPEF) \
 	    flow/handoff/views.tcl bfp_top:final \
+	  --file bfp_top/bfp_top_spares.csv $(HANDOFF_TOP_ODB) scripts/spare_list.tcl bfp_top:final \
 	  --file bfp_top.png $(HANDOFF)/bfp_top/bfp_top.gds scripts/gds_image.py bfp_top:gds \
 	  --file bfp_lane/bfp_lane.gds $(HANDOFF_LANE_GDS) copy bfp_lane:gds \
 	  --file bfp_lane/bfp_lane.v $(HANDOFF_LANE_NETLIST) copy bfp_lane:final \
@@ -182,6 +199,7 @@ handoff-views:
 	    flow/handoff/views.tcl bfp_lane:final \
 	  --file bfp_lane/bfp_lane_scan.sdc constraints/bfp_lane_scan.sdc,$(HANDOFF_LANE_ODB),$(HANDOFF_LANE_SPEF) \
 	    flow/handoff/views.tcl bfp_lane:final \
+	  --file bfp_lane/bfp_lane_spares.csv $(HANDOFF_LANE_ODB) scripts/spare_list.tcl bfp_lane:final \
 	  --file bfp_lane/bfp_lane_budgets.csv \
 	    $(HANDOFF)/bfp_lane/bfp_lane_func.sdc,$(HANDOFF)/bfp_lane/bfp_lane_scan.sdc,$(HANDOFF)/bfp_lane/bfp_lane.lef \
 	    flow/handoff/budgets.py bfp_lane:final \
@@ -206,3 +224,15 @@ handoff-image:
 	klayout -zz -r scripts/gds_image.py -rd gds=$(HANDOFF_IMAGE_GDS) -rd lefs='$(HANDOFF_IMAGE_LEFS)' \
 	  -rd png=$(HANDOFF_IMAGE) -rd width=800
 	test -s $(HANDOFF_IMAGE)
+
+# The spare list against a distance of 1 um, which the routed lane must fail
+.PHONY: spare-list-self-test
+
+spare-list-self-test:
+	@mkdir -p $(HANDOFF_WORK)
+	-BFP_ROOT=$(BFP_ROOT) SPARE_DB=$(HANDOFF_LANE_ODB) SPARE_LEVEL=bfp_lane SPARE_RADIUS_UM=1 \
+	  SPARE_LIST=$(HANDOFF_WORK)/spares_self_test.csv openroad -no_splash -exit scripts/spare_list.tcl \
+	  > $(HANDOFF_WORK)/spares_self_test.log 2>&1
+	grep -q '^FAIL: a control register' $(HANDOFF_WORK)/spares_self_test.log
+	grep -q '^spare list: FAIL' $(HANDOFF_WORK)/spares_self_test.log
+	grep -h 'FAIL' $(HANDOFF_WORK)/spares_self_test.log

@@ -120,8 +120,10 @@ class Level:
             self.figures = self.report["figures"]
         except (ValueError, KeyError, TypeError) as error:
             raise ManifestError(f"{report_path}: unreadable sign-off report ({error})")
-        if self.report.get("name") != name:
-            raise ManifestError(f"{report_path} is a run of {self.report.get('name')}, not {name}")
+        # a variant's run (bfp_top-eco, the metal-only ECO) judges the same level
+        self.run_name = str(self.report.get("name"))
+        if self.run_name != name and not self.run_name.startswith(name + "-"):
+            raise ManifestError(f"{report_path} is a run of {self.run_name}, not {name}")
         self.report_digest = sha256(report_path)
         self.finished = utc(report_path)
         start = self.signoff / ".signoff"
@@ -147,7 +149,7 @@ class Level:
             missing = [pathlib.Path(path).name for path in (self.database, self.layout)
                        if digests[path] not in self.inputs]
             judgement = f"It judged another database: the checksum of {' and '.join(missing)} is not among its inputs."
-        recorded = record.get(self.name, {})
+        recorded = record.get(self.run_name, {})
         matching = [figure for figure, value in recorded.items()
                     if figure in self.figures and isinstance(self.figures[figure], (int, float))
                     and same(value, self.figures[figure])]

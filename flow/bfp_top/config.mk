@@ -10,10 +10,12 @@ export PLATFORM = asap7
 
 # Sources
 # The lanes and the PLL are black boxes, read from their Liberty.
-export VERILOG_FILES = $(BFP_ROOT)/rtl/bfp_pkg.sv \
-                       $(BFP_ROOT)/rtl/bfp_sync.sv \
-                       $(BFP_ROOT)/rtl/bfp_clock_gate.sv \
-                       $(sort $(wildcard $(BFP_ROOT)/rtl/bfp_top*.sv))
+# The ECO stage synthesizes a patched copy of the RTL (TOP_RTL_DIR) with these same settings.
+TOP_RTL_DIR ?= $(BFP_ROOT)/rtl
+export VERILOG_FILES = $(TOP_RTL_DIR)/bfp_pkg.sv \
+                       $(TOP_RTL_DIR)/bfp_sync.sv \
+                       $(TOP_RTL_DIR)/bfp_clock_gate.sv \
+                       $(sort $(wildcard $(TOP_RTL_DIR)/bfp_top*.sv))
 TOP_SDC ?= $(BFP_ROOT)/constraints/bfp_top_func.sdc
 export SDC_FILE = $(TOP_SDC)
 export TOP_SDC

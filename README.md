@@ -178,6 +178,9 @@ It runs the model's unit tests and the case regeneration check, the PLL view che
 | `make report-power`, `report-power-self-test` | the power of each sign-off run by kind, by unit and by clock gate, reconciled to sign-off's figures (`scripts/power_table.py`, into `build/power`), and the table against planted bad runs |
 | `make report-lane-clock-groups` | the clock arrival of the lane's gated groups and its hold buffers on the lane sign-off run, at SS and FF |
 | `make handoff`, `handoff-views`, `handoff-image` | the hand-off views under `build/handoff` with their `MANIFEST` (`handoff-views` from an existing build, without the flow's stages), and the picture of the merged GDS |
+| `make eco-source`, `eco-model`, `eco-bench`, `eco-mutants`, `eco-bench-on-base`, `eco-cases-patch` | release 1.3's functional change: the patches of `eco/` applied to a copy under `build/eco/source`, the patched model and cases, the patched bench and its mutants on the copy, the patched bench against the frozen RTL (which must fail in the new case), and the generated case patch (`eco/README.rst`) |
+| `make eco-full` | the metal-only ECO on the routed top: the patched RTL synthesized as the base was (`eco-synth`), the changed registers mapped and proved (`eco-map`, `scripts/eco_map.py`), the gates put on spare cells and the touched nets routed again (`eco-route`, `flow/bfp_top/eco_spares.tcl`), the final reports and GDS (`eco-final`, `eco-gds`), and the cells, nets and layers it changed against the base (`eco-layers`), under `build/eco/bfp_top` |
+| `make signoff-eco`, `eco-layout-checks`, `eco-readers`, `eco-self-tests` | `signoff run signoff/bfp_top_eco.toml` on the ECO's database; the top's own checks again on it (into `build/checks_eco`); and the map, layer and spare-list checks against planted faults |
 | `make check-self-tests`, `check-flat-self-test`, `check-pll-ir-self-test`, `check-top-floorplan-self-test`, `check-pll-keepout-self-test`, `check-pll-interface-self-test`, `check-ir-summary-self-test` | each own check against planted faults |
 
 Every stage restarts only when the content of its inputs changed. The `build/` folder holds every product and is never committed. `signoff` judges every level; the own checks cover what it does not measure.
