@@ -73,8 +73,9 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # Repair
 # A lane build whose repair aimed at the limits themselves left a 106-pin net at 326 ps of slew
 # at FF after extraction, against 320 (runs/rtl_proof_points.rst). Repair aims past the slew and
-# capacitance limits by these margins, as the top's does.
-export SLEW_MARGIN = 20
+# capacitance limits by these margins. With the spare cells beside the configuration queue, a
+# 20% slew margin left its 130-pin select net at 330 ps at FF.
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # Clock tree to GDS
