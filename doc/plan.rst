@@ -496,7 +496,7 @@ Both levels carry spare cells, so that a logic change after the base layers are 
 
 The gates are RVT like most of the logic, and the flop is LVT like the registers. The lane gets 12 clusters (240 cells against 23,129 synthesized) and the top 10 (200 against 20,255).
 
-Changes are likeliest in the control units, so the clusters are placed from their registers. After global placement, ``flow/common/spares.tcl`` covers the registers of the lane's grant, contexts and configuration, and of the top's configuration, statistics and sort, distributor and reorder buffer, greedily with clusters. The rule is that every such register has a whole cluster, every one of its cells, within a set distance. The distance is 30 um in the lane, which takes 8 of its 12 clusters. At the top it is 45 um, because the control units spread over about 130 by 120 um of the spine and ten clusters of 20 cannot cover that at 30 um. There the cover takes 6 clusters. The cover aims 5 um inside the distance, since legalizing spreads a cluster over about 3 um and the registers move a little after global placement. The remaining clusters go to the logic farthest from any cluster, which in the lane is the banks' side and at the top the two bus stations, the north lane ports and the PLL corner. Each cluster's gate inputs are tied to its tie-high or tie-low cell, the flop's data and scan inputs are tied low and its clock pin is on the core clock root. Gates, tie cells and tie nets are ``dont_touch``, so that repair leaves them alone. The flop is left free, since the clock tree builder stops on a ``dont_touch`` sink (ODB-0370). Spare flops stay off the scan chains, and the floorplan and scan shift checks count them apart. ``make handoff`` writes each level's spare list (instance, kind, place, unit beside it, free or used) and fails if a control register has no whole cluster within the distance.
+Changes are likeliest in the control units, so the clusters are placed from their registers. After global placement, ``flow/common/spares.tcl`` covers the registers of the lane's grant, contexts and configuration, and of the top's configuration, statistics and sort, distributor and reorder buffer, greedily with clusters. The rule is that every such register has a whole cluster, every one of its cells, within a set distance. The distance is 30 um in the lane, which takes 8 of its 12 clusters. At the top it is 45 um, because the control units spread over about 130 by 120 um of the spine and ten clusters of 20 cannot cover that at 30 um. There the cover takes 6 clusters. The cover aims 5 um inside the distance, since legalizing spreads a cluster over about 3 um and the registers move a little after global placement. The remaining clusters go to the logic farthest from any cluster, which in the lane is the banks' side. At the top they go to the core-clock registers farthest from any cluster, such as the lane ports and the reset block, because a spare flop beside the fabric stations would hang at the end of a clock branch of its own. Each cluster's gate inputs are tied to its tie-high or tie-low cell, the flop's data and scan inputs are tied low and its clock pin is on the core clock root. Gates, tie cells and tie nets are ``dont_touch``, so that repair leaves them alone. The flop is left free, since the clock tree builder stops on a ``dont_touch`` sink (ODB-0370). Spare flops stay off the scan chains, and the floorplan and scan shift checks count them apart. ``make handoff`` writes each level's spare list (instance, kind, place, unit beside it, free or used) and fails if a control register has no whole cluster within the distance.
 
 A metal-only ECO starts from the routed top database. The patched RTL is synthesized with the base's settings, and ``scripts/eco_map.py`` compares the two netlists at every register, clock gate and macro input and every output port, with register outputs and ports as shared inputs. Random values find the points that changed, and ABC's equivalence check (``cec``) then proves every other point unchanged, so that a change which random values miss, such as a compare that differs only at equality, stops the map. For each changed register it looks for one AND2 or OR2 of the old data input and one signal of the new cone, either polarity, and proves the fit with the yosys SAT solver. ``flow/bfp_top/eco_spares.tcl`` builds each gate from the free spares of one cluster near the register (an AND2, a NAND2 with an inverter, or an inverter with a NOR2), takes the signal from the copy of its net, through buffers and inverters, that lies nearest the cluster, and routes only the touched nets again. A spare counts as free while its inputs are on its cluster's tie nets, so a later ECO never takes a used one. No cell is added, moved or resized, and no clock net may be touched. A change that needs more than one gate per register, or that changes a clock gate, a macro input or a port, is outside what the stage maps, and it stops with an error rather than guess.
 

@@ -24,9 +24,12 @@ set ::spare_kinds {
 # Per level: the control units, the cluster count and the distance within which every register
 # of those units has a whole cluster, every cell of it. The top's control units spread over 130
 # by 120 um, so 45 um there takes 6 of the 10 clusters and leaves 4 for the rest of the spine.
+# The top's remaining clusters go only where the core clock already runs: on the development
+# build one at the north edge, beside the fabric stations, left its flop at the end of a branch
+# of its own with 56.2 ps of clock slew at TT against 60.
 set ::spare_plan {
-  bfp_lane {units {u_grant.* g_context* u_config.*} clusters 12 radius_um 30.0}
-  bfp_top  {units {u_config.* u_stats.* u_distributor.* u_rob.*} clusters 10 radius_um 45.0}
+  bfp_lane {units {u_grant.* g_context* u_config.*} clusters 12 radius_um 30.0 rest logic}
+  bfp_top  {units {u_config.* u_stats.* u_distributor.* u_rob.*} clusters 10 radius_um 45.0 rest clock}
 }
 
 # The cover aims this far inside the distance: legalizing spreads a cluster over about 3 um,
@@ -47,8 +50,9 @@ proc spare_distance { a b } {
 }
 
 # Cluster centres: first a greedy cover of the control units' registers within the radius, then
-# the farthest points of the remaining logic until the count is reached.
-proc spare_sites { unit_patterns clusters radius_um } {
+# the farthest points of the remaining logic, or of the registers on the clock net, until the
+# count is reached.
+proc spare_sites { unit_patterns clusters radius_um rest clock_net } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   # a bin's registers lie within its diagonal of the bin's centroid
@@ -57,6 +61,7 @@ proc spare_sites { unit_patterns clusters radius_um } {
 
   set registers [dict create]
   set logic {}
+  set clocked {}
   set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -69,6 +74,18 @@ proc spare_sites { unit_patterns clusters radius_um } {
     }
     if { ![$master isSequential] } {
       continue
+    }
+    set clock_term [$inst findITerm CLK]
+    if { $clock_term != "NULL" && [$clock_term getNet] != "NULL" } {
+      set net [$clock_term getNet]
+      foreach driver [$net getITerms] {
+        if { [$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+          set net [[[$driver getInst] findITerm CLK] getNet]
+        }
+      }
+      if { $net == $clock_net } {
+        lappend clocked $centre
+      }
     }
     foreach pattern $unit_patterns {
       if { [string match $pattern [$inst getName]] } {
@@ -125,10 +142,14 @@ proc spare_sites { unit_patterns clusters radius_um } {
   }
 
   # the rest spread over the logic
+  set candidates [expr { $rest == "clock" ? $clocked : $logic }]
+  if { [llength $candidates] == 0 } {
+    utl::error FLW 1025 "spares: no $rest points for the clusters outside the control units"
+  }
   while { [llength $sites] < $clusters } {
     set best {}
     set best_distance -1
-    foreach point $logic {
+    foreach point $candidates {
       set nearest -1
       foreach site $sites {
         set distance [spare_distance $point $site]
@@ -171,8 +192,8 @@ proc spare_place { level clock_net report_file } {
   set dbu [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set plan [dict get $::spare_plan $level]
-  lassign [spare_sites [dict get $plan units] [dict get $plan clusters] [dict get $plan radius_um]] \
-    sites cover_sites
+  lassign [spare_sites [dict get $plan units] [dict get $plan clusters] [dict get $plan radius_um] \
+             [dict get $plan rest] $clock_net] sites cover_sites
 
   set report [open $report_file w]
   puts $report "instance kind master x_um y_um cluster"
