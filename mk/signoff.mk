@@ -55,7 +55,8 @@ signoff:
 	$(MAKE) --no-print-directory -j2 -k signoff-eco eco-layout-checks || status=1; \
 	printf 'phase/4 ECO sign-off, ECO layout checks\t%s\t%s\n' $$start $$(date +%s) >> $(BUILD_TIMES); \
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_READERS) eco-readers eco-self-tests handoff || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_READERS) eco-readers eco-paths eco-gatesim-on-base eco-self-tests \
+	  handoff || status=1; \
 	printf 'phase/5 checks on the sign-off runs, self-tests, hand-off\t%s\t%s\n' $$start $$(date +%s) >> $(BUILD_TIMES); \
 	grep -h '^SIGNOFF' $(SIGNOFF_OUT)_bfp_lane.log $(SIGNOFF_OUT)_bfp_top.log $(SIGNOFF_OUT)_bfp_top_eco.log \
 	  || status=1; \

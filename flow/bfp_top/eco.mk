@@ -20,7 +20,8 @@ eco_make = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(ORFS_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_SDC=$(BFP_ROOT)/$(TOP_SDC) \
 	PLL_VIEW_DIR=$(BFP_ROOT)/$(TOP_PLL_VIEWS) $(1)
 
-.PHONY: eco-synth eco-map eco-map-self-test eco-route eco-final eco-gds eco-layers eco-layers-self-test eco-full
+.PHONY: eco-synth eco-map eco-map-self-test eco-route eco-final eco-gds eco-layers eco-layers-self-test eco-full \
+	eco-paths eco-gatesim-on-base
 
 # Same settings and lane views as the base's synthesis, only the RTL differs
 eco-synth: eco-source top-synth
@@ -99,3 +100,19 @@ eco-layers-self-test: eco-final
 	! $(PYTHON) scripts/eco_layers.py --base $(TOP_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
 	  --keep M2 > $(ECO_REPORTS)/eco_layers_self_test.txt
 	grep 'FAIL: layer M2 changed' $(ECO_REPORTS)/eco_layers_self_test.txt
+
+# Setup at SS and hold at FF of the changed registers and the paths through the spares in use,
+# with the ECO sign-off run's parasitics; fails on a negative slack or a session that did not end
+eco-paths:
+	$(PYTHON) scripts/eco_paths.py --netlist $(ECO_RESULTS)/6_final.v --parasitics $(SIGNOFF_OUT)/bfp_top_eco/parasitics \
+	  --patch $(ECO_PATCH_TABLE) --out build/checks_eco/eco_paths
+
+# The patched bench on the base's synthesized and final netlists, which must fail in the case run
+# alone, since only its new case tells T's reset value; the ECO sign-off run passes it on the ECO's
+ECO_GATESIM_ON_BASE = build/eco/gatesim_on_base
+
+eco-gatesim-on-base: eco-source
+	rm -rf $(ECO_GATESIM_ON_BASE)
+	-signoff run signoff/bfp_top_eco.toml -D results=$(TOP_RESULTS) --only gatesim -j 8 \
+	  --out $(ECO_GATESIM_ON_BASE) > $(ECO_GATESIM_ON_BASE).log 2>&1
+	$(PYTHON) eco/expect_failure.py $(ECO_GATESIM_ON_BASE)/report.json --check gatesim --item '*/test=cases*'
