@@ -3,6 +3,8 @@ Ditchling-BFP design review
 
 The plan was reviewed before design work, by reading and arithmetic against the requirements. Each fault below was reported with a concrete failing case and has been fixed in the plan or in *Ditchling-BFP interface*. Rows DR-1 to DR-8 come from the first review. Rows R2-1 to R2-5 come from a second reading of the plan after those fixes, and nothing was run for either review.
 
+Rows SE-1 to SE-10 come from a fourth reading, of the spare cell plan and the metal-only ECO method of release 1.3, by an engineer who had no part in them, against the requirements and the plan and with small experiments on the development build's databases, before the release build. The statuses give what the development build of that release showed, where the release build has not run yet.
+
 Rows PW-1 to PW-4 come from a third reading, of the release 1.2 change that gives each SRAM a clock gate of its own and keeps the distributor's due row as its window number, made against the requirements and the plan by reading and arithmetic before any run of the change. Row PW-5 comes from the power table of the change's first build.
 
 The first review also recomputed lane area and utilization, die size and aspect, pin counts, channel and PLL-side tracks, SRAM and port timing, the PLL control window, the IR split, scan chain lengths and sorting depths, and found them closing. It could not check two long single-cycle wires, which stay open (rows LW-1 and LW-2) until the first placement shows them.
@@ -139,3 +141,63 @@ The status gives the outcome of the covering test or run, and each status names 
      - Repeaters along the spine. A retimed stage would cost one loop cycle, which the 14-cycle budget can take.
      - timing of the first placement
      - placed: worst +129.7 ps at SS; routed: met, since the top's worst setup slack at SS is +11.5 ps (top sign-off run 8, release 1.0)
+   * - SE-1
+     - high
+     - The ECO's sign-off configuration named M1 to M7 and V1 to V6 as the ``[frozen]`` layers. Sign-off reads that list as the layers that must not change, so every net the ECO routes again would fail the check.
+     - The frozen layers are the supply mesh (M8, M9, V7, V8), and the clock tree is kept as well.
+     - ECO sign-off, group ``frozen``
+     - passed on the development build: ``frozen`` 10 of 10 in the ECO's sign-off run, cells added, removed, resized and moved 0, 88 nets rerouted, M8, M9, V7 and V8 unchanged (``runs/spares_eco_1.rst``)
+   * - SE-2
+     - high
+     - The lane's floorplan check, which CI runs, counted every scan flop that is on no chain as a miss, so the 12 spare flops failed it.
+     - The floorplan check and the scan shift check count spare flops apart and fail if one is on a chain. The floorplan check's self-test plants a spare flop into chain 0.
+     - ``make lane-check-floorplan`` and its self-test, ``make check-scan-lane``, ``check-scan-top``
+     - passed on the development build's placed lane: 12 spare flops off the chains, and the planted one fails the check
+   * - SE-3
+     - high
+     - The map found changed registers on random values only. With the threshold compare turned from ``>`` to ``>=`` beside the patch, it mapped the 14 bits of T and passed, since the compare differs only when a count equals T.
+     - Every point that random values leave unchanged (register, clock gate and macro inputs, output ports) is proved equal by ABC's ``cec``, and a change at a clock gate, macro input or port stops the map.
+     - ``make eco-map-self-test``, which plants that compare change
+     - passed: the planted change stops the map ("Networks are NOT EQUIVALENT"); on the release 1.3 patch 6,586 points are proved unchanged and 14 registers mapped
+   * - SE-4
+     - high
+     - Each cluster holds two AND2, the patch needs 14, and the stage took the nearest free spare of the one kind with no bound on distance: the last bits of T would have gone to spares about 100 um from their registers.
+     - A gate may also be built as a NAND2 with an inverter or an inverter with a NOR2, always inside one cluster, the cheapest by distance and cell count, and the stage stops at a cluster more than 80 um from its register.
+     - ``make eco-route`` report, ECO sign-off timing
+     - passed on the development build: 14 gates on 22 spares of three clusters, 2.5 to 31.0 um from their registers; the changed paths keep +123.3 ps of setup at SS and +78.5 ps of hold at FF, and the ECO's sign-off slack group passes
+   * - SE-5
+     - low
+     - The distance rule was measured to a cluster's centre and aimed only a bin's diagonal inside the limit, so a lane register stood 25.1 um from the farthest cell of its nearest cluster against 25 um.
+     - The rule counts the farthest cell of the cluster, the cover aims 5 um further inside, and the distances are 30 um in the lane and 45 um at the top.
+     - ``make handoff`` spare list
+     - passed on the development build's clock tree databases: lane 25.1 um (30 allowed), top 38.7 um (45 allowed)
+   * - SE-6
+     - low
+     - The spare inverter for a missing polarity was wired from the leaf's driver, not from the copy nearest the cluster, and one inverter served every cluster.
+     - Each cluster takes its own inverter from the nearest copy of the other polarity.
+     - reading of ``flow/bfp_top/eco_spares.tcl``; the release 1.3 patch needs no such inverter
+     - fixed, not exercised by the release 1.3 patch
+   * - SE-7
+     - low
+     - A second ECO on a patched database would take spares that the first one used, since spares were chosen by name.
+     - A spare counts as free only while its inputs are on its cluster's tie nets.
+     - the spare list's used column, reading of the stage
+     - fixed, not exercised: no second ECO has been run
+   * - SE-8
+     - low
+     - A macro bus pin as the gate's signal (``u_lane_nw/result_filter_pass[3]``) did not parse.
+     - Pin names may hold brackets.
+     - reading of the stage
+     - fixed, not exercised by the release 1.3 patch
+   * - SE-9
+     - low
+     - The checks of the ECO did not all read the ECO: the selectivity loop ran on the frozen RTL, and the map, layer and spare list self-tests ran in no build.
+     - The loop runs on the patched copy in the ECO's checks, and ``make signoff`` runs the three self-tests.
+     - ``make eco-layout-checks``, ``make eco-self-tests``
+     - passed on the development build: the loop on the patched copy passes; the self-tests' results are in ``runs/spares_eco_1.rst``
+   * - SE-10
+     - low
+     - The lane carries 240 spares, but the ECO stage works on the top's database only.
+     - Kept: a lane change would also mean new lane views and a new top sign-off. *Chip integration* says so.
+     - none
+     - open

@@ -330,6 +330,20 @@ The table is printed by ``scripts/ir_summary.py`` from the two run folders. It r
 
 The PLL's pins sit on the top's grid alone and have a 1% limit of their own. ``make check-pll-ir`` on the release build's top sign-off run reads 1.89 mV (0.270%) on VDD and 5.33 mV (0.762%) on VSS (release 1.1: 0.269% and 0.762%). The solver's voltage file holds one point for each of the PLL's supply nets, so this is the drop at that point and not the worst along its M7 stripes.
 
+Spare cells and later ECOs
+--------------------------
+
+Both levels carry spare cells in clusters of 20, so that a logic change after the base layers are released needs new metal and via masks only. Every cluster holds two drives of inverter and buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, XNOR2, a tie-high and a tie-low cell and one scan flop (*Ditchling-BFP plan*, section "Spare cells and metal-only ECOs"). ``make handoff`` lists them for each level in ``bfp_lane/bfp_lane_spares.csv`` and ``bfp_top/bfp_top_spares.csv``, with each cell's place, the unit it sits beside and whether an ECO has used it. A spare's inputs sit on its cluster's tie nets until it is used, and its flop is clocked from the core clock root but stands outside the scan chains.
+
+A later metal-only ECO of the top is made the way release 1.3's was:
+
+#. Write the change as a patch in ``eco/`` and let ``make eco-source`` apply it to a copy. The frozen sources stay as they are, so make still rebuilds the base from them.
+#. Run the patched bench and mutants on the copy (``make eco-bench eco-mutants``) and show the new test failing on the base (``make eco-bench-on-base``).
+#. ``make eco-full`` synthesizes the patched RTL with the base's settings, proves which registers changed and that nothing else did, puts one gate for each changed register on the free spares of a cluster near it, and routes only the touched nets on the routed base. It stops on a change it cannot map, on a cluster farther than 80 um from its register and on any clock net that the change would touch.
+#. ``make signoff-eco`` signs off the result with ``signoff/bfp_top_eco.toml``, whose ``[frozen]`` table holds the ports, pins, pin order, outline, base layers, clock tree and the M8 and M9 mesh, and whose goals allow no cell to be added, removed, moved or resized. ``make eco-layout-checks eco-readers`` runs our own checks on it.
+
+A change inside a lane would use the lane's spares the same way, but the ECO stage is written for the top's database only, and the lane's views, and with them the top, would have to be signed off again.
+
 Estimates and approximations
 ----------------------------
 

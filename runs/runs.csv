@@ -27,3 +27,7 @@ bfp_top_release_1_1,bfp_top,7,final,21.9,0.0,6.2,0 (global route),0 (router; wir
 bfp_lane_release_1_2_build_1,bfp_lane,7,final,-6.7,-10.8,7.3,0 (global route),0 (router; sign-off drc pass; sign-off goals fail: die 17149 um2),not read,runs/power_recovery_1.rst
 bfp_lane_release_1_2,bfp_lane,7,final,16.0,0.0,6.7,0 (global route),0 (router; sign-off drc pass),not read,runs/release_1_2.rst
 bfp_top_release_1_2,bfp_top,7,final,36.9,0.0,6.6,0 (global route),0 (router; wire ECO 0; sign-off drc pass),not read,runs/release_1_2.rst
+bfp_lane_spares_dev_1,bfp_lane,7,final,23.1,0.0,8.5,0 (global route),0 (router; sign-off drc pass; sign-off electrical fail: slew 330 ps at FF),4042.7,runs/spares_eco_1.rst
+bfp_lane_spares_slew30_1,bfp_lane,7,final,22.9,0.0,9.6,0 (global route),0 (router; sign-off pass at 4 and 6 threads),4052.7,runs/spares_eco_1.rst
+bfp_top_spares_dev_1,bfp_top,7,final,54.3,0.0,7.8,0 (global route),0 (router; sign-off drc pass; levels fail on the lane),4002.8,runs/spares_eco_1.rst
+bfp_top_eco_dev_1,bfp_top,7,eco,54.2,0.0,6.8,0 (global route),0 (router; sign-off drc pass; frozen pass; levels and record fail),4002.8,runs/spares_eco_1.rst

@@ -16,6 +16,15 @@ The RTL was frozen at commit 9584e7b, and since then it changes only with a reas
 | the SRAM gate shut in reset (its reset input tied off) | f9c6ee6 | the gates were open in 13.7% of cycles against a chip enable of 10.8%, the workload's reset cycles: 0.9 mW a lane (first build of ff89daf, `runs/power_recovery_1.rst`) | bench, gate-level simulation from random and all-ones starts |
 | the distributor keeps its due row as the window number (4 bits, the low 6 always 0) | ff89daf | the `rtl` check left `u_distributor.due_row[0:5]` to random runs at release 1.1 (`runs/rtl_proof_points.rst`) | bench; the top's `rtl` check proves every register (4,996 of 4,996) in release 1.2; two assertions |
 
+## Work toward release 1.3
+
+Release 1.3 adds spare cells to both levels and makes its one functional change, T resetting to 48 instead of 65535, as a metal-only ECO on the routed top. Its flow is in place and was tried end to end on a development build (`runs/spares_eco_1.rst`); the release build, one clean pass of `make signoff` that builds the base and the ECO and signs off `bfp_lane`, `bfp_top` and `bfp_top-eco`, has not been run. The locked top limits changed too: the PLL's 3 mW is now booked by its own Liberty view only, which takes about 3 mW off the top's figure.
+
+- Spares (`flow/common/spares.tcl`, *Ditchling-BFP plan*, section "Spare cells and metal-only ECOs"): clusters of 20 cells, each holding two drives of inverter and buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, XNOR2, both tie cells and a scan flop; 240 in the lane (12 clusters, 1.04% of the synthesized cells) and 200 at the top (10 clusters, 0.99%), placed so that every register of the control units has a whole cluster within 30 um (lane) or 45 um (top). `make handoff` lists them per level.
+- The change is a patch in `eco/`, applied to a copy (`make eco-source`); the frozen sources still build the base. On the copy the bench passes, coverage is 100%, mutants are 29 of 30 and 18 of 20, and the patched bench fails on the frozen RTL in its new case only.
+- `make eco-full` synthesizes the patched RTL, proves which registers changed and that nothing else did (`scripts/eco_map.py`), builds one gate per changed register from free spares near it and routes only the touched nets (`flow/bfp_top/eco_spares.tcl`). On the development build: 14 gates on 22 spares within 31 um, 46 nets routed again, no cell added, removed, moved or resized, M8 and M9 unchanged, changed paths at +123.3 ps setup (SS) and +78.5 ps hold (FF).
+- On the development build the ECO's sign-off run (`signoff/bfp_top_eco.toml`) passes 29 groups, `frozen` (ports, pins, pin order, outline, base layers, clock tree and the M8 and M9 mesh unchanged) and the goals of zero cells added, removed, moved or resized among them, and `rtl` proves all 4,996 registers against the patched RTL; it fails `levels`, because that build's lane failed its electrical group (fixed since by a 30% slew margin, which a separate lane build passed), and `record`, which has no row for `bfp_top-eco` until the release build's `--record`. The patched bench fails on the base's synthesized and final netlists in the case run alone, at the first verdict beat that needs the reset value of 48 (`make eco-gatesim-on-base`), and passes on the ECO's 24 of 24. Every own check passes on the ECO's database.
+
 ## Release
 
 | | release 1.2 | release 1.1 | release 1.0 |
@@ -155,7 +164,7 @@ The project needs the installed tools of the `chip` machine: OpenROAD-flow-scrip
 make ci
 ```
 
-It runs the model's unit tests and the case regeneration check, the PLL view check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, synthesis, floorplan and placement of `bfp_lane` with its constraint, macro and supply checks and the floorplan and scan target check, and `signoff run --early` on the placed lane and on the top's netlist. The parts run as five parallel make jobs, each at a fixed thread count, so that together they fit the CI machine's 15 cores: the lane flow at its own 8 threads, the function runs at 4 (top) and 3 (lane), and the early runs at 3 (lane) and 6 (top). Every part runs even when another fails, and the command fails if any part failed. The longest chain is the lane's placement, the top's netlist and the top's early run. From an empty build folder `.ci/run` took 1,192 s (19.9 min) at commit 15a2d96's `mk/ci.mk` on a 15-core machine that other flow runs loaded to a mean load average of 12.6, the CI run of the landing of a9c67b7 took 1,119 s (18.7 min), and `.ci/run` at 1adc96b took 883 s on the same machine with nothing else running; before the parallel parts a landing took 1,955 s. `.ci/run` installs pytest and calls it.
+It runs the model's unit tests and the case regeneration check, release 1.3's patch (its model, cases and bench on the patched copy, and its bench against the frozen RTL, which must fail in the new case), the PLL view check, `signoff run --only lock,design,bench,mutants,coverage` at both levels, synthesis, floorplan and placement of `bfp_lane` with its constraint, macro and supply checks and the floorplan and scan target check, and `signoff run --early` on the placed lane and on the top's netlist. The parts run as five parallel make jobs, each at a fixed thread count, so that together they fit the CI machine's 15 cores: the lane flow at its own 8 threads, the function runs at 4 (top) and 3 (lane), and the early runs at 3 (lane) and 6 (top). Every part runs even when another fails, and the command fails if any part failed. The longest chain is the lane's placement, the top's netlist and the top's early run. From an empty build folder `.ci/run` took 1,192 s (19.9 min) at commit 15a2d96's `mk/ci.mk` on a 15-core machine that other flow runs loaded to a mean load average of 12.6, the CI run of the landing of a9c67b7 took 1,119 s (18.7 min), and `.ci/run` at 1adc96b took 883 s on the same machine with nothing else running; before the parallel parts a landing took 1,955 s. `.ci/run` installs pytest and calls it.
 
 ## Other targets
 
@@ -188,6 +197,9 @@ Every stage restarts only when the content of its inputs changed. The `build/` f
 ## Open items
 
 Nothing fails at release 1.2, and `signoff/pending` and `tb/pending` are empty. These are the known weaknesses, each with its figure and run.
+
+- Release 1.3 is not built: its flow ran on a development build only (`runs/spares_eco_1.rst`), on which the lane failed sign-off's electrical group (since fixed by the slew margin, not yet in a full build) and with it `levels` at the top and the ECO. On that build the spares cost the top 409 hold buffers (3,147 against 2,738), most of them inserted at global route while the worst endpoint sat at a west beat register beside a spare cluster, which is likely but not shown to be the cause; the top's VSS drop rose from 0.942% to 1.067% at another point of the north edge, cause not read; and a spare flop at the north edge read 56.2 ps of clock slew against 60, which the changed placement of the clusters outside the control units answers but no build has shown yet.
+- The ECO stage maps a change only where each changed register's new input is one AND2 or OR2 of its old input and one signal of its cone; it stops on anything else, on a change at a clock gate, macro input or port, and on a cluster more than 80 um away. It works on the top's database only, so the lane's 240 spares have no stage that uses them. The spare inverter path, the reuse guard for a second ECO and macro bus pins as signals were read, not exercised (design review rows SE-6 to SE-8, SE-10).
 
 - The lane's control mutants are 16 of 20 in release 1.2, against 17 in release 1.1 and the 17 asked of this release. The RTL change draws a new control mutant, the bank address gate's enable stuck at 1, which changes only power: the address register then loads in idle cycles, and the SRAM samples the address only at the edges its own gate lets through, which follow a load (`tb/README.rst`, with a bench run on a copy of the RTL in which every bank carries it). No test at the top's ports can catch it, so the shortfall stays with that cause. The top's runs catch 29 of 30 and 18 of 20, as before.
 - Items of 0.5 mW or more that stay in the lane and at the top, with their reasons, are in `runs/power_1_2.rst`. The largest recoverable one is the lane's 861 registers behind no gate (row contexts, grant, probe ports), 1.20 mW at their clock pins, whose gating needs new enables in the grant and the contexts; at the top, 1,633 core registers behind no gate (the reorder buffer 856) take 2.28 mW at theirs. Neither was attempted in release 1.2.
