@@ -22,9 +22,9 @@ def main(argv=None):
     checks = json.loads(path.read_text())["checks"]
     problems = []
 
-    # every other check that ran passes
+    # every other check that ran passes, or had nothing to judge (lock, with no lock beside the checkout)
     for name, check in checks.items():
-        if name != args.check and check["status"] != "pass":
+        if name != args.check and check["status"] not in ("pass", "n/a"):
             problems.append(f"check {name} is {check['status']}")
 
     # the named check fails in the named items and nowhere else
