@@ -204,6 +204,11 @@ Not run, open
   EQUIVALENT"); the layer check holding M2 ("layer M2 changed"); the spare list at 1 um ("a
   control register is 25.1 um from the nearest spare cluster"); the lane floorplan check with a
   spare flop stitched into chain 0.
-* The lane's 30% slew margin and the new placement of the top's outer clusters are committed but
-  have not run in a full build; the top was not built on a passing lane.
+* After the records above, the lane alone was built from a clean clone of 4b096e2 at the flow's
+  own threads (8, routing 14) and signed off: SIGNOFF PASS with 28 groups (lock not beside it),
+  setup +22.9 ps, hold +9.6 ps, 30.40 mW, IR 0.561%, worst slew 233 ps at SS, 28,941 cells, 4,612
+  hold buffers, the same figures as the lane build at 4 and 6 threads. In the same clone the top
+  was placed with the new rule for its outer clusters: 6 of 10 clusters cover the control units
+  (farthest register 35.7 um at global placement), and the other four went beside the reset block
+  and the NE, NW and SE lane ports. No top was built on that lane yet.
 * The hold buffer rise and the IR rise at the top (above) are not explained beyond what is said.
