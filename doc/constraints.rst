@@ -209,9 +209,9 @@ costs the other two by the same amount. The chip team closes these four lines in
 timing, and they belong in its integration note.
 
 The first rule is measured, not constrained. The generated clock on the port makes the port a
-clock source, and the timer takes no path constraint on a pin of the clock network: an earlier
-``set_max_delay`` and ``set_min_delay`` at the output of the cell that drives the pin were
-dropped as invalid endpoints, so ``bfp_top_forward.tcl`` now holds only the generated clock.
+clock source, and the timer takes no path constraint on a pin of the clock network. A
+``set_max_delay`` or ``set_min_delay`` at the output of the cell that drives the pin is an
+invalid endpoint, so ``bfp_top_forward.tcl`` holds only the generated clock.
 The flow's timing ECO tries each threshold voltage of that buffer and keeps the one whose
 edge lies nearest A at its worst corner, and the project's flat timing across both levels
 reports the offset at SS and FF with one corner loaded a session, and fails beyond 30 ps. It
@@ -256,14 +256,12 @@ reason in a comment right above it.
    * - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n``,
        ``ref_rst_n``, ``fab_rst_n``
      - both
-     - asynchronous resets into the first stage of a ``bfp_sync``, bounded by one period of
-       the capturing clock (888.8, 8000 and 1000 ps in func, 10000 in scan)
+     - asynchronous resets into the first stage of a ``bfp_sync``, bounded by the latest mean
+       register arrival of the capturing clock plus 1.3 of its periods, which is the 30% port
+       budget and one period of wire (periods 888.8, 8000 and 1000 ps in func, 10000 in scan)
    * - the same from ``u_pll/lock``, to ``core_clk`` and to ``ref_clk`` separately
      - both
      - the asynchronous lock into both synchronizers, bounded by one period of each
-   * - ``set_max_delay`` and ``set_min_delay -rise_to`` the driver of ``core_clk_out``
-     - func
-     - the forwarded clock window above
 
 The resets and the lock meet only the first stage of a synchronizer, which absorbs any phase,
 so a hold check on them means nothing. The bound keeps each one within a cycle of its

@@ -42,7 +42,7 @@ The status gives the outcome of the covering test or run, and each status names 
    * - DR-4
      - high
      - A core reset while ``verdict_ready`` is low. The reorder buffer's gated valid bits were not clocked during the synchronous reset, kept their values, and sent old verdicts for new rows.
-     - ``bfp_clock_gate`` ORs its domain's reset into its enable.
+     - ``bfp_clock_gate`` ORs its domain's reset into its enable. The SRAM gates tie that input off, since the SRAM has no reset to see.
      - resets run (each reset alone in mid-traffic with ``verdict_ready`` low, then traffic), and the four-state reset simulation
      - passed: resets_alone and resets runs; four-state reset simulation of the synthesized netlists passes (``make check-reset``, release 1.0; Icarus cannot read the RTL's H3 table package, so the RTL itself is not run four-state)
    * - DR-5

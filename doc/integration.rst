@@ -157,7 +157,7 @@ Clocks and resets at the boundary
      - asynchronous
      - resets of the core, reference and fabric domains
 
-The core, reference and fabric clocks are asynchronous to each other, and only the resets and the PLL lock cross between them inside. The core clock is made by the PLL from ``ref_clk``, so the chip sees it only as ``core_clk_out``. ``core_rst_n_out`` falls when our core domain enters reset, and the decoders and the writer must drop their batch then. Note that when the PLL loses lock, ``core_clk_out`` stops at once and ``core_rst_n_out`` falls only after the clock returns. The minimum length of each reset and what it does alone are given in *Ditchling-BFP interface*, section "Resets".
+The core, reference and fabric clocks are asynchronous to each other, and only the resets and the PLL lock cross between them inside. The core clock is made by the PLL from ``ref_clk``, so the chip sees it only as ``core_clk_out``. ``core_rst_n_out`` falls when our core domain enters reset, and the decoders and the writer must drop their batch then. Note that when the PLL loses lock, ``core_clk_out`` stops at once and ``core_rst_n_out`` falls only after the clock returns. The core enters reset only on core clock edges, so the PLL must keep its lock low for at least four core cycles after each start of its clock (*PLL integration*, section "Lock, reset and scan"). The minimum length of each reset and what it does alone are given in *Ditchling-BFP interface*, section "Resets".
 
 Every budget counts from the mean clock arrival at our registers of its clock (A), not from the clock pin. Our constraints find the register nearest the mean in the layout when they are read, and the hand-off SDCs name it as the reference pin of each budget. For a chip tool that takes the budgets as plain numbers, the hand-off's read-back gives the arrival at those reference registers, one corner a session, as the ``MANIFEST`` lists it (release 1.2, in ps; ``core_clk``, ``fab_clk`` and ``ref_clk`` in mode ``func``, ``scan_clk`` in mode ``scan``):
 

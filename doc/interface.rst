@@ -1,9 +1,9 @@
 Ditchling-BFP interface
 =======================
 
-Ditchling-BFP takes rows from the scan decoders on a 288-bit valid/ready stream, probes each row against the pushed Bloom filters and returns one keep bit a row, in row order, on a 2-bit valid/ready stream. Configuration beats share the row stream. This document gives what is seen at the ports of ``bfp_top`` and ``bfp_lane`` and in the configuration registers, fully enough to verify the design from. Constants are those of the package ``bfp_pkg``, with ``FILTER_SLOTS`` written as F.
+Ditchling-BFP takes rows from the scan decoders on a 288-bit valid/ready stream, probes each row against the pushed Bloom filters and returns one keep bit a row, in row order, on a 2-bit valid/ready stream. Configuration beats share the row stream. This document gives what is seen at the ports of ``bfp_top`` and ``bfp_lane`` and in the configuration registers, fully enough to verify the design from. Constants are those of the package ``bfp_pkg``, with ``FILTER_SLOTS`` written as F. F is 7.
 
-Every valid/ready port transfers a beat on a rising edge of its clock at which both valid and ready are 1. A valid beat stays unchanged until it is transferred.
+Every valid/ready port transfers a beat on a rising edge of its clock at which both valid and ready are 1. A valid beat stays unchanged until it is transferred or its domain enters reset, and ``verdict_valid`` falls with ``core_rst_n_out``.
 
 Top ports
 ---------
@@ -385,12 +385,12 @@ Ordering where requests meet
    * - a new order against probes in flight
      - granted probes, and waiting requests of sampled rows, finish under the old order; until the first request chosen under the new order is granted, a lane drops the waiting requests of ordinary rows, which choose again under the new order, and its ports take only that first request, which wins the next grant for its bank
 
-Verdict backpressure holds verdict beats in the reorder buffer. When it holds 256 rows, dealing stops and ``row_ready`` falls.
+Verdict backpressure holds verdict beats first in the west port's verdict queue of four beats and then in the reorder buffer. When the buffer has no room for the next beat's rows (it holds 256 rows, or 255 and the beat has two), dealing stops. That beat and up to three behind it wait in the distributor's queue of four beats, and ``row_ready`` falls when the queue is full. With ``verdict_ready`` held at 0 from reset, the design therefore takes eight beats beyond the 256 rows of the buffer, which is 272 rows in two-row beats and 264 in one-row beats.
 
 Resets
 ------
 
-``rst_n``, ``ref_rst_n`` and ``fab_rst_n`` are asynchronous, active low. Each is synchronized in its own domain by two flip-flops and then used as a synchronous reset. Every clock gate is open while its domain is in reset.
+``rst_n``, ``ref_rst_n`` and ``fab_rst_n`` are asynchronous, active low. Each is synchronized in its own domain by two flip-flops and then used as a synchronous reset. Every clock gate but the SRAM gates is open while its domain is in reset. An SRAM gate opens only in a cycle that reads or writes its SRAM, so it stays shut in reset.
 
 .. list-table::
    :header-rows: 1
@@ -399,23 +399,24 @@ Resets
      - Minimum low time
      - What a reset of this domain alone does
    * - ``rst_n``
-     - 4 core clock cycles (4.5 ns), with the PLL locked
+     - 4 core clock cycles (3.6 ns), with the PLL locked
      - clears every core register, drops every row and verdict in flight, restores every configuration register but the filter words, and restarts row numbering; ``row_ready``, ``verdict_valid`` and ``core_rst_n_out`` fall within four core cycles after ``rst_n`` falls and stay 0 until at least 16 core cycles after it rises
    * - ``ref_rst_n``
      - 3 reference cycles (24 ns)
-     - clears the PLL control registers, so the PLL is disabled and loses lock until the registers take ``pll_enable`` again; ``pll_locked`` is 0; the core domain is then in reset until 16 core cycles after lock returns
+     - clears the PLL control registers, so the PLL is disabled and loses lock until the registers take ``pll_enable`` again; ``pll_locked`` is 0 from at most three reference cycles after ``ref_rst_n`` falls; the core domain is then in reset until 16 core cycles after lock returns
    * - ``fab_rst_n``
      - 3 fabric cycles (3 ns)
      - clears the sideband bits of both bus stations; ``bus_out_sideband`` is 0 from at most four fabric edges after ``fab_rst_n`` falls until the stations have taken two beats after the synchronized reset ends; data bits have no reset and keep passing
 
-The core domain is also held in reset while the synchronized PLL lock is 0, and for 16 core cycles after lock and ``rst_n`` are both high. All lanes and the top's core logic leave reset in the same cycle. While the core domain is in reset, ``row_ready`` and ``verdict_valid`` are 0, and no lane accepts a row or returns a credit. A row stream access in the first cycle after ``core_rst_n_out`` rises is accepted normally. A ``WRITE_WORD`` that is still in flight when the core domain resets may or may not reach the SRAMs, so the configuration must be written again after a core reset.
+The core domain is also held in reset while the synchronized PLL lock is 0, and for 16 core cycles after lock and ``rst_n`` are both high. ``core_rst_n_out`` rises 19 to 20 core cycles after both are high. All lanes and the top's core logic leave reset in the same cycle. While the core domain is in reset, ``row_ready`` and ``verdict_valid`` are 0, and no lane accepts a row or returns a credit. A row stream access in the first cycle after ``core_rst_n_out`` rises is accepted normally. A ``WRITE_WORD`` that is still in flight when the core domain resets may or may not reach the SRAMs, so the configuration must be written again after a core reset.
 
-The decoders and the writer run on ``core_clk_out``, and must drop their batch when ``core_rst_n_out`` falls. The rising edge of ``core_clk_out`` leaves its pin within 30 ps of the mean clock arrival at the row and verdict port registers at every corner, and the chip's own timing must meet the conditions on the outside insertion delay that *Timing constraints* gives under "Forwarded clock". When the PLL loses lock, the core clock stops, and ``core_rst_n_out`` falls within three core cycles after the clock returns.
+The decoders and the writer run on ``core_clk_out``, and must drop their batch when ``core_rst_n_out`` falls. The rising edge of ``core_clk_out`` leaves its pin within 30 ps of the mean clock arrival at the row and verdict port registers at every corner, and the chip's own timing must meet the conditions on the outside insertion delay that *Timing constraints* gives under "Forwarded clock". When the PLL loses lock, the core clock stops, and ``core_rst_n_out`` falls within three core cycles after the clock returns. The core domain enters reset only on core clock edges, so this needs the PLL to keep lock low for at least four core cycles after its clock starts (*PLL integration*, section "Lock, reset and scan").
+
 
 PLL control
 -----------
 
-The ``pll_*`` inputs are captured on the rising edge of ``ref_clk`` and drive the PLL's pins from flip-flops on the falling edge, so each change reaches the PLL half a reference period after the capturing edge. The PLL's lock is synchronized into the reference domain for ``pll_locked`` and into the core domain for the reset. The PLL model starts its clock two reference edges after its enable pin rises, raises lock on the 16th rising reference edge after that, and drops lock and stops its clock at once when its enable falls. ``pll_locked`` follows the PLL's lock within three reference cycles. ``scan_mode``, and with it the PLL's ``bypass`` pin, may change only while the core domain is in reset and the PLL is disabled, because a switch between running clocks can leave a short pulse on the core clock.
+The ``pll_*`` inputs are captured on the rising edge of ``ref_clk`` and drive the PLL's pins from flip-flops on the falling edge, so each change reaches the PLL half a reference period after the capturing edge. The PLL's lock is synchronized into the reference domain for ``pll_locked`` and into the core domain for the reset. The PLL model starts its clock half a core period after the second rising reference edge after its enable pin rises, raises lock on the 16th rising reference edge after the enable pin rises (the 14th after the clock starts), and drops lock and stops its clock at once when its enable falls. ``pll_locked`` follows the PLL's lock within three reference cycles. ``scan_mode``, and with it the PLL's ``bypass`` pin, may change only while the core domain is in reset and the PLL is disabled, because a switch between running clocks can leave a short pulse on the core clock.
 
 The PLL macro ``bfp_pll`` (instance ``u_pll``) has these pins, all on its north side:
 

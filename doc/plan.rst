@@ -29,7 +29,7 @@ Levels and names
      - ``fakeram_256x64`` inside ``bfp_bank_ram``
      - eight in each lane
 
-Lanes are numbered 0 (NW), 1 (NE), 2 (SW) and 3 (SE). The lane is instantiated with no parameter override, so every constant lives in the package ``bfp_pkg``. The one sizing parameter is ``FILTER_SLOTS``. It is 8 for now and may go from 6 to 12, and it is set once, after the first synthesis, to bring the total nearest 104,000 cells. Throughput does not depend on it. SRAMs, clock gates and synchronizers are only ever used through the wrappers ``bfp_bank_ram``, ``bfp_clock_gate`` (an ICG with its test enable) and ``bfp_sync``.
+Lanes are numbered 0 (NW), 1 (NE), 2 (SW) and 3 (SE). The lane is instantiated with no parameter override, so every constant lives in the package ``bfp_pkg``. The one sizing parameter is ``FILTER_SLOTS``. It is 7. It was set once, after the first synthesis, within the accepted range of 6 to 12, to bring the total nearest 104,000 cells. Throughput does not depend on it. SRAMs, clock gates and synchronizers are only ever used through the wrappers ``bfp_bank_ram``, ``bfp_clock_gate`` (an ICG with its test enable) and ``bfp_sync``.
 
 Clocks, modes and resets
 ------------------------
@@ -62,7 +62,7 @@ The core, reference and fabric clocks are asynchronous to each other. Only the P
 
 There are two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0. In ``scan`` both are 1, the PLL passes ``scan_clk`` to ``clk_out``, and the tester drives ``ref_clk`` and ``fab_clk`` at 10 ns as well.
 
-``rst_n``, ``ref_rst_n`` and ``fab_rst_n`` are asynchronous. Each is synchronized in its own domain by ``bfp_sync`` and then used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core reset is also held while the synchronized lock is low and for 16 core cycles after lock. The top sends each lane a registered copy of it through equal pipelines, so all lanes leave reset in the same cycle, and ``core_rst_n_out`` takes it out on the west edge to the decoders and the writer. Every ``bfp_clock_gate`` ORs its domain's reset into its enable. Without that, gated flops would never see the synchronous reset. Minimum reset lengths and what each reset does alone are in *Ditchling-BFP interface*, section "Resets".
+``rst_n``, ``ref_rst_n`` and ``fab_rst_n`` are asynchronous. Each is synchronized in its own domain by ``bfp_sync`` and then used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core reset is also held while the synchronized lock is low and for 16 core cycles after lock. The top sends each lane a registered copy of it through equal pipelines, so all lanes leave reset in the same cycle, and ``core_rst_n_out`` takes it out on the west edge to the decoders and the writer. Every ``bfp_clock_gate`` but the SRAM gates ORs its domain's reset into its enable. Without that, gated flops would never see the synchronous reset. The SRAM gates have their reset input tied off, so they open only for an access (section "Power grid and IR drop"). Minimum reset lengths and what each reset does alone are in *Ditchling-BFP interface*, section "Resets".
 
 Probe lane
 ----------
@@ -264,7 +264,7 @@ The west pins are 288 bits of ``row_data``, ``row_valid``, ``row_ready``, ``verd
 
 The south pins are the 544 bus outputs, 10 PLL control and reference pins (``ref_clk``, ``ref_rst_n``, ``pll_enable``, two ``pll_bandwidth``, four ``pll_trim``, ``pll_locked``), ``rst_n``, and 47 test pins (``scan_clk``, ``scan_mode``, ``scan_en``, 22 ``scan_in``, 22 ``scan_out``). They can only sit beside the PLL, because the southern lanes close M1 to M6 and the top has no east-west layer over them. Each passage carries about 301 pins and the 272 bus bits that end at them, on 656 tracks. ``ref_clk`` is placed nearest the PLL.
 
-At ``FILTER_SLOTS`` = 8 the lane has these ports:
+At ``FILTER_SLOTS`` = 7 the lane has these ports:
 
 .. list-table::
    :header-rows: 1
@@ -277,24 +277,24 @@ At ``FILTER_SLOTS`` = 8 the lane has these ports:
      - 2
    * - row in
      - ``row_valid``, ``row_key0``, ``row_key1``, ``row_tag``, ``row_sampled``, ``row_enable``, ``row_credit``
-     - 1 + 64 + 64 + 8 + 1 + 8 + 1 = 147
+     - 1 + 64 + 64 + 8 + 1 + 7 + 1 = 146
    * - result out
      - ``result_valid``, ``result_tag``, ``result_pass``, ``result_sampled``, ``result_filter_pass``
-     - 1 + 8 + 1 + 1 + 8 = 19
+     - 1 + 8 + 1 + 1 + 7 = 18
    * - configuration in
      - ``cfg_valid``, ``cfg_opcode``, ``cfg_address``, ``cfg_data``, ``cfg_credit``
      - 1 + 3 + 11 + 64 + 1 = 80
    * - order in
      - ``order_valid``, ``order_rank``
-     - 1 + 32 = 33
+     - 1 + 28 = 29
    * - test
      - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 1 + 1 + 4 + 4 = 10
    * - total
      -
-     - 291
+     - 285
 
-At 12 slots the total is 307. The lane pins are placed on M4 at a pitch of four tracks (0.192 um), which takes about 56 um centred on the middle of the pin edge, opposite the distributor and reorder buffer.
+Each slot adds six pins, so the total is 243 + 6F, 315 at 12 slots. The lane pins are centred on the middle of the pin edge, opposite the distributor and reorder buffer, one every 0.192 um (four M4 tracks), alternately on M4 and M6, and an M6 place under an M6 strap is skipped.
 
 Timing budgets
 --------------

@@ -198,6 +198,7 @@ Every stage restarts only when the content of its inputs changed. The `build/` f
 
 Nothing fails at release 1.2, and `signoff/pending` and `tb/pending` are empty. These are the known weaknesses, each with its figure and run.
 
+- The testbench and `make check-reset` hold `rst_n` low for 4.5 ns, and *Ditchling-BFP interface* gives its minimum as four core cycles (3.6 ns), so the minimum itself is not tested. The testbench is locked, so it stays at 4.5 ns.
 - Release 1.3 is not built: its flow ran on a development build only (`runs/spares_eco_1.rst`), on which the lane failed sign-off's electrical group and with it `levels` at the top and the ECO. With the 30% slew margin the lane alone, built from a clean clone of 4b096e2, passes its sign-off (28 groups, setup +22.9 ps, hold +9.6 ps, 30.40 mW); no top has been built on it yet. On that build the spares cost the top 409 hold buffers (3,147 against 2,738), most of them inserted at global route while the worst endpoint sat at a west beat register beside a spare cluster, which is likely but not shown to be the cause; the top's VSS drop rose from 0.942% to 1.067% at another point of the north edge, cause not read; and a spare flop at the north edge read 56.2 ps of clock slew against 60, which the changed placement of the clusters outside the control units answers but no build has shown yet.
 - The ECO stage maps a change only where each changed register's new input is one AND2 or OR2 of its old input and one signal of its cone; it stops on anything else, on a change at a clock gate, macro input or port, and on a cluster more than 80 um away. It works on the top's database only, so the lane's 240 spares have no stage that uses them. The spare inverter path, the reuse guard for a second ECO and macro bus pins as signals were read, not exercised (design review rows SE-6 to SE-8, SE-10).
 
