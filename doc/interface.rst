@@ -412,6 +412,7 @@ The core domain is also held in reset while the synchronized PLL lock is 0, and 
 
 The decoders and the writer run on ``core_clk_out``, and must drop their batch when ``core_rst_n_out`` falls. The rising edge of ``core_clk_out`` leaves its pin within 30 ps of the mean clock arrival at the row and verdict port registers at every corner, and the chip's own timing must meet the conditions on the outside insertion delay that *Timing constraints* gives under "Forwarded clock". When the PLL loses lock, the core clock stops, and ``core_rst_n_out`` falls within three core cycles after the clock returns. The core domain enters reset only on core clock edges, so this needs the PLL to keep lock low for at least four core cycles after its clock starts (*PLL integration*, section "Lock, reset and scan").
 
+One case breaks these rules, and it is a known fault of the design. If the PLL's clock stops in the last three core cycles before ``core_rst_n_out`` would rise, the core synchronizer still holds the old lock level when the clock returns, so the core domain leaves reset for one to three core cycles while the PLL's lock is low. When the clock stopped in the last two of those cycles, ``core_rst_n_out`` and ``row_ready`` are 1 for one or two core cycles, before the synchronized lock falls and the domain enters reset again. It then leaves reset 19 to 20 core cycles after lock as usual. A beat taken in those cycles is dropped with the reset, and the decoders and the writer drop their batch when ``core_rst_n_out`` falls.
 
 PLL control
 -----------

@@ -20,7 +20,7 @@ Lock, reset and scan
 
 ``lock`` is asynchronous and enters only two ``bfp_sync`` first stages, one on ``ref_clk`` for ``pll_locked`` and one on the core clock. The core domain stays in reset while the synchronized lock is low, and for 16 core cycles after lock and ``rst_n`` are both high. ``core_rst_n_out`` rises 19 to 20 core cycles after both are high. When the PLL loses lock its clock stops at once, and ``core_rst_n_out`` falls within three core cycles after the clock returns.
 
-The core enters reset only on core clock edges, because the lock reaches the core reset through a core-clocked synchronizer and release counter that have no reset of their own. So after every start of ``clk_out`` the PLL must keep ``lock`` low for at least four core cycles, as the behavioral model does. The model starts its clock half a core period after the second rising reference edge after ``enable`` rises and raises ``lock`` on the 16th, 14 reference cycles after the second (125.5 core cycles after the clock starts). The block needs no other lock time, so the analog PLL may lock later than the model, and the core then stays in reset until 16 core cycles after its lock.
+The core enters reset only on core clock edges, because the lock reaches the core reset through a core-clocked synchronizer and release counter that have no reset of their own. So after every start of ``clk_out`` the PLL must keep ``lock`` low for at least four core cycles, as the behavioral model does. The model starts its clock half a core period after the second rising reference edge after ``enable`` rises and raises ``lock`` on the 16th, 14 reference cycles after the second (125.5 core cycles after the clock starts). The block needs no other lock time, so the analog PLL may lock later than the model, and the core then stays in reset until 16 core cycles after its lock. One case is a known fault: a clock stop in the last three core cycles before ``core_rst_n_out`` would rise lets the core leave reset for up to three core cycles when the clock returns, with the lock still low (*Ditchling-BFP interface*, section "Resets").
 
 In mode ``scan``, ``scan_mode`` drives the PLL's ``bypass`` pin and ``clk_out`` follows ``scan_clk``. ``scan_mode`` may change only while the core domain is in reset and the PLL is disabled, to avoid a short pulse on the core clock.
 

@@ -101,3 +101,14 @@ report-lane-clock-groups:
 	    || { grep 'FAIL' $(POWER_OUT)/lane_clock_groups_$$corner.log; tail -3 $(POWER_OUT)/lane_clock_groups_$$corner.log; exit 1; }; \
 	  sed -n '/^lane clock groups/,$$p' $(POWER_OUT)/lane_clock_groups_$$corner.log; \
 	done
+
+# The core reset release against a PLL clock stop at each edge of the release, in Icarus.
+# A report, not a check: it fails only when the bench does not build or does not finish.
+.PHONY: report-reset-window
+report-reset-window:
+	@mkdir -p $(CHECKS_OUT)/reset_window
+	@iverilog -g2012 -o $(CHECKS_OUT)/reset_window/sim rtl/bfp_pkg.sv rtl/bfp_sync.sv rtl/bfp_top_reset.sv \
+	  tests/reset_window/reset_window_tb.sv
+	@vvp -n $(CHECKS_OUT)/reset_window/sim > $(CHECKS_OUT)/reset_window.log 2>&1
+	@grep '^WINDOW stop' $(CHECKS_OUT)/reset_window.log
+	@grep -q '^WINDOW DONE' $(CHECKS_OUT)/reset_window.log

@@ -131,7 +131,7 @@ Each figure names the commit it was measured at and the run that made it; releas
 | static IR, both levels summed per rail | 2.5% | VDD 1.416% (lane 0.641% + top 0.774%), VSS 1.386% (0.444% + 0.941%); release 1.1: 1.786% and 1.757% | f9c6ee6, release 1.2 build, `make check-ir-summary` |
 | PLL keep-out | 5 um cell halo, no top signal or clock wire over the PLL on M1 to M7 | nearest cell 5.028 um from the body; supply only as M8 and M9 straps and M7-to-M8 vias onto its own stripes | f9c6ee6, release 1.2 build, `make check-pll-keepout` |
 | PLL control window and `pll_*` ports, SS and FF, extracted | 150 ps setup and hold against `ref_clk`; 40% of the reference period outside | control pins: worst setup slack 3429.1 ps (SS), hold 3880.4 ps (FF); ports: worst setup slack 4368.7 ps (SS, `pll_locked`), hold 13.3 ps (FF, `pll_trim[2]`); `lock` reaches one synchronizer first stage in each domain and nothing else | f9c6ee6, release 1.2 build, `make check-pll-interface` with the top sign-off run's parasitics |
-| reset held until lock, lock loss | core reset until lock; a lock loss resets the core and drops `core_rst_n_out` | every rise of `core_rst_n_out` in every bench run checked against the lock: 58 rises in the twelve runs (34 in `resets`, 5 in `pll`, 5 in `resets_alone`), the earliest 20 core cycles after lock, against 16; three PLL drops in traffic in `pll`, each a core reset | f9c6ee6, release 1.2: lane and top sign-off runs of the release build (bench, gatesim) |
+| reset held until lock, lock loss | core reset until lock; a lock loss resets the core and drops `core_rst_n_out` | every rise of `core_rst_n_out` in every bench run checked against the lock: 58 rises in the twelve runs (34 in `resets`, 5 in `pll`, 5 in `resets_alone`), the earliest 20 core cycles after lock, against 16; three PLL drops in traffic in `pll`, each a core reset. Not met when the PLL's clock stops in the last three core cycles of a release: the `resets` run at `+seed=32` sees `core_rst_n_out` rise with the lock low (`runs/reset_lock_window.rst`, open items) | f9c6ee6, release 1.2: lane and top sign-off runs of the release build (bench, gatesim); the seed sweep on the RTL of e1a6106 in a Verilator build outside sign-off, and `make report-reset-window` |
 | CI time | toward 20 minutes | 625 s in CI at the landing of release 1.1's records; `.ci/run` from an empty build folder and `HOME`: 662 s at f9c6ee6 beside the release build at lower priority, 473 s at 8aa3d2d on an otherwise idle machine, exit 0 both | CI of the landing of 1f60615; `.ci/run` at f9c6ee6 and 8aa3d2d |
 | power on the workload | (SRAMs at 2.5 mW each) | lane 30.39 mW (release 1.1: 51.80 mW, goal at most 41.4 mW); top 150.14 mW, each lane counted at its own run's figure (release 1.1: 235.85 mW; goal at most 4 x 30.39 + 28.65 = 150.21 mW), its own share 28.58 mW (28.65) | f9c6ee6, release 1.2: lane and top sign-off runs of the release build |
 | sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS, and PASS with `--release` at both (releases 1.1 and 1.0: PASS) | f9c6ee6, release 1.2: lane and top sign-off runs of the release build, `--release` runs (`runs/release_1_2.rst`) |
@@ -176,6 +176,7 @@ It runs the model's unit tests and the case regeneration check, release 1.3's pa
 | `make signoff` | both levels to GDS, `signoff run` on each, the own checks and the hand-off views in `build/handoff` |
 | `make check-scan-lane`, `check-scan-top` | scan shift simulation through every chain of a level's final netlist |
 | `make check-reset` | four-state reset simulation in Icarus |
+| `make report-reset-window` | the core reset release against a PLL clock stop after each edge of a release, `bfp_top_reset` alone in Icarus (a report) |
 | `make check-vt-lane`, `check-vt-top` | SLVT share of the cells |
 | `make check-flat`, `check-pll-ir` | flat timing across both levels at SS and FF in both modes, the top's port budgets counted from the registers that the top's own timing chooses (a session of the top alone first), with the worst paths through each lane copy's pins and from the west input ports; and the drop at the PLL's supply pins |
 | `make lane-check-floorplan`, `check-top-floorplan` | the floorplan rules of each level |
@@ -196,9 +197,10 @@ Every stage restarts only when the content of its inputs changed. The `build/` f
 
 ## Open items
 
-Nothing fails at release 1.2, and `signoff/pending` and `tb/pending` are empty. These are the known weaknesses, each with its figure and run.
+Nothing fails in release 1.2's sign-off runs, and `tb/pending` is empty. `signoff/pending` holds one row of the project's own, `reset-lock-window`, for the first item below. These are the known weaknesses, each with its figure and run.
 
-- The testbench and `make check-reset` hold `rst_n` low for 4.5 ns, and *Ditchling-BFP interface* gives its minimum as four core cycles (3.6 ns), so the minimum itself is not tested. The testbench is locked, so it stays at 4.5 ns.
+- The core reset can leave reset with the PLL's lock low. When the PLL's clock stops in the last three core cycles before `core_rst_n_out` would rise, the core synchronizer and the release stretch keep their state without edges, and when the clock returns they still show the old lock for two edges. The core logic then leaves reset for one to three core cycles, and `core_rst_n_out` and `row_ready` are 1 for up to two, before the domain resets again (`make report-reset-window`). The testbench's `resets` run fails on it at `+seed=32` ("core_rst_n_out rose while the PLL lock was low", with all three resets pulsed together), in a Verilator build of the bench outside sign-off on the RTL of e1a6106; 59 other seeds and sign-off's own seed pass, so no sign-off run shows it. *Ditchling-BFP interface*, section "Resets", states the case. A fix needs an RTL or PLL change and was not tried (`runs/reset_lock_window.rst`).
+- The testbench and `make check-reset` hold `rst_n` low for 4.5 ns, and *Ditchling-BFP interface* gives its minimum as four core cycles (3.6 ns), so the minimum itself is not tested. A copy of the bench with every 4.5 ns pulse cut to 3.56 ns failed only in the case above (`runs/reset_lock_window.rst`). The testbench is locked, so it stays at 4.5 ns.
 - Release 1.3 is not built: its flow ran on a development build only (`runs/spares_eco_1.rst`), on which the lane failed sign-off's electrical group and with it `levels` at the top and the ECO. With the 30% slew margin the lane alone, built from a clean clone of 4b096e2, passes its sign-off (28 groups, setup +22.9 ps, hold +9.6 ps, 30.40 mW); no top has been built on it yet. On that build the spares cost the top 409 hold buffers (3,147 against 2,738), most of them inserted at global route while the worst endpoint sat at a west beat register beside a spare cluster, which is likely but not shown to be the cause; the top's VSS drop rose from 0.942% to 1.067% at another point of the north edge, cause not read; and a spare flop at the north edge read 56.2 ps of clock slew against 60, which the changed placement of the clusters outside the control units answers but no build has shown yet.
 - The ECO stage maps a change only where each changed register's new input is one AND2 or OR2 of its old input and one signal of its cone; it stops on anything else, on a change at a clock gate, macro input or port, and on a cluster more than 80 um away. It works on the top's database only, so the lane's 240 spares have no stage that uses them. The spare inverter path, the reuse guard for a second ECO and macro bus pins as signals were read, not exercised (design review rows SE-6 to SE-8, SE-10).
 
