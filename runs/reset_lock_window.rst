@@ -27,8 +27,8 @@ lock then comes 19 to 20 core cycles after lock as usual.
 
 In the failing run all three resets are pulsed together at their minimum lengths. ``rst_n`` is
 released within a few core cycles of the fall, and ``ref_rst_n`` disables the PLL two to three
-reference cycles after it falls, so the PLL's clock stops about 17 core cycles after ``rst_n``
-rose, inside the stretch. Columns: time (ns) at a rising core edge, PLL lock, synchronizer first
+reference cycles after it falls, so the PLL's clock stops after the 18th core edge after
+``rst_n`` rose, two edges before ``core_rst_n_out`` would rise. Columns: time (ns) at a rising core edge, PLL lock, synchronizer first
 stage, synchronized lock, stretch count, ``core_reset`` and ``core_rst_n_out``, each as it stood
 just before the edge:
 
