@@ -11,7 +11,6 @@ include flow/bfp_lane/lane.mk
 # The top level adds its own targets here.
 -include flow/bfp_top/top.mk
 -include flow/bfp_top/back.mk
--include flow/bfp_top/eco.mk
 
 include mk/ci.mk
 include mk/checks.mk
@@ -19,7 +18,6 @@ include mk/signoff.mk
 include mk/handoff.mk
 include mk/floorplan.mk
 include mk/flat.mk
-include mk/eco.mk
 
 # both levels to placement in one command; the top's lane views come from the placed lane
 .PHONY: place

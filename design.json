@@ -4,6 +4,7 @@
     "rtl/bfp_pkg.sv",
     "rtl/bfp_h3_pkg.sv",
     "rtl/bfp_sync.sv",
+    "rtl/bfp_reset_sync.sv",
     "rtl/bfp_clock_gate.sv",
     "rtl/bfp_bank_ram.sv",
     "rtl/bfp_lane_pick.sv",
@@ -88,7 +89,7 @@
       "+test=pll",
       "+test=order",
       "+test=slots",
-      "+test=cases +cases=basic,windows,restart,config_mid,edges"
+      "+test=cases +cases=basic,windows,restart,config_mid,edges,threshold_reset +case_dir=tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 # Asynchronous inputs of bfp_top
 
-# Each asynchronous input meets only the first stage of a bfp_sync, which absorbs any phase. We
+# Each asynchronous input meets only the first stage of a synchronizer, which absorbs any phase. We
 # give each reset the port budget of the clock that samples it, bound the wire to one period of
 # that clock and drop the hold check. The budget counts from the mean register arrival, which
 # the bound must therefore add: after the tree the core clock arrives some 570 ps late, and a
@@ -36,6 +36,8 @@ set_max_delay -ignore_clock_latency [expr {[bfp_latest_mean_arrival fab_clk] + 1
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # PLL lock into both domains
+# In the core domain the lock is the asynchronous clear of both stages of the lock synchronizer
+# (bfp_reset_sync), so the core bound also holds the wire to their clear pins.
 # The PLL Liberty has no arc on lock, so the timer warns that the pin is no valid start point,
 # yet it starts an unclocked path there and applies these bounds to it. Sign-off takes a black
 # box's asynchronous pin only in this form.

@@ -102,13 +102,31 @@ report-lane-clock-groups:
 	  sed -n '/^lane clock groups/,$$p' $(POWER_OUT)/lane_clock_groups_$$corner.log; \
 	done
 
-# The core reset release against a PLL clock stop at each edge of the release, in Icarus.
-# A report, not a check: it fails only when the bench does not build or does not finish.
-.PHONY: report-reset-window
-report-reset-window:
-	@mkdir -p $(CHECKS_OUT)/reset_window
-	@iverilog -g2012 -o $(CHECKS_OUT)/reset_window/sim rtl/bfp_pkg.sv rtl/bfp_sync.sv rtl/bfp_top_reset.sv \
-	  tests/reset_window/reset_window_tb.sv
-	@vvp -n $(CHECKS_OUT)/reset_window/sim > $(CHECKS_OUT)/reset_window.log 2>&1
-	@grep '^WINDOW stop' $(CHECKS_OUT)/reset_window.log
-	@grep -q '^WINDOW DONE' $(CHECKS_OUT)/reset_window.log
+# The core reset against a PLL lock loss after each edge of a release and in traffic, with the
+# PLL's clock running RESET_WINDOW_STOP rising edges after its lock falls, as the PLL integration
+# note requires (8); bfp_top_reset alone in Icarus. It fails on any line that is not a pass.
+RESET_WINDOW_STOP ?= 8
+
+# reset_window_run(stop, folder): builds and runs the bench, prints its summary, and keeps the
+# bench's verdict: 0 on RESET_WINDOW PASS, 1 on a failure or a bench that did not finish
+define reset_window_run
+mkdir -p $(2) && \
+iverilog -g2012 -DSTOP_CYCLES=$(1) -o $(2)/sim rtl/bfp_pkg.sv rtl/bfp_sync.sv rtl/bfp_reset_sync.sv rtl/bfp_top_reset.sv \
+  tests/reset_window/reset_window_tb.sv && \
+{ vvp -n $(2)/sim > $(2)/reset_window.log 2>&1; \
+  grep '^RESET_WINDOW FAIL' $(2)/reset_window.log | head -5; grep '^RESET_WINDOW cases' $(2)/reset_window.log; \
+  grep '^RESET_WINDOW \(PASS\|FAIL [0-9]\)' $(2)/reset_window.log; \
+  grep -q '^RESET_WINDOW PASS$$' $(2)/reset_window.log && ! grep -q '^RESET_WINDOW FAIL' $(2)/reset_window.log; }
+endef
+
+.PHONY: check-reset-window check-reset-window-self-test
+check-reset-window:
+	@$(call reset_window_run,$(RESET_WINDOW_STOP),$(CHECKS_OUT)/reset_window)
+
+# The bad input: a PLL that stops its clock at once when its lock falls. The check must fail.
+check-reset-window-self-test:
+	@if $(call reset_window_run,0,$(CHECKS_OUT)/reset_window_self_test); then \
+	  echo "check-reset-window self-test FAIL: the check passed a clock that stops with the lock"; exit 1; \
+	else \
+	  echo "check-reset-window self-test PASS: the check failed a clock that stops with the lock"; \
+	fi

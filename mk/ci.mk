@@ -11,23 +11,22 @@ CI_OUT = build/ci
 CI_JOBS = 5
 
 .PHONY: ci ci-parts ci-model ci-views ci-function ci-function-top ci-function-lane \
-	ci-early ci-early-lane ci-early-top ci-eco
+	ci-early ci-early-lane ci-early-top ci-reset-window
 
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) -k --output-sync=target ci-parts
 
 # longest chain first: lane flow, top netlist, top early run
-ci-parts: ci-early ci-lane ci-function ci-model ci-views ci-eco
+ci-parts: ci-early ci-lane ci-function ci-model ci-views ci-reset-window
 
 # reference model and shared cases
 ci-model:
 	$(PYTHON) -m pytest -q model
 	$(PYTHON) model/make_cases.py --check
 
-# release 1.3's patch: it applies, its model and cases hold, its bench passes on the patched copy
-# and its new case fails on the frozen RTL
-ci-eco:
-	$(MAKE) --no-print-directory eco-model eco-bench eco-bench-on-base ECO_JOBS=2
+# the core reset against a PLL lock loss, and the check against a PLL that stops with its lock
+ci-reset-window:
+	$(MAKE) --no-print-directory check-reset-window check-reset-window-self-test
 
 # PLL views against each other, and the check itself against planted faults
 ci-views:

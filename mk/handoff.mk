@@ -67,12 +67,8 @@ readback_libraries = $(HANDOFF)/bfp_pll/bfp_pll_$(1).lib $(HANDOFF)/bfp_lane/bfp
 
 .PHONY: handoff handoff-views handoff-image
 
-# From release 1.3 the top is handed off as its metal-only ECO leaves it, with that sign-off run.
-handoff: eco-full
-	$(MAKE) --no-print-directory handoff-views HANDOFF_STAGES=built \
-	  HANDOFF_TOP_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_TOP_GDS=$(ECO_RESULTS)/6_final.gds \
-	  HANDOFF_TOP_NETLIST=$(ECO_RESULTS)/6_final.v HANDOFF_TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  HANDOFF_TOP_STAMPS=$(ECO_STAMPS) HANDOFF_SIGNOFF_bfp_top=$(SIGNOFF_OUT)/bfp_top_eco
+handoff: top-full
+	$(MAKE) --no-print-directory handoff-views HANDOFF_STAGES=built
 
 # Timestamps go to the work folder's log, one line a step.
 handoff_step = echo "$(1) `date +%s`" >> $(HANDOFF_WORK)/steps.log

@@ -345,7 +345,34 @@ def case_edges(slots):
     return stream
 
 
-CASE_BUILDERS = [case_basic, case_windows, case_restart, case_config_mid, case_edges]
+def case_threshold_reset(slots):
+    stream = Stream("threshold_reset", 6, slots, "T at its reset value and the default window, no threshold write")
+    stream.define(0, 0, 2, 0, 0.8)
+    stream.define(1, 4, 2, 1, 0.95)
+    stream.define(2, 8, 3, 0, 0.8)
+    stream.define(3, 16, 2, 1, 0.95)
+    for slot in range(4):
+        stream.config(OP_PUSH, slot=slot)
+
+    # Counts above T (49 and 64) disable slots 0 and 2, and 48 and 20 keep slots 1 and 3.
+    stream.rows_until(4899, counted_patterns(stream, [[49, 48, 64, 20]], 64))
+
+    windows = [(window.last_row, window.counts[:4], window.enable) for window in stream.model.windows]
+    require(windows == [(4032, [49, 48, 64, 20], 0xA)], f"threshold_reset gave windows {windows}")
+    enables = stream.model.row_enables
+    require(enables[4543] == 0xF and enables[4544] == 0xA, "threshold_reset due row")
+
+    # The rows kept from the due row on only because slots 0 and 2 are disabled tell the two reset values apart.
+    before = bfp_model.Prober(slots)
+    before.threshold = 0xFFFF
+    before.run(stream.beats)
+    moved = sum(new != old for new, old in zip(stream.model.verdicts, before.verdicts))
+    require(moved >= 50, f"threshold_reset moves only {moved} verdict beats against a reset value of 0xFFFF")
+    return stream
+
+
+CASE_BUILDERS = [case_basic, case_windows, case_restart, case_config_mid, case_edges,
+                 case_threshold_reset]
 
 
 def case_files(stream):

@@ -188,6 +188,21 @@ def test_threshold_and_due_row():
     assert model.row_enables[960] == 0b100
 
 
+def test_reset_threshold_acts_without_a_write():
+    model = prober(filters=2)
+    assert model.threshold == 48
+    model.beat(config_beat(OP_PUSH, slot=0))
+    model.beat(config_beat(OP_PUSH, slot=1))
+    samples(model, [[0, 1]] * 48 + [[0]] + [[]] * 15)
+    window = model.windows[0]
+    assert (window.last_row, window.due_row) == (4032, 4544)
+    assert window.counts[:2] == [49, 48]
+    assert window.enable == 0b10
+
+    rows(model, 4545 - model.rows)
+    assert model.row_enables[4543] == 0b11 and model.row_enables[4544] == 0b10
+
+
 def test_windows_restart_numbering_after_restart():
     model = prober(filters=1)
     model.beat(config_beat(OP_PUSH, slot=0))
@@ -302,6 +317,7 @@ def test_constants_match_the_package():
                         ("CFG_BANK_LSB", 72), ("CFG_WORD_LSB", 64), ("HASH_BIT2_LSB", 23)]:
         assert f"localparam int {name} = {value};" in text
     assert "WINDOW_DEFAULT = 16'd64;" in text and "WINDOW_MIN = 16'd8;" in text
+    assert f"THRESHOLD_DEFAULT = 16'd{bfp_model.THRESHOLD_DEFAULT};" in text
 
 
 # case files and the command line
@@ -331,7 +347,7 @@ def test_command_line(tmp_path, capsys):
 def test_committed_cases_match_the_model():
     cases = bfp_model.ROOT / "tests" / "cases"
     names = sorted(path.stem for path in cases.glob("*.in"))
-    assert names == ["basic", "config_mid", "edges", "restart", "windows"]
+    assert names == ["basic", "config_mid", "edges", "restart", "threshold_reset", "windows"]
     for name in names:
         model = Prober().run(bfp_model.read_beats(cases / f"{name}.in"))
         assert [f"{verdict:x}" for verdict in model.verdicts] == (cases / f"{name}.out").read_text().split()

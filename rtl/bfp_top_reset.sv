@@ -18,11 +18,20 @@ module bfp_top_reset
   logic [STRETCH_BITS-1:0] stretch;
 
   bfp_sync #(
-    .WIDTH(2)
+    .WIDTH(1)
   ) u_sync (
     .clk     (clk),
-    .data_in ({rst_n, pll_lock}),
-    .data_out({rst_sync_n, lock_sync})
+    .data_in (rst_n),
+    .data_out(rst_sync_n)
+  );
+
+  // The lock clears its synchronizer at once, so a lock loss holds the release, and the core
+  // reset, before any clock edge takes the loss in. The release starts on the second edge after
+  // the lock rises.
+  bfp_reset_sync u_lock_sync (
+    .clk   (clk),
+    .arst_n(pll_lock),
+    .sync_n(lock_sync)
   );
 
   assign inputs_high = rst_sync_n & lock_sync;

@@ -29,8 +29,8 @@ NOT_JUDGED = {
     "scan_out": "test outputs, defined only in mode scan",
 }
 
-# minimum reset lengths in ns
-RST_LOW_NS = 4.5
+# minimum reset lengths in ns: rst_n four core cycles of 888.9 ps
+RST_LOW_NS = 3.556
 REF_RST_LOW_NS = 24.0
 FAB_RST_LOW_NS = 3.0
 ROW_BEATS = 4

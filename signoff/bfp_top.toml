@@ -50,11 +50,20 @@ names = ["row_data[264]", "row_data[265]", "row_data[266]", "row_data[267]", "ro
 reason = "reserved bits of the row stream, which must be 0 and which the design ignores"
 
 # asynchronous inputs
+# The PLL lock clears the core's lock synchronizer (bfp_reset_sync) at once and is taken in
+# through its two stages as it rises.
+[[crossing]]
+scheme = "reset"
+from = ["u_pll/lock"]
+to = ["u_reset.u_lock_sync.*"]
+modes = ["func"]
+reason = "the PLL lock into the asynchronous clear of both stages of the core's two-flop bfp_reset_sync, whose first stage takes a constant 1"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "ref_rst_n", "fab_rst_n", "u_pll/lock"]
 modes = ["func"]
-reason = "outside resets and the PLL lock, each into the first stage of a two-flop bfp_sync in the domain that uses it"
+reason = "outside resets, and the PLL lock into the reference domain, each into the first stage of a two-flop bfp_sync in the domain that uses it"
 
 # Mode scan has no entry of its own: sign-off searches no crossing in a mode that only shifts
 # the chains, and an entry for it matched nothing (top sign-off run 1, runs/bfp_top_signoff_1.rst).

@@ -1,5 +1,8 @@
 // Runs of the top-level testbench, included in bfp_top_tb
 
+  // rst_n minimum, four core cycles
+  localparam real RST_MIN_NS = 3.556;
+
   // waits
   task automatic core_wait(int cycles);
     repeat (cycles) @(negedge core_clk_out);
@@ -184,7 +187,7 @@
     case (cause)
       CAUSE_RST: begin
         rst_n = 1'b0;
-        #(4.5 + extra_ns);
+        #(RST_MIN_NS + extra_ns);
         rst_n = 1'b1;
       end
       CAUSE_REF: begin
@@ -585,7 +588,7 @@
         fab_rst_n = 1'b1;
       end
       begin
-        #4.5;
+        #RST_MIN_NS;
         rst_n = 1'b1;
       end
       begin
@@ -649,8 +652,48 @@
       wait_core_reset(resets_before);
       while (posedges_since_return < 136 + 4 * step) @(posedge core_clk_out);
       rst_n = 1'b0;
-      #4.5;
+      #RST_MIN_NS;
       rst_n = 1'b1;
+      restore_filters();
+      wait_core_release(releases_before);
+      core_wait(4);
+      core_disturbed = 1'b0;
+      traffic(20);
+      drain();
+    end
+
+    // the PLL stopped on each core edge of a release: its enable falls 10.5 to 19.5 ns after rst_n rises
+    for (int step = 0; step < 20; step++) begin
+      int resets_before;
+      int releases_before;
+      real lead;
+      traffic(20);
+      drain();
+      resets_before = core_resets;
+      releases_before = core_releases;
+      core_disturbed = 1'b1;
+      lead = 10.5 + 0.45 * real'(step) + real'(random_below(450)) / 1000.0;
+      @(negedge ref_clk);
+      fork
+        begin
+          // taken on the next rising edge, on the PLL's pin at the falling edge after
+          ref_wait(2);
+          pll_enable = 1'b0;
+        end
+        begin
+          #(3.0 * ref_period - lead - RST_MIN_NS);
+          rst_n = 1'b0;
+          #RST_MIN_NS;
+          rst_n = 1'b1;
+        end
+      join
+      wait_core_reset(resets_before);
+      ref_wait(1 + random_below(3));
+      pll_enable = 1'b1;
+
+      // released only after the PLL locks again
+      wait (bfp_pll_pins::lock_pin === 1'b1);
+      releases_before = core_releases;
       restore_filters();
       wait_core_release(releases_before);
       core_wait(4);
@@ -677,7 +720,7 @@
         end
         begin
           rst_n = 1'b0;
-          #4.5;
+          #RST_MIN_NS;
           rst_n = 1'b1;
         end
         begin

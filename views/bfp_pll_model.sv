@@ -25,6 +25,8 @@ module bfp_pll (
 
   localparam int MULTIPLY = 9;
   localparam int LOCK_CYCLES = 16;
+  // rising clk_out edges after the lock falls, before the clock stops
+  localparam int STOP_CYCLES = 8;
 
   logic    seen_edge = 1'b0;
   realtime last_edge = 0.0;
@@ -32,6 +34,8 @@ module bfp_pll (
   int      lock_count = 0;
   logic    locked = 1'b0;
   logic    oscillator = 1'b0;
+  realtime half_period = 0.0;
+  int      stop_left = 0;
 
   // reference period and lock
   always @(posedge ref_clk or negedge enable) begin
@@ -56,12 +60,25 @@ module bfp_pll (
 
   // The oscillator starts once one reference period is known and keeps
   // running before lock, so the core reset synchronizers see clock edges.
+  // When the enable falls, the lock falls at once and the oscillator runs
+  // STOP_CYCLES more rising edges at its frequency, then stops low, so that
+  // the core takes the lock loss in while its clock still runs.
   always begin
     if (enable && ref_period > 0.0) begin
+      half_period = ref_period / (2.0 * MULTIPLY);
+      stop_left = STOP_CYCLES;
       /* verilator lint_off ZERODLY */
-      #(ref_period / (2.0 * MULTIPLY));
+      #(half_period);
       /* verilator lint_on ZERODLY */
-      oscillator = enable ? ~oscillator : 1'b0;
+      oscillator = ~oscillator;
+    end else if (stop_left > 0 || oscillator) begin
+      /* verilator lint_off ZERODLY */
+      #(half_period);
+      /* verilator lint_on ZERODLY */
+      oscillator = ~oscillator;
+      if (oscillator) begin
+        stop_left = stop_left - 1;
+      end
     end else begin
       oscillator = 1'b0;
       wait (enable && ref_period > 0.0);
@@ -83,8 +100,8 @@ module bfp_pll (
     lock_pin = locked;
   end
 
-  // output select, forced low at once when the enable falls
-  assign clk_out = bypass ? byp_clk : (oscillator & enable);
+  // output select
+  assign clk_out = bypass ? byp_clk : oscillator;
   assign lock = locked;
 
 endmodule

@@ -1,3 +1,5 @@
+# Not included by the Makefile: release 1.3's change now stands in the RTL and the layout, so
+# this file and mk/eco.mk run only at commit 854fb77, where make included them.
 # Metal-only ECO of the top: the patched RTL (make eco-source) is synthesized as the base was,
 # its changed registers are mapped onto the base's spare cells, and only the touched nets are
 # routed again on the base's routed database. The base (build/bfp_top) is never written here.
