@@ -19,7 +19,12 @@ CONTROL_PINS = ["u_pll/enable", "u_pll/bandwidth[0]", "u_pll/bandwidth[1]",
                 "u_pll/trim[0]", "u_pll/trim[1]", "u_pll/trim[2]", "u_pll/trim[3]"]
 PORTS = ["pll_enable", "pll_bandwidth[0]", "pll_bandwidth[1]", "pll_trim[0]", "pll_trim[1]", "pll_trim[2]",
          "pll_trim[3]", "pll_locked"]
-LOCK_CLOCKS = {"ref_clk", "core_clk"}
+# Lock enters the reference domain on the data pin of a bfp_sync first stage.
+LOCK_CLOCKS = {"ref_clk"}
+# The core's lock synchronizer (bfp_reset_sync) takes lock on the asynchronous clear of both stages.
+CLEAR_SYNC = ".u_lock_sync."
+CLEAR_PIN = "/RESETN"
+CLEAR_CLOCK = "core_clk"
 # The timer's report rounds to 0.01 ps.
 TOLERANCE_PS = 0.01
 BUDGET_TOLERANCE_PS = 0.5
@@ -137,16 +142,24 @@ def judge_timing(corner, figures, misses, lines):
 
 
 def judge_lock(corner, figures, misses, lines):
-    """Lock reaches through buffers and inverters only the first stage of one synchronizer per domain."""
+    """Lock reaches through buffers and inverters only the first stage of the reference domain's
+    synchronizer and the asynchronous clear of both stages of the core's lock synchronizer."""
     label = corner.upper()
     clocks = []
+    clear_stages = []
     for kind, pin, what, path in figures["lock"]:
         if kind != "register":
             misses.append(f"{label} lock reaches {pin}, a {what} ({path}), which is no synchronizer")
             continue
         lines.append(f"{label:3} lock -> {pin} on {what} ({path})")
-        clocks.append(what)
         stage = pin.rsplit("/", 1)[0]
+        if CLEAR_SYNC in stage:
+            if not pin.endswith(CLEAR_PIN) or what != CLEAR_CLOCK:
+                misses.append(f"{label} lock reaches {pin} on {what}, which is not the clear of the "
+                              f"core's lock synchronizer on {CLEAR_CLOCK}")
+            clear_stages.append(stage)
+            continue
+        clocks.append(what)
         if not pin.endswith("/D") or ".u_sync.first_stage" not in stage:
             misses.append(f"{label} lock reaches {pin}, which is not the data pin of a synchronizer's first stage")
             continue
@@ -165,8 +178,26 @@ def judge_lock(corner, figures, misses, lines):
         for load in other:
             misses.append(f"{label} {stage} also drives {load[1]} ({load[2]}), so it is no plain first stage")
     if sorted(clocks) != sorted(LOCK_CLOCKS):
-        misses.append(f"{label} lock reaches registers on {', '.join(sorted(clocks)) or 'no clock'}, "
-                      f"expected one first stage on each of {', '.join(sorted(LOCK_CLOCKS))}")
+        misses.append(f"{label} lock reaches first stages on {', '.join(sorted(clocks)) or 'no clock'}, "
+                      f"expected one on each of {', '.join(sorted(LOCK_CLOCKS))}")
+
+    # the core's lock synchronizer: both stages cleared by lock, the first driving only the second
+    firsts = [stage for stage in clear_stages if CLEAR_SYNC + "first_stage" in stage]
+    seconds = [stage for stage in clear_stages if CLEAR_SYNC + "sync_n" in stage]
+    if len(firsts) != 1 or len(seconds) != 1 or len(clear_stages) != 2:
+        misses.append(f"{label} lock clears {', '.join(clear_stages) or 'no register'}, expected the two stages "
+                      f"{CLEAR_SYNC}first_stage and {CLEAR_SYNC}sync_n")
+        return
+    onward = figures["stages"].get(firsts[0], [])
+    second = [load for load in onward if load[0] == "register" and load[1].endswith("/D")]
+    other = [load for load in onward if load not in second]
+    for load in second:
+        lines.append(f"{label:3}   {firsts[0]} -> {load[1]} on {load[2]} ({load[3]})")
+    if len(second) != 1 or not second[0][1].startswith(seconds[0] + "/") or second[0][2] != CLEAR_CLOCK:
+        misses.append(f"{label} {firsts[0]} does not drive exactly the second stage {seconds[0]}: "
+                      f"{', '.join(load[1] for load in second) or 'none'}")
+    for load in other:
+        misses.append(f"{label} {firsts[0]} also drives {load[1]} ({load[2]}), so it is no plain first stage")
 
 
 def run_check(inputs, out, corners, jobs, timeout):
