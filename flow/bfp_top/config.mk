@@ -71,6 +71,11 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.55
+# Global placement without the routability mode. Its congestion estimate stays above target
+# (1.10 to 1.37) from the bus wires between the fixed pins and the fenced stations, which
+# spreading cells cannot change: at 1aa1222 it inflated and reverted without end and then
+# stopped on divergence (GPL-0307). Without it the same placement converged at iteration 390.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
