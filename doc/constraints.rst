@@ -261,10 +261,12 @@ reason in a comment right above it.
        budget and one period of wire (periods 888.8, 8000 and 1000 ps in func, 10000 in scan)
    * - the same from ``u_pll/lock``, to ``core_clk`` and to ``ref_clk`` separately
      - both
-     - the asynchronous lock into both synchronizers, bounded by one period of each
+     - the asynchronous lock into the reference domain's synchronizer and into the clear pins
+       of both stages of the core's lock synchronizer, bounded by one period of each clock
 
-The resets and the lock meet only the first stage of a synchronizer, which absorbs any phase,
-so a hold check on them means nothing. The bound keeps each one within a cycle of its
+The resets and the lock meet only a synchronizer, at the first stage's data pin or, for the
+lock in the core domain, at the clear pins of its two stages. The synchronizer absorbs any
+phase, so a hold check on them means nothing. The bound keeps each one within a cycle of its
 capturing clock.
 
 Scan

@@ -194,7 +194,7 @@ The status gives the outcome of the covering test or run, and each status names 
      - The checks of the ECO did not all read the ECO: the selectivity loop ran on the frozen RTL, and the map, layer and spare list self-tests ran in no build.
      - The loop runs on the patched copy in the ECO's checks, and ``make signoff`` runs the three self-tests.
      - ``make eco-layout-checks``, ``make eco-self-tests``
-     - passed on the development build: the loop on the patched copy passes; the self-tests' results are in ``runs/spares_eco_1.rst``
+     - passed on the development build: the loop on the patched copy passes; the self-tests' results are in ``runs/spares_eco_1.rst``. Release 1.3's change now stands in the RTL, so from 1aa1222 the ECO stages and their checks are outside ``make signoff`` and CI, and run at 854fb77
    * - SE-10
      - low
      - The lane carries 240 spares, but the ECO stage works on the top's database only.

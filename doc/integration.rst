@@ -157,7 +157,7 @@ Clocks and resets at the boundary
      - asynchronous
      - resets of the core, reference and fabric domains
 
-The core, reference and fabric clocks are asynchronous to each other, and only the resets and the PLL lock cross between them inside. The core clock is made by the PLL from ``ref_clk``, so the chip sees it only as ``core_clk_out``. ``core_rst_n_out`` falls when our core domain enters reset, and the decoders and the writer must drop their batch then. Note that when the PLL loses lock, ``core_clk_out`` stops at once and ``core_rst_n_out`` falls only after the clock returns. The core enters reset only on core clock edges, so the PLL must keep its lock low for at least four core cycles after each start of its clock (*PLL integration*, section "Lock, reset and scan"). The minimum length of each reset and what it does alone are given in *Ditchling-BFP interface*, section "Resets".
+The core, reference and fabric clocks are asynchronous to each other, and only the resets and the PLL lock cross between them inside. The core clock is made by the PLL from ``ref_clk``, so the chip sees it only as ``core_clk_out``. ``core_rst_n_out`` falls when our core domain enters reset, and the decoders and the writer must drop their batch then. When the PLL's lock falls, ``core_rst_n_out`` falls on the next core clock edge, and the PLL must keep ``core_clk_out`` running for at least eight core cycles after its lock falls (*PLL integration*, section "Lock, reset and scan"). The minimum length of each reset and what it does alone are given in *Ditchling-BFP interface*, section "Resets".
 
 Every budget counts from the mean clock arrival at our registers of its clock (A), not from the clock pin. Our constraints find the register nearest the mean in the layout when they are read, and the hand-off SDCs name it as the reference pin of each budget. For a chip tool that takes the budgets as plain numbers, the hand-off's read-back gives the arrival at those reference registers, one corner a session, as the ``MANIFEST`` lists it (release 1.2, in ps; ``core_clk``, ``fab_clk`` and ``ref_clk`` in mode ``func``, ``scan_clk`` in mode ``scan``):
 
@@ -335,7 +335,7 @@ Spare cells and later ECOs
 
 Both levels carry spare cells in clusters of 20, so that a logic change after the base layers are released needs new metal and via masks only. Every cluster holds two drives of inverter and buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, XNOR2, a tie-high and a tie-low cell and one scan flop (*Ditchling-BFP plan*, section "Spare cells and metal-only ECOs"). ``make handoff`` lists them for each level in ``bfp_lane/bfp_lane_spares.csv`` and ``bfp_top/bfp_top_spares.csv``, with each cell's place, the unit it sits beside and whether an ECO has used it. A spare's inputs sit on its cluster's tie nets until it is used, and its flop is clocked from the core clock root but stands outside the scan chains.
 
-A later metal-only ECO of the top is made the way release 1.3's was:
+The metal-only ECO method was tried on a development build of release 1.3, whose change was then built into the layout instead. Its make files are no longer included by the Makefile; they, the patches in ``eco/`` and the steps below run at commit 854fb77, and a later ECO starts from them:
 
 #. Write the change as a patch in ``eco/`` and let ``make eco-source`` apply it to a copy. The frozen sources stay as they are, so make still rebuilds the base from them.
 #. Run the patched bench and mutants on the copy (``make eco-bench eco-mutants``) and show the new test failing on the base (``make eco-bench-on-base``).

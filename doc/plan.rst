@@ -62,7 +62,7 @@ The core, reference and fabric clocks are asynchronous to each other. Only the P
 
 There are two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0. In ``scan`` both are 1, the PLL passes ``scan_clk`` to ``clk_out``, and the tester drives ``ref_clk`` and ``fab_clk`` at 10 ns as well.
 
-``rst_n``, ``ref_rst_n`` and ``fab_rst_n`` are asynchronous. Each is synchronized in its own domain by ``bfp_sync`` and then used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core reset is also held while the synchronized lock is low and for 16 core cycles after lock. The top sends each lane a registered copy of it through equal pipelines, so all lanes leave reset in the same cycle, and ``core_rst_n_out`` takes it out on the west edge to the decoders and the writer. Every ``bfp_clock_gate`` but the SRAM gates ORs its domain's reset into its enable. Without that, gated flops would never see the synchronous reset. The SRAM gates have their reset input tied off, so they open only for an access (section "Power grid and IR drop"). Minimum reset lengths and what each reset does alone are in *Ditchling-BFP interface*, section "Resets".
+``rst_n``, ``ref_rst_n`` and ``fab_rst_n`` are asynchronous. Each is synchronized in its own domain by ``bfp_sync`` and then used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core reset is also held while the PLL lock is low and for 16 core cycles after lock. The lock enters the core domain through ``bfp_reset_sync``, two flops whose asynchronous clear is the lock, so that a lock loss holds the reset before any clock edge; those two flops are the only flops without scan, since the kit has no scan flop with a clear, and the PLL keeps its clock running for eight core cycles after its lock falls, so the rest of the domain takes the reset in before the clock stops. The top sends each lane a registered copy of it through equal pipelines, so all lanes leave reset in the same cycle, and ``core_rst_n_out`` takes it out on the west edge to the decoders and the writer. Every ``bfp_clock_gate`` but the SRAM gates ORs its domain's reset into its enable. Without that, gated flops would never see the synchronous reset. The SRAM gates have their reset input tied off, so they open only for an access (section "Power grid and IR drop"). Minimum reset lengths and what each reset does alone are in *Ditchling-BFP interface*, section "Resets".
 
 Probe lane
 ----------
@@ -110,7 +110,7 @@ The statistics count the sampled results in windows of W samples. Each pushed fi
 
 The two bus stations are registers of all 544 bits on ``fab_clk``. Station 1 is placed near the north pins and station 2 just north of the PLL. A fabric reset clears the sideband bits, and the data bits have no reset. The stations are not clock-gated, because the bus has no idle qualifier that we own.
 
-The PLL control registers capture the ``pll_*`` inputs on ``ref_clk`` and drive the PLL's control pins from falling-edge flops. Each change then reaches the PLL half a reference period from its sampling edge, far outside the 150 ps setup and hold window. The lock is synchronized into the reference domain for ``pll_locked`` and into the core domain for the reset.
+The PLL control registers capture the ``pll_*`` inputs on ``ref_clk`` and drive the PLL's control pins from falling-edge flops. Each change then reaches the PLL half a reference period from its sampling edge, far outside the 150 ps setup and hold window. The lock is synchronized into the reference domain for ``pll_locked``, and in the core domain it clears the lock synchronizer of the reset.
 
 ``bfp_pll`` is 30 x 24 um with its signal pins on its north side on M5. Its LEF blocks M1 to M6 over the whole body and M7 except its own VDD and VSS stripes, which are fed by their own M8 and M9 straps. Its Liberty has SS, TT and FF views with the 150 ps window on every control pin, a combinational arc from ``byp_clk`` to ``clk_out`` and no arc on ``lock``. The views and the model are written from the PLL figures in the requirements and are committed with the design.
 
@@ -498,7 +498,7 @@ The gates are RVT like most of the logic, and the flop is LVT like the registers
 
 Changes are likeliest in the control units, so the clusters are placed from their registers. After global placement, ``flow/common/spares.tcl`` covers the registers of the lane's grant, contexts and configuration, and of the top's configuration, statistics and sort, distributor and reorder buffer, greedily with clusters. The rule is that every such register has a whole cluster, every one of its cells, within a set distance. The distance is 30 um in the lane, which takes 8 of its 12 clusters. At the top it is 45 um, because the control units spread over about 130 by 120 um of the spine and ten clusters of 20 cannot cover that at 30 um. There the cover takes 6 clusters. The cover aims 5 um inside the distance, since legalizing spreads a cluster over about 3 um and the registers move a little after global placement. The remaining clusters go to the logic farthest from any cluster, which in the lane is the banks' side. At the top they go to the core-clock registers farthest from any cluster, such as the lane ports and the reset block, because a spare flop beside the fabric stations would hang at the end of a clock branch of its own. Each cluster's gate inputs are tied to its tie-high or tie-low cell, the flop's data and scan inputs are tied low and its clock pin is on the core clock root. Gates, tie cells and tie nets are ``dont_touch``, so that repair leaves them alone. The flop is left free, since the clock tree builder stops on a ``dont_touch`` sink (ODB-0370). Spare flops stay off the scan chains, and the floorplan and scan shift checks count them apart. ``make handoff`` writes each level's spare list (instance, kind, place, unit beside it, free or used) and fails if a control register has no whole cluster within the distance.
 
-A metal-only ECO starts from the routed top database. The patched RTL is synthesized with the base's settings, and ``scripts/eco_map.py`` compares the two netlists at every register, clock gate and macro input and every output port, with register outputs and ports as shared inputs. Random values find the points that changed, and ABC's equivalence check (``cec``) then proves every other point unchanged, so that a change which random values miss, such as a compare that differs only at equality, stops the map. For each changed register it looks for one AND2 or OR2 of the old data input and one signal of the new cone, either polarity, and proves the fit with the yosys SAT solver. ``flow/bfp_top/eco_spares.tcl`` builds each gate from the free spares of one cluster near the register (an AND2, a NAND2 with an inverter, or an inverter with a NOR2), takes the signal from the copy of its net, through buffers and inverters, that lies nearest the cluster, and routes only the touched nets again. A spare counts as free while its inputs are on its cluster's tie nets, so a later ECO never takes a used one. No cell is added, moved or resized, and no clock net may be touched. A change that needs more than one gate per register, or that changes a clock gate, a macro input or a port, is outside what the stage maps, and it stops with an error rather than guess.
+A metal-only ECO starts from the routed top database. The patched RTL is synthesized with the base's settings, and ``scripts/eco_map.py`` compares the two netlists at every register, clock gate and macro input and every output port, with register outputs and ports as shared inputs. Random values find the points that changed, and ABC's equivalence check (``cec``) then proves every other point unchanged, so that a change which random values miss, such as a compare that differs only at equality, stops the map. For each changed register it looks for one AND2 or OR2 of the old data input and one signal of the new cone, either polarity, and proves the fit with the yosys SAT solver. ``flow/bfp_top/eco_spares.tcl`` builds each gate from the free spares of one cluster near the register (an AND2, a NAND2 with an inverter, or an inverter with a NOR2), takes the signal from the copy of its net, through buffers and inverters, that lies nearest the cluster, and routes only the touched nets again. A spare counts as free while its inputs are on its cluster's tie nets, so a later ECO never takes a used one. No cell is added, moved or resized, and no clock net may be touched. A change that needs more than one gate per register, or that changes a clock gate, a macro input or a port, is outside what the stage maps, and it stops with an error rather than guess. Release 1.3's change was tried this way on a development build and then built into the layout with the core reset's mend, so the Makefile no longer includes the ECO stage, which runs at commit 854fb77.
 
 Verification
 ------------
@@ -530,5 +530,7 @@ The project's own checks cover what the command does not measure:
      - holds SLVT cells to at most 35% of cells at each level
    * - floorplan
      - holds the placed design to the utilization, keep-outs, pin sides, macro orientation, chains and routing layers of this plan
+   * - core reset against a lock loss
+     - an Icarus run of the core reset block that drops the PLL lock after each edge of a release and in traffic, with the PLL's clock running eight edges after the lock falls, in which the core may not leave reset nor ``core_rst_n_out`` rise with the lock low
 
-Nothing above has been run yet. Results will be recorded with the runs that made them.
+Results are recorded with the runs that made them (README and run records).

@@ -18,9 +18,9 @@ The PLL samples ``enable``, ``bandwidth`` and ``trim`` on the rising edge of ``r
 Lock, reset and scan
 --------------------
 
-``lock`` is asynchronous and enters only two ``bfp_sync`` first stages, one on ``ref_clk`` for ``pll_locked`` and one on the core clock. The core domain stays in reset while the synchronized lock is low, and for 16 core cycles after lock and ``rst_n`` are both high. ``core_rst_n_out`` rises 19 to 20 core cycles after both are high. When the PLL loses lock its clock stops at once, and ``core_rst_n_out`` falls within three core cycles after the clock returns.
+``lock`` is asynchronous. It enters the reference domain through the first stage of a ``bfp_sync`` for ``pll_locked``, and the core domain as the asynchronous clear of both stages of a two-flop ``bfp_reset_sync``. So the core reset is held from the moment the lock falls, with no clock edge, and the core domain stays in reset while the lock is low and for 16 core cycles after lock and ``rst_n`` are both high. ``core_rst_n_out`` rises 19 to 20 core cycles after both are high. When the lock falls, ``core_rst_n_out``, ``row_ready`` and ``verdict_valid`` fall on the next rising core clock edge (the second, if the lock falls within that edge's setup window), and the core logic is in reset from the edge after.
 
-The core enters reset only on core clock edges, because the lock reaches the core reset through a core-clocked synchronizer and release counter that have no reset of their own. So after every start of ``clk_out`` the PLL must keep ``lock`` low for at least four core cycles, as the behavioral model does. The model starts its clock half a core period after the second rising reference edge after ``enable`` rises and raises ``lock`` on the 16th, 14 reference cycles after the second (125.5 core cycles after the clock starts). The block needs no other lock time, so the analog PLL may lock later than the model, and the core then stays in reset until 16 core cycles after its lock. One case is a known fault: a clock stop in the last three core cycles before ``core_rst_n_out`` would rise lets the core leave reset for up to three core cycles when the clock returns, with the lock still low (*Ditchling-BFP interface*, section "Resets").
+The block places one requirement on the PLL: after its ``lock`` falls, for any cause, ``clk_out`` keeps running for at least eight rising edges, with no period shorter than the locked one, before it stops, and it stops low without a short pulse. The block needs two of these edges, one to take the reset in at the port and reset registers and one more for a lock fall inside an edge's setup window; the other six are margin. The behavioral model drops ``lock`` at once when ``enable`` falls and stops its clock after eight more rising edges. The model starts its clock half a core period after the second rising reference edge after ``enable`` rises and raises ``lock`` on the 16th, 14 reference cycles after the second (125.5 core cycles after the clock starts). The block needs no lock time of its own, since a low lock of any length clears the core's lock synchronizer, so the analog PLL may lock later than the model, and the core then stays in reset until 16 core cycles after its lock.
 
 In mode ``scan``, ``scan_mode`` drives the PLL's ``bypass`` pin and ``clk_out`` follows ``scan_clk``. ``scan_mode`` may change only while the core domain is in reset and the PLL is disabled, to avoid a short pulse on the core clock.
 
@@ -60,7 +60,7 @@ The figures are from release 1.2 (commit f9c6ee6, ``runs/release_1_2.rst``), wit
      - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - lock
      - only into synchronizers
-     - one first stage on ``ref_clk``, one on ``core_clk``, no other load
+     - the first stage on ``ref_clk``, the clear of both stages of the lock synchronizer on ``core_clk``, no other load
      - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - reset on lock loss
      - core reset, ``core_rst_n_out`` falls

@@ -1,7 +1,9 @@
 Release 1.3 patch
 =================
 
-Release 1.3 resets the disable threshold T to 48 instead of 65535. That is three quarters of the default window of 64 samples, so the disable rule acts from reset and a filter that passes more than 48 of a window's samples is disabled at the window's due row, with no ``SET_THRESHOLD`` write. Nothing else in the design changes. The frozen sources in ``rtl/``, ``tb/``, ``tests/cases/`` and ``model/`` stay as they are, so that make still rebuilds the base from them, and the change is kept here as patches that make applies to a copy.
+Release 1.3 resets the disable threshold T to 48 instead of 65535. That is three quarters of the default window of 64 samples, so the disable rule acts from reset and a filter that passes more than 48 of a window's samples is disabled at the window's due row, with no ``SET_THRESHOLD`` write.
+
+The change was first made as these patches, applied to a copy of the sources and put on the routed top as a metal-only ECO (``flow/bfp_top/eco.mk``, ``mk/eco.mk``). Since commit 1aa1222 the patches are applied to the sources themselves and the layout is built with the change, together with the core reset's mend, so the patches no longer apply to the tree, the Makefile no longer includes the two ECO make files, and neither ``make signoff`` nor CI runs them. The patches, the ECO scripts and this file run at commit 854fb77, where the sources were still the base's.
 
 Patches
 -------

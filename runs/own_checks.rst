@@ -121,8 +121,8 @@ The RTL's concurrent assertions are left to the Verilator testbench. Without ``-
 script tries the RTL and fails with the line above.
 
 Every flop, latch and SRAM word starts unknown, and every input is driven from time 0. The run
-asserts all three resets at time 0 (``rst_n`` 4.5 ns, above its minimum of four core cycles,
-and ``ref_rst_n`` 24 ns and ``fab_rst_n`` 3 ns, their minimums), waits for the PLL model to lock and for
+asserts all three resets at time 0 (``rst_n`` 3.556 ns, ``ref_rst_n`` 24 ns and
+``fab_rst_n`` 3 ns, their minimums), waits for the PLL model to lock and for
 ``core_rst_n_out`` to rise, and then asserts ``rst_n``, ``fab_rst_n`` and ``ref_rst_n`` alone
 and finally all three together, each at the length above. After each release it sends four
 one-row beats and waits for their four verdict beats. From the end of the first release to the

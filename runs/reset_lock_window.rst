@@ -1,6 +1,9 @@
 Core reset: a release seen while the PLL lock is low
 ====================================================
 
+This record gives the fault as found at release 1.2 (RTL of e1a6106, commit 854fb77 and before),
+and then its mend (commit 1aa1222 and after, section "Mend").
+
 Finding
 -------
 
@@ -11,14 +14,14 @@ The testbench's ``resets`` run fails at ``+seed=32``:
    BENCH FAIL 7683.816 ns resets: core_rst_n_out rose while the PLL lock was low
    BENCH FAIL: 1 errors
 
-Sign-off runs ``resets`` at its default seed, which passes, so no sign-off run has shown this.
-The fault is in ``bfp_top_reset`` at every release since 1.0, and it is not fixed.
+Sign-off ran ``resets`` at its default seed, which passed, so no sign-off run showed this. The
+fault was in ``bfp_top_reset`` at every release from 1.0 to 1.2.
 
 Cause
 -----
 
-The PLL lock reaches the core reset through the core-clocked ``bfp_sync`` and the release stretch
-counter, and neither has a reset of its own. When the PLL's clock stops, both keep the state of the
+The PLL lock reached the core reset through the core-clocked ``bfp_sync`` and the release stretch
+counter, and neither had a reset of its own. When the PLL's clock stopped, both kept the state of the
 last edge. If that edge was one of the last three before ``core_rst_n_out`` would rise, the state
 is "lock high, stretch at or near its end". When the clock returns with the lock low, the
 synchronizer still shows the old lock for two edges, so the stretch ends, the core domain leaves
@@ -44,7 +47,7 @@ just before the edge:
 Window
 ------
 
-``make report-reset-window`` simulates ``bfp_top_reset`` alone with the west port's output register
+``make report-reset-window`` (at 854fb77; ``make check-reset-window`` since) simulated ``bfp_top_reset`` alone with the west port's output register
 in Icarus (``tests/reset_window``). It stops the clock and drops the lock together after each edge
 of a release, as a falling PLL enable does, and restarts the clock with the lock low. The table
 counts the rising edges with the lock low at which ``core_reset`` is 0 and at which
@@ -80,13 +83,9 @@ with the reset.
 Effect and fix
 --------------
 
-The requirement that the core reset be held until lock is missed for one to three core cycles in
-this window, and the decoders and the writer see ``core_rst_n_out`` high for one or two cycles
-while the PLL is not locked. *Ditchling-BFP interface*, section "Resets", states the case as a
-known fault. A fix needs the core reset to see the lock loss without core clock edges, for
-example a release that also waits for the reference-domain view of the lock, or a PLL that keeps
-its clock for four core cycles after its lock falls. Either is an RTL or PLL change for a later
-release and was not tried.
+The requirement that the core reset be held until lock was missed for one to three core cycles in
+this window, and the decoders and the writer saw ``core_rst_n_out`` high for one or two cycles
+while the PLL was not locked. At 854fb77 the interface listed the case as a known fault.
 
 What was run
 ------------
@@ -106,3 +105,73 @@ to store writes, as ``tests/loop/run_loop.sh`` changes it. Runs:
 * ``make report-reset-window`` for the window table.
 
 Not run: the netlists, which carry the same logic; seeds of the other runs; any fix.
+
+Mend
+----
+
+Commit 1aa1222 mends the cause in two parts.
+
+* RTL: the lock enters the core domain through ``bfp_reset_sync``, two flops whose asynchronous
+  clear is the lock (their first stage takes a constant 1). A lock loss raises ``reset_hold``
+  with no clock edge, so no release completes while the lock is low, and the port and reset
+  registers take the reset on the next edge. The release still starts on the second edge after
+  the lock rises, so the 16-cycle hold and the release 19 to 20 core cycles after lock and
+  ``rst_n`` are as before. ``rst_n`` keeps its ``bfp_sync``.
+* PLL requirement: after its lock falls the PLL keeps its clock running for at least eight rising
+  edges before it stops (*PLL integration*, section "Lock, reset and scan"). The behavioral model
+  drops the lock at once when its enable falls and stops its clock after eight more rising edges.
+  The block takes the reset in on the first of them, so it is in reset before the clock stops and
+  from the first edge when the clock returns.
+
+Neither part alone is enough. With the eight-edge model and the old RTL, sign-off's bench still
+fails the ``resets`` run: a lock that falls in the two cycles before a release completes is not
+yet through the synchronizer. With the new RTL and a PLL that stops its clock with its lock, a
+lock loss in traffic still leaves the core logic out of reset for the first edge of the returning
+clock, since ``core_reset`` and the lanes' reset registers are ordinary flops.
+
+The kit has no scan flop with an asynchronous clear, so the two flops of ``bfp_reset_sync`` are
+the design's only flops off the scan chains (``flow/common/scan.tcl`` leaves them out, and the
+scan shift check counts them apart and fails unless the top has exactly those two).
+
+Runs of the mend
+~~~~~~~~~~~~~~~~
+
+``make check-reset-window`` (``tests/reset_window``, Icarus, ``bfp_top_reset`` with the west
+port's output register) drops the lock after each of the first 40 core edges of a release that
+follows an ``rst_n`` pulse, at two phases between edges (80 cases; from edge 20 on the core is
+already out of reset, as in traffic), runs the clock ``RESET_WINDOW_STOP`` more rising edges, stops
+it, and restarts it with the lock low. It fails if the core leaves reset or ``core_rst_n_out``
+rises at an edge with the lock low, if ``core_rst_n_out`` is still high at the fourth edge after
+the lock fell, if the clock stops with ``core_reset`` low, or if an edge of the returning clock
+finds the core out of reset or ``core_rst_n_out`` high. Results on the working tree of 1aa1222:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Edges after the lock falls
+     - Result
+   * - with ``bfp_reset_sync``
+     - 8 (the model), 4, 3, 2 or 1
+     - pass; ``core_rst_n_out`` falls on the first edge after the lock
+   * - with ``bfp_reset_sync``
+     - 0 (the check's self-test)
+     - fail, 65 failures, all in traffic: the core out of reset at the first returning edge
+   * - before the mend (854fb77)
+     - 8, 4 or 3
+     - fail, 8 failures: in four cases near the end of a release the core leaves reset and
+       ``core_rst_n_out`` rises at an edge with the lock low
+   * - before the mend (854fb77)
+     - 2, 1 or 0
+     - fail, 150 to 280 failures: the same eight, the clock stopping with the core out of reset
+       (45 to 48) and edges of the returning clock with the core out of reset (94 to 227)
+
+Sign-off's bench (``signoff run signoff/bfp_top.toml --only design,bench``), with the locked
+``tb/bfp_top_tests.svh`` whose ``resets`` run stops the PLL after each core edge of a release
+that follows a 3.556 ns ``rst_n`` pulse:
+
+* RTL of 854fb77 and the model before the mend: ``resets`` fails ("core_rst_n_out rose while the
+  PLL lock was low", first at 12217.2 ns), 16 of 17 runs pass.
+* RTL of 854fb77 and the eight-edge model: ``resets`` fails the same way (first at 11917.3 ns, four
+  times), 16 of 17.
+* RTL and model of 1aa1222: 17 of 17 pass.
