@@ -29,7 +29,7 @@ The decoders and the writer must run on ``core_clk_out`` and take ``core_rst_n_o
 Checked figures
 ---------------
 
-The figures are from release 1.2 (commit f9c6ee6, ``runs/release_1_2.rst``), with release 1.1's (8049e98) beside where they moved. There is no PLL GDS, so DRC and LVS see only the abstract. The IR run loads each lane with its own sign-off power and the PLL with 6.0 mW (its Liberty's 3 mW plus the 3 mW that sign-off adds), so the pin drop leans high.
+The figures are from release 1.3 (commit 9ef80fe, ``runs/release_1_3.rst``), with release 1.2's (f9c6ee6) beside where they moved. There is no PLL GDS, so DRC and LVS see only the abstract. The IR run loads each lane with its own sign-off power and the PLL with the 3 mW of its Liberty view, the specification's figure (release 1.2 loaded 6.0 mW, counting it twice).
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ The figures are from release 1.2 (commit f9c6ee6, ``runs/release_1_2.rst``), wit
      - Run
    * - cell halo
      - no instance within 5 um
-     - nearest instance 5.028 um from the body (a tap cell; release 1.1 the same)
+     - nearest instance 5.040 um from the body (a tap cell; release 1.2: 5.028 um)
      - ``make check-pll-keepout``, release build
    * - wiring over the PLL
      - no signal or clock wire on M1 to M7
@@ -48,15 +48,15 @@ The figures are from release 1.2 (commit f9c6ee6, ``runs/release_1_2.rst``), wit
      - ``make check-pll-keepout``, release build
    * - pin IR
      - within 1% (7 mV)
-     - VDD 1.89 mV (0.270%), VSS 5.33 mV (0.762%); release 1.1: 0.269% and 0.762%
+     - VDD 0.94 mV (0.134%), VSS 2.67 mV (0.381%); release 1.2: 0.270% and 0.762%
      - ``make check-pll-ir`` on the release build's top sign-off run
    * - control window, SS and FF
      - 150 ps setup and hold
-     - worst setup slack 3429.1 ps (SS), hold 3880.4 ps (FF); release 1.1: 3425.3 and 3878.1 ps
+     - worst setup slack 3421.5 ps (SS), hold 3900.3 ps (FF); release 1.2: 3429.1 and 3880.4 ps
      - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - ``pll_*`` ports
      - 3.2 ns outside
-     - worst setup slack 4368.7 ps (SS, ``pll_locked``), hold 13.3 ps (FF, ``pll_trim[2]``); release 1.1: 4404.6 and 12.4 ps
+     - worst setup slack 4383.7 ps (SS, ``pll_bandwidth[0]``), hold 13.1 ps (FF, ``pll_enable``); release 1.2: 4368.7 and 13.3 ps
      - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - lock
      - only into synchronizers
@@ -64,9 +64,9 @@ The figures are from release 1.2 (commit f9c6ee6, ``runs/release_1_2.rst``), wit
      - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - reset on lock loss
      - core reset, ``core_rst_n_out`` falls
-     - three PLL drops in traffic, each a core reset, every later verdict checked; RTL and final netlist
+     - three PLL drops in traffic, each a core reset, every later verdict checked; the PLL stopped after each core edge of 20 releases; RTL and netlists
      - bench and gate-level simulation, the release build's top sign-off run
    * - reset held until lock
      - ``core_rst_n_out`` rises only with lock high, 16 or more core cycles after it
-     - every rise in every bench run checked (58 in twelve runs, 34 of them in ``resets``), the earliest 20 core cycles after lock
+     - every rise in every bench run checked (78 in twelve runs, 53 of them in ``resets``), none with the lock low, the earliest 20 core cycles after lock; ``make check-reset-window``, 80 cases
      - bench and gate-level simulation, the release build's top sign-off run

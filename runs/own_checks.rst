@@ -173,6 +173,10 @@ synthesized from the current RTL (``build/checks/reset_topfix.log``):
     FALLS 3 2
     RESET PASS: no control output unknown after reset, on the netlist
 
+At release 1.3 (``make signoff`` at 9ef80fe, ``runs/release_1_3.rst``) the run pulses ``rst_n``
+for 3.556 ns, four core cycles, and passes on both synthesized netlists of that build, with the
+core's lock synchronizer cleared by the PLL model's lock (``build/checks/reset.log``).
+
 SLVT share
 ----------
 

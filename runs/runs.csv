@@ -31,3 +31,6 @@ bfp_lane_spares_dev_1,bfp_lane,7,final,23.1,0.0,8.5,0 (global route),0 (router; 
 bfp_lane_spares_slew30_1,bfp_lane,7,final,22.9,0.0,9.6,0 (global route),0 (router; sign-off pass at 4 and 6 threads),4052.7,runs/spares_eco_1.rst
 bfp_top_spares_dev_1,bfp_top,7,final,54.3,0.0,7.8,0 (global route),0 (router; sign-off drc pass; levels fail on the lane),4002.8,runs/spares_eco_1.rst
 bfp_top_eco_dev_1,bfp_top,7,eco,54.2,0.0,6.8,0 (global route),0 (router; sign-off drc pass; frozen pass; levels and record fail),4002.8,runs/spares_eco_1.rst
+bfp_top_release_1_3_gp_1,bfp_top,7,place,not run,not run,not run,GPL-0307 divergence at iteration 310 (routability mode),not run,not run,runs/release_1_3.rst
+bfp_lane_release_1_3,bfp_lane,7,final,22.9,0.0,9.6,0 (global route),0 (router; sign-off pass),4052.7,runs/release_1_3.rst
+bfp_top_release_1_3,bfp_top,7,final,5.8,0.0,6.0,0 (global route),0 (router; sign-off pass),3975.9,runs/release_1_3.rst
