@@ -150,7 +150,7 @@ Each figure names the commit it was measured at and the run that made it; releas
 | PLL keep-out | 5 um cell halo, no top signal or clock wire over the PLL on M1 to M7 | nearest cell 5.040 um from the body; supply only as M8 and M9 straps and M7-to-M8 vias onto its own stripes | 9ef80fe, release 1.3 build, `make check-pll-keepout` |
 | PLL control window and `pll_*` ports, SS and FF, extracted | 150 ps setup and hold against `ref_clk`; 40% of the reference period outside | control pins: worst setup slack 3421.5 ps (SS), hold 3900.3 ps (FF); ports: worst setup slack 4383.7 ps (SS, `pll_bandwidth[0]`), hold 13.1 ps (FF, `pll_enable`); `lock` reaches the reference domain's synchronizer first stage and the clear pins of both stages of the core's lock synchronizer, and nothing else | 9ef80fe, release 1.3 build, `make check-pll-interface` with the top sign-off run's parasitics |
 | reset held until lock, lock loss | core reset until lock; a lock loss resets the core and drops `core_rst_n_out` | every rise of `core_rst_n_out` in every bench run checked against the lock: 78 rises in the twelve runs (53 in `resets`, which stops the PLL after each core edge of a release, 5 in `pll`, 5 in `resets_alone`), none with the lock low, the earliest 20 core cycles after lock, against 16; three PLL drops in traffic in `pll`, each a core reset; the core reset block with the PLL stopped after each of 40 core edges at two phases, 80 cases, none out of reset with the lock low | 9ef80fe, release 1.3: lane and top sign-off runs of the release build (bench, gatesim); 9ef80fe, release 1.3 build, `make check-reset-window` |
-| CI time | toward 20 minutes | `.ci/run` from an empty build folder and `HOME`: 1,408 s at 28ce0dd at the lowest priority beside the release build, exit 0; 473 s at 8aa3d2d on an otherwise idle machine | `.ci/run` at 28ce0dd and 8aa3d2d |
+| CI time | toward 20 minutes | `.ci/run` from an empty build folder and `HOME`: 522 s at 500b200 on an otherwise idle machine, 1,408 s at 28ce0dd at the lowest priority beside the release build, exit 0 both | `.ci/run` at 500b200 and 28ce0dd |
 | power on the workload | (SRAMs at 2.5 mW each) | lane 30.40 mW (release 1.2: 30.39 mW); top 147.03 mW, each lane counted at its own run's figure (release 1.2: 150.14 mW, with the PLL's 3 mW counted twice), its own share 25.44 mW | 9ef80fe, release 1.3: lane and top sign-off runs of the release build |
 | sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS, and PASS with `--release` at both (releases 1.2 to 1.0: PASS) | 9ef80fe, release 1.3: lane and top sign-off runs of the release build, `--release` runs (`runs/release_1_3.rst`) |
 Figures from placement rest on ideal clocks and placement parasitics, and the top's on a lane abstract from the placed lane, so they are estimates. The top's sign-off times the lanes through their Liberty views; flat timing reads both levels' netlists and extracted parasitics. The SRAMs have a typical view only.
