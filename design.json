@@ -4,7 +4,6 @@
     "rtl/bfp_pkg.sv",
     "rtl/bfp_h3_pkg.sv",
     "rtl/bfp_sync.sv",
-    "rtl/bfp_reset_sync.sv",
     "rtl/bfp_clock_gate.sv",
     "rtl/bfp_bank_ram.sv",
     "rtl/bfp_lane_pick.sv",

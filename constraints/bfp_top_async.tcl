@@ -36,8 +36,8 @@ set_max_delay -ignore_clock_latency [expr {[bfp_latest_mean_arrival fab_clk] + 1
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # PLL lock into both domains
-# In the core domain the lock is the asynchronous clear of both stages of the lock synchronizer
-# (bfp_reset_sync), so the core bound also holds the wire to their clear pins.
+# In the core domain the lock also gates the release in bfp_top_reset as it comes, so the core
+# bound also holds its paths through that gate to the registers that take the core reset.
 # The PLL Liberty has no arc on lock, so the timer warns that the pin is no valid start point,
 # yet it starts an unclocked path there and applies these bounds to it. Sign-off takes a black
 # box's asynchronous pin only in this form.

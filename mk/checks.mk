@@ -111,7 +111,7 @@ RESET_WINDOW_STOP ?= 8
 # bench's verdict: 0 on RESET_WINDOW PASS, 1 on a failure or a bench that did not finish
 define reset_window_run
 mkdir -p $(2) && \
-iverilog -g2012 -DSTOP_CYCLES=$(1) -o $(2)/sim rtl/bfp_pkg.sv rtl/bfp_sync.sv rtl/bfp_reset_sync.sv rtl/bfp_top_reset.sv \
+iverilog -g2012 -DSTOP_CYCLES=$(1) -o $(2)/sim rtl/bfp_pkg.sv rtl/bfp_sync.sv rtl/bfp_top_reset.sv \
   tests/reset_window/reset_window_tb.sv && \
 { vvp -n $(2)/sim > $(2)/reset_window.log 2>&1; \
   grep '^RESET_WINDOW FAIL' $(2)/reset_window.log | head -5; grep '^RESET_WINDOW cases' $(2)/reset_window.log; \

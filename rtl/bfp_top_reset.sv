@@ -18,23 +18,20 @@ module bfp_top_reset
   logic [STRETCH_BITS-1:0] stretch;
 
   bfp_sync #(
-    .WIDTH(1)
+    .WIDTH(2)
   ) u_sync (
     .clk     (clk),
-    .data_in (rst_n),
-    .data_out(rst_sync_n)
+    .data_in ({rst_n, pll_lock}),
+    .data_out({rst_sync_n, lock_sync})
   );
 
-  // The lock clears its synchronizer at once, so a lock loss holds the release, and the core
-  // reset, before any clock edge takes the loss in. The release starts on the second edge after
-  // the lock rises.
-  bfp_reset_sync u_lock_sync (
-    .clk   (clk),
-    .arst_n(pll_lock),
-    .sync_n(lock_sync)
-  );
-
-  assign inputs_high = rst_sync_n & lock_sync;
+  // The lock also gates the release as it comes, unsynchronized. A lock loss so holds
+  // reset_hold, and with it the release and the core reset, before any clock edge takes the loss
+  // in, and every flop stays a plain scan flop. The release starts on the second edge after the
+  // lock rises, when the synchronized copy follows. The PLL keeps its lock low for at least three
+  // core periods once it falls (PLL integration, section "Lock, reset and scan"), so each flop
+  // behind this gate takes the loss on the first or second edge after it.
+  assign inputs_high = rst_sync_n & lock_sync & pll_lock;
 
   // release stretch
   always_ff @(posedge clk) begin

@@ -25,9 +25,6 @@ FLAVOURS = ["R", "L", "SL"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 # spare flops of the metal-only ECOs, which stay off the chains
 SPARE = re.compile(r"^\\?spare_")
-# the core's lock synchronizer, whose two flops have an asynchronous clear and no scan twin
-LOCK_SYNC = re.compile(r"u_lock_sync")
-LOCK_SYNC_FLOPS = 2
 
 LEVELS = {
     "lane": {"module": "bfp_lane", "chains": 4, "clocks": ["clk"]},
@@ -207,7 +204,6 @@ class Level:
         self.drivers = {}
         self.scan_flops = 0
         self.spare_flops = 0
-        self.clear_flops = []
         self.plain_flops = []
         for cell, name, pins in module.instances:
             if PHYSICAL.match(cell):
@@ -216,14 +212,11 @@ class Level:
                 self.spare_flops += 1
             elif re.match(r"SDF[HL]", cell):
                 self.scan_flops += 1
-            elif re.match(r"DFFASRHQN", cell) and LOCK_SYNC.search(name):
-                self.clear_flops.append(name)
             elif re.match(r"DFF", cell):
                 self.plain_flops.append(name)
             elif cell in blocks:
                 self.scan_flops += blocks[cell].scan_flops
                 self.spare_flops += blocks[cell].spare_flops
-                self.clear_flops += [f"{name}/{flop}" for flop in blocks[cell].clear_flops]
                 self.plain_flops += [f"{name}/{flop}" for flop in blocks[cell].plain_flops]
             if cell in blocks:
                 cell_outputs = {port for port, kind in blocks[cell].module.ports.items() if kind == "output"}
@@ -577,13 +570,6 @@ def run_check(netlist, level, chains, lane_netlist, stand_in, work, timeout):
     # every flop on a chain
     if level_view.plain_flops:
         print(f"FAIL: {len(level_view.plain_flops)} flops without scan, such as {level_view.plain_flops[0]}")
-        failures += 1
-    # The top holds the lock synchronizer's two flops off the chains; the lane has none.
-    wanted_clear = LOCK_SYNC_FLOPS if level == "top" else 0
-    print(f"flops with an asynchronous clear, off the chains: {len(level_view.clear_flops)} "
-          f"({', '.join(level_view.clear_flops) or 'none'}), {wanted_clear} expected")
-    if len(level_view.clear_flops) != wanted_clear:
-        print(f"FAIL: {len(level_view.clear_flops)} flops of the lock synchronizer, {wanted_clear} expected")
         failures += 1
     if len(chains) == LEVELS[level]["chains"] and not problems:
         on_chains = sum(len(flops) for flops, _ in found.values())

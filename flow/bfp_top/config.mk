@@ -14,7 +14,6 @@ export PLATFORM = asap7
 TOP_RTL_DIR ?= $(BFP_ROOT)/rtl
 export VERILOG_FILES = $(TOP_RTL_DIR)/bfp_pkg.sv \
                        $(TOP_RTL_DIR)/bfp_sync.sv \
-                       $(TOP_RTL_DIR)/bfp_reset_sync.sv \
                        $(TOP_RTL_DIR)/bfp_clock_gate.sv \
                        $(sort $(wildcard $(TOP_RTL_DIR)/bfp_top*.sv))
 TOP_SDC ?= $(BFP_ROOT)/constraints/bfp_top_func.sdc

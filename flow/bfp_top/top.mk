@@ -10,7 +10,7 @@ TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_SDC ?= constraints/bfp_top_func.sdc
 TOP_SDC_FILES = $(TOP_SDC) constraints/bfp_common.tcl constraints/bfp_top_forward.tcl \
 	constraints/bfp_top_async.tcl
-TOP_RTL = rtl/bfp_pkg.sv rtl/bfp_sync.sv rtl/bfp_reset_sync.sv rtl/bfp_clock_gate.sv $(sort $(wildcard rtl/bfp_top*.sv))
+TOP_RTL = rtl/bfp_pkg.sv rtl/bfp_sync.sv rtl/bfp_clock_gate.sv $(sort $(wildcard rtl/bfp_top*.sv))
 
 # Synthesis and placement take the views of the placed lane (make top-lane-views); the clock
 # tree and everything after it take the routed lane's (build/bfp_lane/views, make lane-views,

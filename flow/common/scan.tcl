@@ -64,12 +64,6 @@ proc scan_swap_flops { scan_enable_port } {
     if { ![regexp {^(DFF|DHL|DLL)} $master_name] } {
       continue
     }
-    # The core's lock synchronizer clears at once when the PLL lock falls. No scan flop of the
-    # kit has an asynchronous clear, so its two flops stay off the chains.
-    if { [string match DFFASRHQN* $master_name] && [string match *u_lock_sync* [$inst getName]] } {
-      utl::info FLW 908 "scan: [$inst getName] has an asynchronous clear and stays off the chains"
-      continue
-    }
     if { ![regexp {^DFF(H|L)QNx(\d)_(ASAP7_75t_\w+)$} $master_name -> edge drive suffix] } {
       utl::error FLW 902 "scan: [$inst getName] is a $master_name, which has no scan twin"
     }
