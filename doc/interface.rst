@@ -417,7 +417,7 @@ The decoders and the writer run on ``core_clk_out``, and must drop their batch w
 PLL control
 -----------
 
-The ``pll_*`` inputs are captured on the rising edge of ``ref_clk`` and drive the PLL's pins from flip-flops on the falling edge, so each change reaches the PLL half a reference period after the capturing edge. The PLL's lock is synchronized into the reference domain for ``pll_locked`` and into the core domain for the reset. The PLL model starts its clock half a core period after the second rising reference edge after its enable pin rises, raises lock on the 16th rising reference edge after the enable pin rises (the 14th after the clock starts), and drops lock at once when its enable falls, then stops its clock low after eight more rising edges. ``pll_locked`` follows the PLL's lock within three reference cycles. ``scan_mode``, and with it the PLL's ``bypass`` pin, may change only while the core domain is in reset and the PLL is disabled, because a switch between running clocks can leave a short pulse on the core clock.
+The ``pll_*`` inputs are captured on the rising edge of ``ref_clk`` and drive the PLL's pins from flip-flops on the falling edge, so each change reaches the PLL half a reference period after the capturing edge. The PLL's lock is synchronized into the reference domain for ``pll_locked`` and into the core domain for the reset. The PLL model starts its clock half a core period after the second rising reference edge after its enable pin rises, raises lock on the 16th rising reference edge after the enable pin rises (the 14th after the clock starts), and drops lock at once when its enable falls, then stops its clock low after eight more rising edges, or nine when the enable falls while its clock is low. ``pll_locked`` follows the PLL's lock within three reference cycles. ``scan_mode``, and with it the PLL's ``bypass`` pin, may change only while the core domain is in reset and the PLL is disabled, because a switch between running clocks can leave a short pulse on the core clock.
 
 The PLL macro ``bfp_pll`` (instance ``u_pll``) has these pins, all on its north side:
 
