@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""PLL interface of the routed top: control window, pll_* port budgets and the lock's synchronizers."""
+"""PLL interface of the routed top: control window, pll_* port budgets, and where the lock goes."""
 
 import argparse
 import concurrent.futures
@@ -19,12 +19,17 @@ CONTROL_PINS = ["u_pll/enable", "u_pll/bandwidth[0]", "u_pll/bandwidth[1]",
                 "u_pll/trim[0]", "u_pll/trim[1]", "u_pll/trim[2]", "u_pll/trim[3]"]
 PORTS = ["pll_enable", "pll_bandwidth[0]", "pll_bandwidth[1]", "pll_trim[0]", "pll_trim[1]", "pll_trim[2]",
          "pll_trim[3]", "pll_locked"]
-# Lock enters the reference domain on the data pin of a bfp_sync first stage.
-LOCK_CLOCKS = {"ref_clk"}
-# The core's lock synchronizer (bfp_reset_sync) takes lock on the asynchronous clear of both stages.
-CLEAR_SYNC = ".u_lock_sync."
-CLEAR_PIN = "/RESETN"
-CLEAR_CLOCK = "core_clk"
+# Lock enters each domain on the data pin of a bfp_sync first stage.
+LOCK_CLOCKS = {"ref_clk", "core_clk"}
+# In the core domain it also gates the release (bfp_top_reset) as it comes. Through that gate it
+# may reach only the registers that take the core reset, on the core clock, and it must reach
+# the core reset register, the four lane resets and core_rst_n_out.
+GATE_CLOCK = "core_clk"
+RESET_REGISTERS = re.compile(r"^\\?(u_reset\.(stretch\[\d+\]|core_reset)"
+                             r"|u_lane_port_(nw|ne|sw|se)\.lane_rst_n"
+                             r"|u_west_io\.(core_rst_n_out|row_ready|verdict_credit|held\[\d+\]))[$/]")
+REQUIRED_REGISTERS = ["u_reset.core_reset", "u_lane_port_nw.lane_rst_n", "u_lane_port_ne.lane_rst_n",
+                      "u_lane_port_sw.lane_rst_n", "u_lane_port_se.lane_rst_n", "u_west_io.core_rst_n_out"]
 # The timer's report rounds to 0.01 ps.
 TOLERANCE_PS = 0.01
 BUDGET_TOLERANCE_PS = 0.5
@@ -77,7 +82,8 @@ def read_figures(path):
     lines = path.read_text().splitlines() if path.is_file() else []
     if not lines or lines[-1] != "complete":
         raise CheckError(f"{path} is incomplete")
-    figures = {"windows": {}, "ports": {}, "lock": [], "stages": {}, "unannotated": [], "period": None}
+    figures = {"windows": {}, "ports": {}, "lock": [], "stages": {}, "reach": [], "unannotated": [],
+               "period": None}
     for number_of_line, line in enumerate(lines[:-1], start=1):
         words = line.split()
         try:
@@ -94,6 +100,9 @@ def read_figures(path):
                 figures["lock"].append(tuple(words[1:5]))
             elif words[0] == "stage":
                 figures["stages"].setdefault(words[1], []).append(tuple(words[2:6]))
+            elif words[0] == "reach":
+                pin, clock = words[1:3]
+                figures["reach"].append((pin, clock))
             elif words[0] == "unannotated":
                 figures["unannotated"].append(words[1])
             else:
@@ -141,28 +150,31 @@ def judge_timing(corner, figures, misses, lines):
         misses.append(f"{label} {name}: its driver has no parasitics")
 
 
+def register_name(pin):
+    """The register of an endpoint pin, without the escape and the synthesis suffix."""
+    return re.sub(r"\$.*$", "", pin.rsplit("/", 1)[0].lstrip("\\"))
+
+
 def judge_lock(corner, figures, misses, lines):
-    """Lock reaches through buffers and inverters only the first stage of the reference domain's
-    synchronizer and the asynchronous clear of both stages of the core's lock synchronizer."""
+    """Lock reaches through buffers and inverters the first stage of one synchronizer in each
+    domain, and otherwise only the core's release gate; through that gate, only registers that
+    take the core reset, among them the core reset register, the lane resets and core_rst_n_out."""
     label = corner.upper()
     clocks = []
-    clear_stages = []
+    first_stages = set()
+    gates = []
     for kind, pin, what, path in figures["lock"]:
         if kind != "register":
-            misses.append(f"{label} lock reaches {pin}, a {what} ({path}), which is no synchronizer")
+            gates.append(pin)
+            lines.append(f"{label:3} lock -> {pin}, a {what} ({path}), judged by the registers behind it")
             continue
         lines.append(f"{label:3} lock -> {pin} on {what} ({path})")
-        stage = pin.rsplit("/", 1)[0]
-        if CLEAR_SYNC in stage:
-            if not pin.endswith(CLEAR_PIN) or what != CLEAR_CLOCK:
-                misses.append(f"{label} lock reaches {pin} on {what}, which is not the clear of the "
-                              f"core's lock synchronizer on {CLEAR_CLOCK}")
-            clear_stages.append(stage)
-            continue
         clocks.append(what)
+        stage = pin.rsplit("/", 1)[0]
         if not pin.endswith("/D") or ".u_sync.first_stage" not in stage:
             misses.append(f"{label} lock reaches {pin}, which is not the data pin of a synchronizer's first stage")
             continue
+        first_stages.add(pin)
         onward = figures["stages"].get(stage, [])
         prefix = stage.split(".u_sync.first_stage")[0] + ".u_sync.data_out"
         second = [load for load in onward if load[0] == "register" and load[1].endswith("/D")]
@@ -181,23 +193,23 @@ def judge_lock(corner, figures, misses, lines):
         misses.append(f"{label} lock reaches first stages on {', '.join(sorted(clocks)) or 'no clock'}, "
                       f"expected one on each of {', '.join(sorted(LOCK_CLOCKS))}")
 
-    # the core's lock synchronizer: both stages cleared by lock, the first driving only the second
-    firsts = [stage for stage in clear_stages if CLEAR_SYNC + "first_stage" in stage]
-    seconds = [stage for stage in clear_stages if CLEAR_SYNC + "sync_n" in stage]
-    if len(firsts) != 1 or len(seconds) != 1 or len(clear_stages) != 2:
-        misses.append(f"{label} lock clears {', '.join(clear_stages) or 'no register'}, expected the two stages "
-                      f"{CLEAR_SYNC}first_stage and {CLEAR_SYNC}sync_n")
-        return
-    onward = figures["stages"].get(firsts[0], [])
-    second = [load for load in onward if load[0] == "register" and load[1].endswith("/D")]
-    other = [load for load in onward if load not in second]
-    for load in second:
-        lines.append(f"{label:3}   {firsts[0]} -> {load[1]} on {load[2]} ({load[3]})")
-    if len(second) != 1 or not second[0][1].startswith(seconds[0] + "/") or second[0][2] != CLEAR_CLOCK:
-        misses.append(f"{label} {firsts[0]} does not drive exactly the second stage {seconds[0]}: "
-                      f"{', '.join(load[1] for load in second) or 'none'}")
-    for load in other:
-        misses.append(f"{label} {firsts[0]} also drives {load[1]} ({load[2]}), so it is no plain first stage")
+    # what lock reaches through the release gate
+    if not figures["reach"]:
+        misses.append(f"{label} the timer gave no endpoint behind lock")
+    behind = []
+    for pin, clock in figures["reach"]:
+        if pin in first_stages:
+            continue
+        if clock != GATE_CLOCK or not RESET_REGISTERS.search(pin):
+            misses.append(f"{label} lock reaches {pin} on {clock} through logic, which is no synchronizer "
+                          f"and no register of the core reset")
+            continue
+        behind.append(register_name(pin))
+    lines.append(f"{label:3} through the release gate ({len(gates)} gate input(s)): {len(behind)} core reset "
+                 f"registers on {GATE_CLOCK}: {', '.join(sorted(behind)) or 'none'}")
+    for name in REQUIRED_REGISTERS:
+        if name not in behind:
+            misses.append(f"{label} lock does not reach {name} through the release gate")
 
 
 def run_check(inputs, out, corners, jobs, timeout):
@@ -269,7 +281,8 @@ def self_test(inputs, out, jobs, timeout):
         "window 4500 ps": (dict(inputs, pll_views=pll_views_with_window(folder / "w4500", 4500)),
                            "slack -"),
         "budget 3000 ps": (dict(inputs, sdc=budget_changed(inputs["sdc"], folder)), "external delay 3000.00 ps"),
-        "lock into a gate": (dict(inputs, netlist=lock_into_gate(inputs["netlist"], folder)), "which is no synchronizer"),
+        "lock into a gate": (dict(inputs, netlist=lock_into_gate(inputs["netlist"], folder)),
+                             "no register of the core reset"),
         "missing parasitics": (dict(inputs, parasitics=folder / "none"), "missing"),
     }
     caught_all = True

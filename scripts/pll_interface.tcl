@@ -188,6 +188,49 @@ foreach stage $registers(lock) {
     }
 }
 
+# Every register pin, port or macro pin that lock reaches through any logic, with its clock: the
+# synchronizers' first stages, and the registers behind the core's release gate. The timer has no
+# all_fanout, so the nets are walked forward through every cell that is no register.
+proc reach {pin} {
+    set nets [list [get_nets -of_objects $pin]]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set net_name [get_full_name $net]
+        if {[dict exists $seen $net_name]} {
+            continue
+        }
+        dict set seen $net_name 1
+        foreach port [get_ports -quiet -of_objects $net] {
+            if {[get_property $port direction] eq "output"} {
+                figure reach [get_full_name $port] port
+            }
+        }
+        foreach load [get_pins -quiet -of_objects $net] {
+            if {[get_property $load direction] ne "input"} {
+                continue
+            }
+            set instance [get_cells -of_objects $load]
+            set clock [clock_of $instance]
+            if {$clock ne ""} {
+                figure reach [get_full_name $load] $clock
+                continue
+            }
+            if {[get_property $instance is_macro] || [get_property $instance is_hierarchical]} {
+                figure reach [get_full_name $load] macro
+                continue
+            }
+            foreach output [get_pins -of_objects $instance] {
+                if {[get_property $output direction] eq "output" && [get_nets -quiet -of_objects $output] ne ""} {
+                    lappend nets [get_nets -of_objects $output]
+                }
+            }
+        }
+    }
+}
+reach [get_pins u_pll/lock]
+
 figure complete
 close $figures
 puts "PLL INTERFACE SESSION DONE"

@@ -50,20 +50,20 @@ names = ["row_data[264]", "row_data[265]", "row_data[266]", "row_data[267]", "ro
 reason = "reserved bits of the row stream, which must be 0 and which the design ignores"
 
 # asynchronous inputs
-# The PLL lock clears the core's lock synchronizer (bfp_reset_sync) at once and is taken in
-# through its two stages as it rises.
+# The PLL lock also gates the core's release as it comes (bfp_top_reset), so that a lock loss
+# holds the core reset before any clock edge. What it reaches through that gate is listed here.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["u_pll/lock"]
-to = ["u_reset.u_lock_sync.*"]
+to = ["u_reset.stretch", "u_reset.core_reset", "u_lane_port_*.lane_rst_n", "u_west_io.core_rst_n_out", "u_west_io.row_ready", "u_west_io.verdict_credit", "u_west_io.held"]
 modes = ["func"]
-reason = "the PLL lock into the asynchronous clear of both stages of the core's two-flop bfp_reset_sync, whose first stage takes a constant 1"
+reason = "the unsynchronized PLL lock gates the release hold into the registers that take the core reset; each takes a lock loss on the first or second core edge after it, since the PLL keeps the lock low for at least three core periods and its clock running for eight edges (PLL integration, section Lock, reset and scan), and the release waits for the lock through its bfp_sync"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "ref_rst_n", "fab_rst_n", "u_pll/lock"]
 modes = ["func"]
-reason = "outside resets, and the PLL lock into the reference domain, each into the first stage of a two-flop bfp_sync in the domain that uses it"
+reason = "outside resets and the PLL lock, each into the first stage of a two-flop bfp_sync in the domain that uses it"
 
 # Mode scan has no entry of its own: sign-off searches no crossing in a mode that only shifts
 # the chains, and an entry for it matched nothing (top sign-off run 1, runs/bfp_top_signoff_1.rst).
