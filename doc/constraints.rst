@@ -261,13 +261,18 @@ reason in a comment right above it.
        budget and one period of wire (periods 888.8, 8000 and 1000 ps in func, 10000 in scan)
    * - the same from ``u_pll/lock``, to ``core_clk`` and to ``ref_clk`` separately
      - both
-     - the asynchronous lock into the reference domain's synchronizer and into the clear pins
-       of both stages of the core's lock synchronizer, bounded by one period of each clock
+     - the asynchronous lock into each domain's synchronizer, and in the core domain through
+       the release gate into the registers that take the core reset, bounded by one period of
+       each clock
 
-The resets and the lock meet only a synchronizer, at the first stage's data pin or, for the
-lock in the core domain, at the clear pins of its two stages. The synchronizer absorbs any
-phase, so a hold check on them means nothing. The bound keeps each one within a cycle of its
-capturing clock.
+The resets meet only a synchronizer, at the first stage's data pin, and so does the lock in the
+reference domain. In the core domain the lock meets its synchronizer too, and also gates the
+release as it comes, so that a lock loss holds the core reset before any clock edge: through
+that gate it reaches only the registers that take the core reset. The synchronizer absorbs any
+phase, and a register behind the gate takes a lock loss on the first or second edge after it,
+since the lock then stays low for at least three core periods (*PLL integration*, section
+"Lock, reset and scan"), so a hold check on these paths means nothing. The bound keeps each one
+within a cycle of its capturing clock.
 
 Scan
 ----

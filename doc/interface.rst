@@ -390,7 +390,7 @@ Verdict backpressure holds verdict beats first in the west port's verdict queue 
 Resets
 ------
 
-``rst_n``, ``ref_rst_n`` and ``fab_rst_n`` are asynchronous, active low. Each is synchronized in its own domain by two flip-flops and then used as a synchronous reset. The PLL's lock enters the core domain through two flip-flops whose asynchronous clear is the lock, so a lock loss holds the core reset at once, without a clock edge, and a rising lock is taken in on the second core edge. Every clock gate but the SRAM gates is open while its domain is in reset. An SRAM gate opens only in a cycle that reads or writes its SRAM, so it stays shut in reset.
+``rst_n``, ``ref_rst_n`` and ``fab_rst_n`` are asynchronous, active low. Each is synchronized in its own domain by two flip-flops and then used as a synchronous reset. The PLL's lock enters the core domain through two flip-flops too, and also gates the core's release as it comes, unsynchronized, so a lock loss holds the core reset at once, without a clock edge, and a rising lock is taken in on the second core edge. Every clock gate but the SRAM gates is open while its domain is in reset. An SRAM gate opens only in a cycle that reads or writes its SRAM, so it stays shut in reset.
 
 .. list-table::
    :header-rows: 1
@@ -410,14 +410,14 @@ Resets
 
 The core domain is also held in reset while the PLL lock is 0, and for 16 core cycles after lock and ``rst_n`` are both high. ``core_rst_n_out`` rises 19 to 20 core cycles after both are high. All lanes and the top's core logic leave reset in the same cycle. While the core domain is in reset, ``row_ready`` and ``verdict_valid`` are 0, and no lane accepts a row or returns a credit. A row stream access in the first cycle after ``core_rst_n_out`` rises is accepted normally. A ``WRITE_WORD`` that is still in flight when the core domain resets may or may not reach the SRAMs, so the configuration must be written again after a core reset.
 
-When the PLL's lock falls, ``row_ready``, ``verdict_valid`` and ``core_rst_n_out`` fall on the first rising core clock edge after it (on the second if the lock falls within that edge's setup window), the lanes and the top's core logic are in reset from the edge after that, and no release completes while the lock is low, however close to its end the release was. The PLL keeps its clock running for at least eight core cycles after its lock falls (*PLL integration*, section "Lock, reset and scan"), so all of this happens before the clock stops, and the domain is in reset from the first edge when the clock returns.
+When the PLL's lock falls, ``row_ready``, ``verdict_valid`` and ``core_rst_n_out`` fall on the first rising core clock edge after it (on the second if the lock falls within that edge's setup window), the lanes and the top's core logic are in reset from the edge after that, and no release completes while the lock is low, however close to its end the release was. The PLL keeps its clock running for at least eight core cycles after its lock falls, and its lock low for at least three core cycles (*PLL integration*, section "Lock, reset and scan"), so all of this happens before the clock stops, and the domain is in reset from the first edge when the clock returns.
 
 The decoders and the writer run on ``core_clk_out``, and must drop their batch when ``core_rst_n_out`` falls. The rising edge of ``core_clk_out`` leaves its pin within 30 ps of the mean clock arrival at the row and verdict port registers at every corner, and the chip's own timing must meet the conditions on the outside insertion delay that *Timing constraints* gives under "Forwarded clock".
 
 PLL control
 -----------
 
-The ``pll_*`` inputs are captured on the rising edge of ``ref_clk`` and drive the PLL's pins from flip-flops on the falling edge, so each change reaches the PLL half a reference period after the capturing edge. The PLL's lock is synchronized into the reference domain for ``pll_locked`` and into the core domain for the reset. The PLL model starts its clock half a core period after the second rising reference edge after its enable pin rises, raises lock on the 16th rising reference edge after the enable pin rises (the 14th after the clock starts), and drops lock at once when its enable falls, then stops its clock low after eight more rising edges, or nine when the enable falls while its clock is low. ``pll_locked`` follows the PLL's lock within three reference cycles. ``scan_mode``, and with it the PLL's ``bypass`` pin, may change only while the core domain is in reset and the PLL is disabled, because a switch between running clocks can leave a short pulse on the core clock.
+The ``pll_*`` inputs are captured on the rising edge of ``ref_clk`` and drive the PLL's pins from flip-flops on the falling edge, so each change reaches the PLL half a reference period after the capturing edge. The PLL's lock is synchronized into the reference domain for ``pll_locked`` and into the core domain for the reset, which it also holds as it comes. The PLL model starts its clock half a core period after the second rising reference edge after its enable pin rises, raises lock on the 16th rising reference edge after the enable pin rises (the 14th after the clock starts), and drops lock at once when its enable falls, then stops its clock low after eight more rising edges, or nine when the enable falls while its clock is low. ``pll_locked`` follows the PLL's lock within three reference cycles. ``scan_mode``, and with it the PLL's ``bypass`` pin, may change only while the core domain is in reset and the PLL is disabled, because a switch between running clocks can leave a short pulse on the core clock.
 
 The PLL macro ``bfp_pll`` (instance ``u_pll``) has these pins, all on its north side:
 

@@ -62,7 +62,7 @@ The core, reference and fabric clocks are asynchronous to each other. Only the P
 
 There are two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0. In ``scan`` both are 1, the PLL passes ``scan_clk`` to ``clk_out``, and the tester drives ``ref_clk`` and ``fab_clk`` at 10 ns as well.
 
-``rst_n``, ``ref_rst_n`` and ``fab_rst_n`` are asynchronous. Each is synchronized in its own domain by ``bfp_sync`` and then used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core reset is also held while the PLL lock is low and for 16 core cycles after lock. The lock enters the core domain through ``bfp_reset_sync``, two flops whose asynchronous clear is the lock, so that a lock loss holds the reset before any clock edge; those two flops are the only flops without scan, since the kit has no scan flop with a clear, and the PLL keeps its clock running for eight core cycles after its lock falls, so the rest of the domain takes the reset in before the clock stops. The top sends each lane a registered copy of it through equal pipelines, so all lanes leave reset in the same cycle, and ``core_rst_n_out`` takes it out on the west edge to the decoders and the writer. Every ``bfp_clock_gate`` but the SRAM gates ORs its domain's reset into its enable. Without that, gated flops would never see the synchronous reset. The SRAM gates have their reset input tied off, so they open only for an access (section "Power grid and IR drop"). Minimum reset lengths and what each reset does alone are in *Ditchling-BFP interface*, section "Resets".
+``rst_n``, ``ref_rst_n`` and ``fab_rst_n`` are asynchronous. Each is synchronized in its own domain by ``bfp_sync`` and then used as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The core reset is also held while the PLL lock is low and for 16 core cycles after lock. The lock enters the core domain through a ``bfp_sync`` as well, and also gates the release as it comes, unsynchronized, so that a lock loss holds the reset before any clock edge while every flop stays a scan flop. The PLL keeps its clock running for eight core cycles after its lock falls, and the lock low for at least three, so the rest of the domain takes the reset in before the clock stops (*PLL integration*, section "Lock, reset and scan"). The top sends each lane a registered copy of it through equal pipelines, so all lanes leave reset in the same cycle, and ``core_rst_n_out`` takes it out on the west edge to the decoders and the writer. Every ``bfp_clock_gate`` but the SRAM gates ORs its domain's reset into its enable. Without that, gated flops would never see the synchronous reset. The SRAM gates have their reset input tied off, so they open only for an access (section "Power grid and IR drop"). Minimum reset lengths and what each reset does alone are in *Ditchling-BFP interface*, section "Resets".
 
 Probe lane
 ----------

@@ -18,9 +18,9 @@ The PLL samples ``enable``, ``bandwidth`` and ``trim`` on the rising edge of ``r
 Lock, reset and scan
 --------------------
 
-``lock`` is asynchronous. It enters the reference domain through the first stage of a ``bfp_sync`` for ``pll_locked``, and the core domain as the asynchronous clear of both stages of a two-flop ``bfp_reset_sync``. So the core reset is held from the moment the lock falls, with no clock edge, and the core domain stays in reset while the lock is low and for 16 core cycles after lock and ``rst_n`` are both high. ``core_rst_n_out`` rises 19 to 20 core cycles after both are high. When the lock falls, ``core_rst_n_out``, ``row_ready`` and ``verdict_valid`` fall on the next rising core clock edge (the second, if the lock falls within that edge's setup window), and the core logic is in reset from the edge after.
+``lock`` is asynchronous. It enters each domain through the first stage of a ``bfp_sync``: the reference domain's for ``pll_locked``, and the core domain's for the release of the core reset. In the core domain it also gates that release as it comes, unsynchronized, so the core reset is held from the moment the lock falls, with no clock edge, while every flop of the block stays a scan flop. The core domain stays in reset while the lock is low and for 16 core cycles after lock and ``rst_n`` are both high. ``core_rst_n_out`` rises 19 to 20 core cycles after both are high. When the lock falls, ``core_rst_n_out``, ``row_ready`` and ``verdict_valid`` fall on the next rising core clock edge (the second, if the lock falls within that edge's setup window), and the core logic is in reset from the edge after.
 
-The block places one requirement on the PLL: after its ``lock`` falls, for any cause, ``clk_out`` keeps running for at least eight rising edges, with no period shorter than the locked one, before it stops, and it stops low without a short pulse. The block needs two of these edges, one to take the reset in at the port and reset registers and one more for a lock fall inside an edge's setup window; the other six are margin. The behavioral model drops ``lock`` at once when ``enable`` falls and stops its clock low after eight more rising edges, or nine when ``enable`` falls while ``clk_out`` is low. The model starts its clock half a core period after the second rising reference edge after ``enable`` rises and raises ``lock`` on the 16th, 14 reference cycles after the second (125.5 core cycles after the clock starts). The block needs no lock time of its own, since a low lock of any length clears the core's lock synchronizer, so the analog PLL may lock later than the model, and the core then stays in reset until 16 core cycles after its lock.
+The block places two requirements on the PLL. After its ``lock`` falls, for any cause, ``clk_out`` keeps running for at least eight rising edges, with no period shorter than the locked one, before it stops, and it stops low without a short pulse. And once ``lock`` has fallen, it stays low for at least three core periods (2.7 ns). The block needs two of the eight edges, one to take the reset in at the port and reset registers and one more for a lock fall inside an edge's setup window; the other six are margin. The three periods let every register behind the release gate, and the lock's synchronizer, take the loss in on an edge outside its setup window, so that the release starts again from its beginning; a shorter low pulse could reach some of these registers and not others. The behavioral model drops ``lock`` at once when ``enable`` falls and stops its clock low after eight more rising edges, or nine when ``enable`` falls while ``clk_out`` is low, and it raises ``lock`` again only on the 16th reference edge after ``enable`` rises. The model starts its clock half a core period after the second rising reference edge after ``enable`` rises and raises ``lock`` on the 16th, 14 reference cycles after the second (125.5 core cycles after the clock starts). The block needs no lock time of its own, since the core stays in reset while the lock is low, so the analog PLL may lock later than the model, and the core then stays in reset until 16 core cycles after its lock.
 
 In mode ``scan``, ``scan_mode`` drives the PLL's ``bypass`` pin and ``clk_out`` follows ``scan_clk``. ``scan_mode`` may change only while the core domain is in reset and the PLL is disabled, to avoid a short pulse on the core clock.
 
