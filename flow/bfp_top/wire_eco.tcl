@@ -100,6 +100,84 @@ set_max_transition $slew_limit [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 
+# repair_design sizes on pin loads here, since the session has no estimated parasitics, so a net
+# whose wire alone takes a pin over the limit stays over if its driver has no larger size. On
+# release 1.4's first build a BUFx16f repair buffer drove the select pins of 64 multiplexers
+# over 37 um of low metal: 12 ps at its output, 328.8 ps at the far pins at FF in sign-off (320
+# allowed), in every round. Such a net gets a second buffer, at the mean place of the farther
+# half of its loads, which takes that half over. The lanes' pins are left alone: those over the
+# bound are the scan_mode inputs, which the constraints hold constant.
+proc wire_eco_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+proc wire_eco_split_nets { limit round } {
+  sta::delays_invalid
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin direction] != "input" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew == "" || $slew <= $limit } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne "" } {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    set on_block 0
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm == "NULL" || $iterm eq "" } {
+        continue
+      }
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set on_block 1
+      }
+      if { [get_property $pin direction] eq "output" } {
+        set driver $iterm
+      } elseif { [get_property $pin direction] eq "input" } {
+        lappend loads [list $pin $iterm]
+      }
+    }
+    if { $on_block || $driver eq "" || [llength $loads] < 4 } {
+      puts "wire eco: $name stays as it is ([llength $loads] loads, lane pin $on_block)"
+      continue
+    }
+    lassign [wire_eco_center [$driver getInst]] dx dy
+    set ranked {}
+    foreach load $loads {
+      lassign [wire_eco_center [[lindex $load 1] getInst]] x y
+      lappend ranked [list [lindex $load 0] [expr { abs($x - $dx) + abs($y - $dy) }] $x $y]
+    }
+    set ranked [lsort -real -decreasing -index 1 $ranked]
+    set far [lrange $ranked 0 [expr { [llength $ranked] / 2 - 1 }]]
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach entry $far {
+      lappend pins [lindex $entry 0]
+      set sx [expr { $sx + [lindex $entry 2] }]
+      set sy [expr { $sy + [lindex $entry 3] }]
+    }
+    set x [ord::dbu_to_microns [expr { round($sx / [llength $far]) }]]
+    set y [ord::dbu_to_microns [expr { round($sy / [llength $far]) }]]
+    set buffer "wire_eco_split_${round}_$count"
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+      -buffer_name $buffer -net_name "${buffer}_net"
+    puts [format "wire eco: %s: %d of %d loads onto %s at (%.2f, %.2f)" $name [llength $far] [llength $loads] $buffer $x $y]
+    incr count
+  }
+  return $count
+}
+puts "wire eco: [wire_eco_split_nets $slew_limit $eco_round] nets split"
+
 # Only new and resized cells move in legalisation
 set changed {}
 set statuses [dict create]
