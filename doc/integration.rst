@@ -157,7 +157,7 @@ Clocks and resets at the boundary
      - asynchronous
      - resets of the core, reference and fabric domains
 
-The core, reference and fabric clocks are asynchronous to each other, and only the resets and the PLL lock cross between them inside. The core clock is made by the PLL from ``ref_clk``, so the chip sees it only as ``core_clk_out``. ``core_rst_n_out`` falls when our core domain enters reset, and the decoders and the writer must drop their batch then. When the PLL's lock falls, ``core_rst_n_out`` falls on the next core clock edge, and the PLL must keep ``core_clk_out`` running for at least eight core cycles after its lock falls (*PLL integration*, section "Lock, reset and scan"). The minimum length of each reset and what it does alone are given in *Ditchling-BFP interface*, section "Resets".
+The core, reference and fabric clocks are asynchronous to each other, and only the resets and the PLL lock cross between them inside. The core clock is made by the PLL from ``ref_clk``, so the chip sees it only as ``core_clk_out``. ``core_rst_n_out`` falls when our core domain enters reset, and the decoders and the writer must drop their batch then. When the PLL's lock falls, ``core_rst_n_out`` falls on the next core clock edge, and the PLL must keep ``core_clk_out`` running for at least eight core cycles after its lock falls, and its lock low for at least three (*PLL integration*, section "Lock, reset and scan"). The minimum length of each reset and what it does alone are given in *Ditchling-BFP interface*, section "Resets".
 
 Every budget counts from the mean clock arrival at our registers of its clock (A), not from the clock pin. Our constraints find the register nearest the mean in the layout when they are read, and the hand-off SDCs name it as the reference pin of each budget. For a chip tool that takes the budgets as plain numbers, the hand-off's read-back gives the arrival at those reference registers, one corner a session, as the ``MANIFEST`` lists it (release 1.3, in ps; ``core_clk``, ``fab_clk`` and ``ref_clk`` in mode ``func``, ``scan_clk`` in mode ``scan``):
 

@@ -175,3 +175,50 @@ that follows a 3.556 ns ``rst_n`` pulse:
 * RTL of 854fb77 and the eight-edge model: ``resets`` fails the same way (first at 11917.3 ns, four
   times), 16 of 17.
 * RTL and model of 1aa1222: 17 of 17 pass.
+
+Full scan again (release 1.4)
+-----------------------------
+
+The kit has no scan flop with an asynchronous clear, so the two flops of ``bfp_reset_sync`` stood
+off the scan chains in release 1.3, and the block was not full scan. Commit b46e150 takes them
+out. The lock enters the core domain through the ``bfp_sync`` that it shares with ``rst_n``, as
+before the mend, and ``bfp_top_reset`` ANDs the lock as it comes into the release condition
+(``inputs_high = rst_sync_n & lock_sync & pll_lock``). A lock loss so raises ``reset_hold`` with no
+clock edge, as the asynchronous clear did, and the release still starts on the second edge after
+the lock rises. Every flop is a plain scan flop again, and the scan insertion and the scan shift
+check lose their exception.
+
+The gate brings the lock unsynchronized into the registers that take the core reset: the release
+stretch, the core reset register, the four lane resets and the west port's ``core_rst_n_out``,
+``row_ready``, ``verdict_credit`` and verdict queue flags (17 registers on the placed top of the
+release 1.4 build). A register that takes the fall inside its setup window may resolve either
+way, so it takes the loss on the first or second edge. That needs the lock to stay low across the
+second edge, and the block asks the PLL for at least three core periods of low lock once it falls
+(*PLL integration*, section "Lock, reset and scan"); the model keeps it low until 16 reference
+edges after its enable rises again. A shorter lock pulse could reach some of these registers and
+not others: this is reasoning, since no simulation here has cell delays or metastability, and no
+bench drives such a pulse, which the model cannot make.
+
+Runs before the change, on release 1.3 (9ef80fe):
+
+* ``scripts/scan_shift.py`` without the exception, on the release 1.3 build's routed top: SCAN
+  FAIL, "2 flops without scan, such as ``u_reset.u_lock_sync.first_stage``"; the 22 chains and
+  their 23,064 flops shift.
+* ``scripts/pll_interface.py`` with the release gate rule (f440c98), on the same netlist and its
+  sign-off parasitics at SS: FAILED with 11 misses (the two clear pins are no first stage's data
+  pin, the core domain has no first stage, and the lock reaches none of the six registers that it
+  must reach through the gate).
+
+Runs of the change, on the working tree of b46e150 and f440c98:
+
+* ``make check-reset-window`` with the clock stopping 8, 4, 3, 2 or 1 edges after the lock falls:
+  pass, 80 cases each ("last edge with core_rst_n_out high after the loss: 1"); with 0 (the
+  self-test): fail, 65 failures, as with ``bfp_reset_sync``.
+* ``signoff run signoff/bfp_top.toml --only design,bench``: design 14 of 14, bench 17 of 17.
+* ``crossings`` on the placed top of the release 1.4 build (a scratch configuration naming its
+  placement database): 5 of 5 items pass; the lock reaches the two first stages under the
+  ``synchroniser`` entry and the 17 registers above under the ``other`` entry.
+* ``scripts/pll_interface.py`` on a netlist written from that placement database: the lock reaches
+  the two first stages and one AND3 input, and through it the 17 registers; its self-test catches
+  the planted lock into an AND gate elsewhere ("lane_cfg_data[0] ... no register of the core
+  reset"). Those runs had release 1.3's parasitics, so their timing lines are not figures.
