@@ -13,16 +13,16 @@ bfp_lane,synth_cells,23129
 bfp_lane,timed_endpoints,19502
 bfp_lane,wire_length_um,169916
 bfp_top,bench_rows_per_cycle,2
-bfp_top,cell_area_um2,3975.86
+bfp_top,cell_area_um2,3953.47
 bfp_top,core_area_um2,110154
 bfp_top,die_area_um2,110154
-bfp_top,excepted_endpoints,24
+bfp_top,excepted_endpoints,88
 bfp_top,exceptions,14
-bfp_top,hold_slack_ns,0.006008
-bfp_top,max_delays_ns,72.4293
+bfp_top,hold_slack_ns,0.006228
+bfp_top,max_delays_ns,72.4047
 bfp_top,period_ns,8
-bfp_top,power_mw,147.028
-bfp_top,setup_slack_ns,0.005812
-bfp_top,synth_cells,20289
-bfp_top,timed_endpoints,22990
-bfp_top,wire_length_um,480483
+bfp_top,power_mw,146.841
+bfp_top,setup_slack_ns,0.013666
+bfp_top,synth_cells,20342
+bfp_top,timed_endpoints,22992
+bfp_top,wire_length_um,482538
