@@ -3,7 +3,7 @@ Ditchling-BFP design review
 
 The plan was reviewed before design work, by reading and arithmetic against the requirements. Each fault below was reported with a concrete failing case and has been fixed in the plan or in *Ditchling-BFP interface*. Rows DR-1 to DR-8 come from the first review. Rows R2-1 to R2-5 come from a second reading of the plan after those fixes, and nothing was run for either review.
 
-Rows SE-1 to SE-10 come from a fourth reading, of the spare cell plan and the metal-only ECO method of release 1.3, by an engineer who had no part in them, against the requirements and the plan and with small experiments on the development build's databases, before the release build. The statuses give what the development build of that release showed, where the release build has not run yet.
+Rows SE-1 to SE-10 come from a fourth reading, of the spare cell plan and the metal-only ECO method of release 1.3, made apart from their writing, against the requirements and the plan and with small experiments on the development build's databases, before the release build. The statuses give what the development build of that release showed, where the release build has not run yet.
 
 Rows PW-1 to PW-4 come from a third reading, of the release 1.2 change that gives each SRAM a clock gate of its own and keeps the distributor's due row as its window number, made against the requirements and the plan by reading and arithmetic before any run of the change. Row PW-5 comes from the power table of the change's first build.
 
