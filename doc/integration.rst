@@ -3,7 +3,7 @@ Chip integration
 
 Ditchling-BFP goes into the chip as one hardened block, ``bfp_top``, with its four probe lanes and the PLL inside. The chip team places it, connects its M9 supply straps and its ports, and times the boundary against the budgets below. ``make handoff`` writes every view under ``build/handoff`` from the routed databases, together with a ``MANIFEST`` that names each file and the run that made it. The manifest is the list of record. This note says what the files are for and gives the figures that the chip needs around them.
 
-The figures are from release 1.3, the ``make signoff`` build of commit 9ef80fe from a clean checkout (``runs/release_1_3.rst``), in which the lane's and the top's sign-off runs both read SIGNOFF PASS; where a figure moved from release 1.2 (f9c6ee6, ``runs/release_1_2.rst``), the old one is given beside it. How to place and supply the PLL is in *PLL integration*.
+The figures are from release 1.4, the ``make signoff`` build of commit f440c98 from a clean checkout, run again from the top's wire ECO on at da3b0c5 (``runs/release_1_4.rst``), in which the lane's and the top's sign-off runs both read SIGNOFF PASS; where a figure moved from release 1.3 (9ef80fe, ``runs/release_1_3.rst``), the old one is given beside it. How to place and supply the PLL is in *PLL integration*.
 
 Views
 -----
@@ -159,7 +159,7 @@ Clocks and resets at the boundary
 
 The core, reference and fabric clocks are asynchronous to each other, and only the resets and the PLL lock cross between them inside. The core clock is made by the PLL from ``ref_clk``, so the chip sees it only as ``core_clk_out``. ``core_rst_n_out`` falls when our core domain enters reset, and the decoders and the writer must drop their batch then. When the PLL's lock falls, ``core_rst_n_out`` falls on the next core clock edge, and the PLL must keep ``core_clk_out`` running for at least eight core cycles after its lock falls, and its lock low for at least three (*PLL integration*, section "Lock, reset and scan"). The minimum length of each reset and what it does alone are given in *Ditchling-BFP interface*, section "Resets".
 
-Every budget counts from the mean clock arrival at our registers of its clock (A), not from the clock pin. Our constraints find the register nearest the mean in the layout when they are read, and the hand-off SDCs name it as the reference pin of each budget. For a chip tool that takes the budgets as plain numbers, the hand-off's read-back gives the arrival at those reference registers, one corner a session, as the ``MANIFEST`` lists it (release 1.3, in ps; ``core_clk``, ``fab_clk`` and ``ref_clk`` in mode ``func``, ``scan_clk`` in mode ``scan``):
+Every budget counts from the mean clock arrival at our registers of its clock (A), not from the clock pin. Our constraints find the register nearest the mean in the layout when they are read, and the hand-off SDCs name it as the reference pin of each budget. For a chip tool that takes the budgets as plain numbers, the hand-off's read-back gives the arrival at those reference registers, one corner a session, as the ``MANIFEST`` lists it (release 1.4, in ps; ``core_clk``, ``fab_clk`` and ``ref_clk`` in mode ``func``, ``scan_clk`` in mode ``scan``):
 
 .. list-table::
    :header-rows: 1
@@ -169,25 +169,25 @@ Every budget counts from the mean clock arrival at our registers of its clock (A
      - TT
      - FF
    * - ``core_clk``, mode ``func``
-     - 433.0
-     - 331.4
-     - 273.6
+     - 420.9
+     - 323.1
+     - 267.9
    * - ``scan_clk``, mode ``scan``
-     - 503.6
-     - 377.7
-     - 308.7
+     - 494.3
+     - 368.8
+     - 300.6
    * - ``fab_clk``
-     - 279.4
-     - 207.5
-     - 167.1
+     - 280.3
+     - 208.2
+     - 167.8
    * - ``ref_clk``
-     - 102.8
-     - 75.5
-     - 60.9
+     - 99.0
+     - 71.4
+     - 56.8
 
-The SDCs are written in an SS session, so each names the register that session chose, and at TT and FF the table gives the arrival at that same register. The mean over all the top's ``core_clk`` registers is 433.0 ps at SS and 273.6 ps at FF (``make report-clock-groups``), and sign-off, which chooses the register anew at every corner, counts from one near that mean. Release 1.2 read 398.6, 300.7 and 245.4 ps for ``core_clk``, 484.4, 358.0 and 289.6 ps for ``scan_clk``, 279.6, 207.7 and 167.3 ps for ``fab_clk`` and 101.5, 74.0 and 59.5 ps for ``ref_clk``. The ``fab_clk`` reference, the fabric reset synchronizer, sits at the fabric mean with station 1 clocked ahead of station 2 by design (``make report-clock-groups``). Since release 1.2 the hand-off SDCs are written with the driving cells read, and each names the register that sign-off chose (the ``MANIFEST`` lists none chosen otherwise).
+The SDCs are written in an SS session, so each names the register that session chose, and at TT and FF the table gives the arrival at that same register. The mean over the top's 3,851 ``core_clk`` registers that flat timing reads is 420.9 ps at SS and 264.1 ps at FF (``make check-flat``; release 1.3 gave 433.0 and 273.6 ps over all the top's ``core_clk`` registers by ``make report-clock-groups``, which was not run on this build), and sign-off, which chooses the register anew at every corner, counts from one near that mean. Release 1.3 read 433.0, 331.4 and 273.6 ps for ``core_clk``, 503.6, 377.7 and 308.7 ps for ``scan_clk``, 279.4, 207.5 and 167.1 ps for ``fab_clk`` and 102.8, 75.5 and 60.9 ps for ``ref_clk``. The ``fab_clk`` reference, the fabric reset synchronizer, sits at the fabric mean with station 1 clocked ahead of station 2 by design (``make report-clock-groups``, release 1.3). Since release 1.2 the hand-off SDCs are written with the driving cells read, and each names the register that sign-off chose (the ``MANIFEST`` lists none chosen otherwise).
 
-The rising edge of ``core_clk_out`` leaves our pin within 30 ps of A of ``core_clk`` at every corner. The release build reads 2.2 ps at SS and 5.8 ps at FF (``make check-flat``; release 1.2: 1.4 and 6.0 ps). The SDC defines the generated clock on the pin but cannot constrain this window, since the timer takes no path constraint on a clock pin. The flow therefore places the pin's buffer on the tree by the window, and our flat timing check reports it.
+The rising edge of ``core_clk_out`` leaves our pin within 30 ps of A of ``core_clk`` at every corner. The release build reads -5.9 ps at SS and 12.8 ps at FF (``make check-flat``; release 1.3: 2.2 and 5.8 ps). The SDC defines the generated clock on the pin but cannot constrain this window, since the timer takes no path constraint on a clock pin. The flow therefore places the pin's buffer on the tree by the window, and our flat timing check reports it.
 
 Our 355 ps row and verdict budgets describe the outside logic only under four conditions on L, the insertion delay from our ``core_clk_out`` pin to the decoder and writer registers. *Timing constraints*, section "Forwarded clock", gives them. With the outside tree balanced to our pin (L = 0), the decoder needs at least 30 ps of clock-to-output and wire at its fast corner, the writer needs at least 30 ps of wire plus its hold time, and each side keeps 325 ps of the 355 ps for its setup paths. Every picosecond of L helps the input hold and the output setup and costs the input setup and the output hold as much. These conditions are checked neither by our sign-off nor by our flat timing, because the outside logic is not ours. The chip team closes them in its own timing.
 
@@ -297,16 +297,16 @@ The PLL's ``enable``, ``bandwidth`` and ``trim`` pins need 150 ps of setup and h
 Power
 -----
 
-On the workload of our testbench at TT and 1.125 GHz the block draws 147.03 mW in top sign-off (release 1.2: 150.14 mW), which is the figure the chip should budget for it. The four lanes take 30.40 mW each, from the lane's own sign-off run, and the top's own cells and the PLL 25.44 mW. Each SRAM counts at the specification's 2.5 mW plus what its Liberty gives on the workload, and the PLL at the 3 mW of its own Liberty view (release 1.2 counted it twice, at 6.0 mW). The SRAMs are clocked only in the cycles that read or write them, so the lanes' power follows the probe rate: the workload reads each bank in about 11% of the cycles. The breakdown by kind, unit and clock gate is in the run records (*Power at release 1.2*).
+On the workload of our testbench at TT and 1.125 GHz the block draws 146.84 mW in top sign-off (release 1.3: 147.03 mW), which is the figure the chip should budget for it. The four lanes take 30.40 mW each, from the lane's own sign-off run, and the top's own cells and the PLL 25.25 mW. Each SRAM counts at the specification's 2.5 mW plus what its Liberty gives on the workload, and the PLL at the 3 mW of its own Liberty view (release 1.2 counted it twice, at 6.0 mW). The SRAMs are clocked only in the cycles that read or write them, so the lanes' power follows the probe rate: the workload reads each bank in about 11% of the cycles. The breakdown by kind, unit and clock gate is in the run records (*Power at release 1.2*).
 
 Static IR drop
 --------------
 
-Each level's sign-off run solves its own grid with ideal supplies at its pins. The lane is fed at its M6 supply pins, and the top at its M9 straps with each lane drawing the 30.40 mW of the lane's sign-off run. With the lanes drawing less since release 1.2, the top's worst points lie at the north edge (VDD at a fabric clock buffer, VSS at a hold buffer), no longer at a lane. Because the grid is linear, the drop at a point inside a lane is the lane's own drop plus a weighted mean of the drops at its pins. The sum of the two worst drops is therefore a bound for each rail, as far as the top's run spreads each lane's current over its pins the way the lane's own grid draws it, and we hold the sum to the 2.5% of the specification. The split between the levels (1.0% lane, 1.5% top) is derived in *Ditchling-BFP plan*, section "Power grid and IR drop".
+Each level's sign-off run solves its own grid with ideal supplies at its pins. The lane is fed at its M6 supply pins, and the top at its M9 straps with each lane drawing the 30.40 mW of the lane's sign-off run. With the lanes drawing less since release 1.2, the top's worst points lie at the north edge (in release 1.4 VDD at a register of the north bus station, VSS at an input buffer), no longer at a lane. Because the grid is linear, the drop at a point inside a lane is the lane's own drop plus a weighted mean of the drops at its pins. The sum of the two worst drops is therefore a bound for each rail, as far as the top's run spreads each lane's current over its pins the way the lane's own grid draws it, and we hold the sum to the 2.5% of the specification. The split between the levels (1.0% lane, 1.5% top) is derived in *Ditchling-BFP plan*, section "Power grid and IR drop".
 
 The table is printed by ``scripts/ir_summary.py`` from the two run folders. It reads the ``Worstcase IR drop`` line of the IR report in ``ir/VDD.log`` and ``ir/VSS.log`` of each run, with the 0.7 V supply from ``ir/VDD.log``.
 
-.. list-table:: The lane's and the top's sign-off runs of the release 1.3 build (release 1.2: VDD 1.416%, VSS 1.386%)
+.. list-table:: The lane's and the top's sign-off runs of the release 1.4 build (release 1.3: VDD 1.399%, VSS 1.590%)
    :header-rows: 1
 
    * - Rail
@@ -317,14 +317,14 @@ The table is printed by ``scripts/ir_summary.py`` from the two run folders. It r
      - Result
    * - VDD
      - 3.93 mV (0.561%)
-     - 5.86 mV (0.837%)
-     - 9.79 mV (1.399%)
+     - 5.67 mV (0.811%)
+     - 9.60 mV (1.371%)
      - 2.5%
      - pass
    * - VSS
      - 3.80 mV (0.543%)
-     - 7.33 mV (1.047%)
-     - 11.13 mV (1.590%)
+     - 7.40 mV (1.057%)
+     - 11.20 mV (1.600%)
      - 2.5%
      - pass
 
@@ -349,8 +349,8 @@ Estimates and approximations
 
 The SRAM (``fakeram_256x64``) has a typical view only, so every figure that depends on it is an estimate:
 
-* Timing at SS and FF. The lane's constraints derate the SRAM's typical delays by 10% each way instead of the usual 5%. Lane sign-off slack and our flat timing rest on that reading wherever a path touches an SRAM. On the release 1.2 build the worst hold into an SRAM was +21.8 ps at FF in mode ``func`` (``ce_in`` of bank 4, in a session of our own on the lane's sign-off database and parasitics); that session was not run on the release 1.3 build.
-* Power. Sign-off adds the 2.5 mW of the specification to what the SRAM's Liberty gives on the workload (0.45 to 0.48 mW, since each SRAM is clocked only in the cycles that access it), so each SRAM draws 2.95 to 2.98 mW and the eight take 23.69 mW of the lane's 30.40 mW (release 1.3; release 1.1: 5.63 mW each, 45.03 of 51.80 mW). The activity comes from a simulation without cell delays, so glitch power is left out.
+* Timing at SS and FF. The lane's constraints derate the SRAM's typical delays by 10% each way instead of the usual 5%. Lane sign-off slack and our flat timing rest on that reading wherever a path touches an SRAM. On the release 1.2 build the worst hold into an SRAM was +21.8 ps at FF in mode ``func`` (``ce_in`` of bank 4, in a session of our own on the lane's sign-off database and parasitics); that session was not run on the release 1.3 and 1.4 builds.
+* Power. Sign-off adds the 2.5 mW of the specification to what the SRAM's Liberty gives on the workload (0.45 to 0.48 mW, since each SRAM is clocked only in the cycles that access it), so each SRAM draws 2.95 to 2.98 mW and the eight take 23.69 mW of the lane's 30.40 mW (releases 1.3 and 1.4; release 1.1: 5.63 mW each, 45.03 of 51.80 mW). The activity comes from a simulation without cell delays, so glitch power is left out.
 * IR drop. The drops above follow from that power, which counts each SRAM at more than the specification's figure (2.95 to 2.98 mW against 2.5 mW), so they lean high.
 
 Other parts of the views are approximations too:

@@ -29,7 +29,7 @@ The decoders and the writer must run on ``core_clk_out`` and take ``core_rst_n_o
 Checked figures
 ---------------
 
-The figures are from release 1.3 (commit 9ef80fe, ``runs/release_1_3.rst``), with release 1.2's (f9c6ee6) beside where they moved. There is no PLL GDS, so DRC and LVS see only the abstract. The IR run loads each lane with its own sign-off power and the PLL with the 3 mW of its Liberty view, the specification's figure (release 1.2 loaded 6.0 mW, counting it twice).
+The figures are from release 1.4 (commits f440c98 and da3b0c5, ``runs/release_1_4.rst``), with release 1.3's (9ef80fe) beside where they moved. There is no PLL GDS, so DRC and LVS see only the abstract. The IR run loads each lane with its own sign-off power and the PLL with the 3 mW of its Liberty view, the specification's figure (release 1.2 loaded 6.0 mW, counting it twice).
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ The figures are from release 1.3 (commit 9ef80fe, ``runs/release_1_3.rst``), wit
      - Run
    * - cell halo
      - no instance within 5 um
-     - nearest instance 5.040 um from the body (a tap cell; release 1.2: 5.028 um)
+     - nearest instance 5.028 um from the body (a tap cell; release 1.3: 5.040 um)
      - ``make check-pll-keepout``, release build
    * - wiring over the PLL
      - no signal or clock wire on M1 to M7
@@ -48,19 +48,19 @@ The figures are from release 1.3 (commit 9ef80fe, ``runs/release_1_3.rst``), wit
      - ``make check-pll-keepout``, release build
    * - pin IR
      - within 1% (7 mV)
-     - VDD 0.94 mV (0.134%), VSS 2.67 mV (0.381%); release 1.2: 0.270% and 0.762%
+     - VDD 0.94 mV (0.134%), VSS 2.67 mV (0.381%), as in release 1.3
      - ``make check-pll-ir`` on the release build's top sign-off run
    * - control window, SS and FF
      - 150 ps setup and hold
-     - worst setup slack 3421.5 ps (SS), hold 3900.3 ps (FF); release 1.2: 3429.1 and 3880.4 ps
+     - worst setup slack 3420.5 ps (SS), hold 3899.2 ps (FF); release 1.3: 3421.5 and 3900.3 ps
      - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - ``pll_*`` ports
      - 3.2 ns outside
-     - worst setup slack 4383.7 ps (SS, ``pll_bandwidth[0]``), hold 13.1 ps (FF, ``pll_enable``); release 1.2: 4368.7 and 13.3 ps
+     - worst setup slack 4448.1 ps (SS, ``pll_bandwidth[0]``), hold 12.8 ps (FF, ``pll_bandwidth[0]``); release 1.3: 4383.7 and 13.1 ps
      - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - lock
-     - only into synchronizers
-     - the first stage on ``ref_clk``, the clear of both stages of the lock synchronizer on ``core_clk``, no other load
+     - into one synchronizer in each domain, and through the core's release gate only into registers that take the core reset
+     - the first stage of a ``bfp_sync`` on ``ref_clk`` and on ``core_clk``, each driving only its second stage, and one AND3 input, through which the lock reaches the 17 registers that take the core reset and nothing else (release 1.3: the clear of both stages of ``bfp_reset_sync``)
      - ``make check-pll-interface``, SPEF of the release build's top sign-off run
    * - reset on lock loss
      - core reset, ``core_rst_n_out`` falls

@@ -175,7 +175,10 @@ synthesized from the current RTL (``build/checks/reset_topfix.log``):
 
 At release 1.3 (``make signoff`` at 9ef80fe, ``runs/release_1_3.rst``) the run pulses ``rst_n``
 for 3.556 ns, four core cycles, and passes on both synthesized netlists of that build, with the
-core's lock synchronizer cleared by the PLL model's lock (``build/checks/reset.log``).
+core's lock synchronizer cleared by the PLL model's lock (``build/checks/reset.log``). At release
+1.4 (``runs/release_1_4.rst``) it passes the same way on both synthesized netlists, with the
+lock synchronizer a plain ``bfp_sync`` from an unknown start and the release gated by the
+model's low lock.
 
 SLVT share
 ----------

@@ -34,3 +34,6 @@ bfp_top_eco_dev_1,bfp_top,7,eco,54.2,0.0,6.8,0 (global route),0 (router; sign-of
 bfp_top_release_1_3_gp_1,bfp_top,7,place,not run,not run,not run,GPL-0307 divergence at iteration 310 (routability mode),not run,not run,runs/release_1_3.rst
 bfp_lane_release_1_3,bfp_lane,7,final,22.9,0.0,9.6,0 (global route),0 (router; sign-off pass),4052.7,runs/release_1_3.rst
 bfp_top_release_1_3,bfp_top,7,final,5.8,0.0,6.0,0 (global route),0 (router; sign-off pass),3975.9,runs/release_1_3.rst
+bfp_lane_release_1_4,bfp_lane,7,final,22.9,0.0,9.6,0 (global route),0 (router; sign-off pass),4052.7,runs/release_1_4.rst
+bfp_top_release_1_4_pass_1,bfp_top,7,final,13.0,0.0,6.4,0 (global route),0 (router; sign-off electrical fail: 16 pins over the slew limit at FF),3953.2,runs/release_1_4.rst
+bfp_top_release_1_4,bfp_top,7,final,13.7,0.0,6.2,0 (global route),0 (router; sign-off pass),3953.5,runs/release_1_4.rst
