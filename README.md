@@ -170,7 +170,7 @@ Each figure names the commit it was measured at and the run that made it; releas
 | PLL keep-out | 5 um cell halo, no top signal or clock wire over the PLL on M1 to M7 | nearest cell 5.028 um from the body (release 1.3: 5.040 um); supply only as M8 and M9 straps and M7-to-M8 vias onto its own stripes | f440c98 and da3b0c5, release 1.4 build, `make check-pll-keepout` |
 | PLL control window and `pll_*` ports, SS and FF, extracted | 150 ps setup and hold against `ref_clk`; 40% of the reference period outside | control pins: worst setup slack 3420.5 ps (SS), hold 3899.2 ps (FF); ports: worst setup slack 4448.1 ps (SS, `pll_bandwidth[0]`), hold 12.8 ps (FF, `pll_bandwidth[0]`); `lock` reaches the first stage of one `bfp_sync` on each of `ref_clk` and `core_clk`, and one AND3 input, through which it reaches the 17 registers that take the core reset on `core_clk` and nothing else | f440c98 and da3b0c5, release 1.4 build, `make check-pll-interface` with the top sign-off run's parasitics |
 | reset held until lock, lock loss | core reset until lock; a lock loss resets the core and drops `core_rst_n_out` | every rise of `core_rst_n_out` in every bench run checked against the lock: 78 rises in the twelve runs (53 in `resets`, which stops the PLL after each core edge of a release, 5 in `pll`, 5 in `resets_alone`), none with the lock low, the earliest 20 core cycles after lock, against 16; three PLL drops in traffic in `pll`, each a core reset; the core reset block with the PLL stopped after each of 40 core edges at two phases, 80 cases, none out of reset with the lock low | f440c98 and da3b0c5, release 1.4: lane and top sign-off runs of the release build (bench, gatesim); f440c98 and da3b0c5, release 1.4 build, `make check-reset-window` |
-| CI time | toward 20 minutes | `.ci/run` from an empty build folder and `HOME`: 522 s at 500b200 on an otherwise idle machine, 1,408 s at 28ce0dd at the lowest priority beside the release build, exit 0 both | `.ci/run` at 500b200 and 28ce0dd |
+| CI time | toward 20 minutes | `.ci/run` from an empty build folder and `HOME`: 562 s at 545c00d on an otherwise idle machine, 603 s at f440c98 at the lowest priority beside the release build, exit 0 both | `.ci/run` at 545c00d and f440c98 |
 | power on the workload | (SRAMs at 2.5 mW each) | lane 30.40 mW (release 1.3 the same); top 146.84 mW, each lane counted at its own run's figure (release 1.3: 147.03 mW), its own share 25.25 mW | f440c98 and da3b0c5, release 1.4: lane and top sign-off runs of the release build |
 | sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS, and PASS with `--release` at both (releases 1.3 to 1.0: PASS) | f440c98 and da3b0c5, release 1.4: lane and top sign-off runs of the release build, `--release` runs (`runs/release_1_4.rst`) |
 Figures from placement rest on ideal clocks and placement parasitics, and the top's on a lane abstract from the placed lane, so they are estimates. The top's sign-off times the lanes through their Liberty views; flat timing reads both levels' netlists and extracted parasitics. The SRAMs have a typical view only.
